@@ -1,0 +1,155 @@
+Design review
+=============
+
+The architecture was reviewed before design work against the requirements
+alone, by working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the budgets. The floorplan arithmetic, the cell
+estimates, the port and boundary timing, the SRAM read and address paths,
+the SLVT share and the latency of 9 and 10 cycles were recomputed and held.
+A second reading of the architecture added cases 14 to 17. Each row gives
+the failing case, its severity, the fix now in the design, and the test or
+run that covers it. The testbench runs are named by their plusarg
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset alone during a stream of inserts. The slow side learns
+       of it late, so ``upd_ready`` stays high while the FIFO reader is in
+       reset, and pointers reset on one side replay stale updates.
+     - serious
+     - Both resets reach both sides of the update path. ``upd_ready``
+       falls, both sides release together through a handshake, and queued
+       updates are discarded without a response.
+     - bench run ``reset_core``
+   * - 2
+     - A slow reset alone while a long insert (tag 7) runs. Its response
+       arrives after the release, when tag 7 has been reused.
+     - serious
+     - Every update carries the update path's reset epoch, and a response
+       of an older epoch is dropped.
+     - bench run ``reset_slow``
+   * - 3
+     - The update port opens with zero seeds, so every insert lands in
+       partition 0, bucket 0, and the later shard seed load is refused. A
+       shard seed load accepted with an insert in flight strands it.
+     - serious
+     - Updates are refused (status 5) until the shard and current seeds are
+       loaded. The table counts as non-empty from the first update sent to
+       a partition, and the request and update paths never take a seed load
+       and an update in the same cycle.
+     - bench run ``refusals``, message model
+   * - 4
+     - A partition with a full stash meets a mover entry that has no path.
+       The cursor stops and the rekey never ends.
+     - serious
+     - Two stash entries are kept for the mover. A rekey start is refused
+       while the reserve is in use. A mover that still finds no place
+       pauses, reports it, keeps probing both placements and retries after
+       each delete.
+     - bench run ``stash``, model capacity run, pipeline model
+   * - 5
+     - One flow at one request per cycle sends every lookup to one
+       partition. Its update engine never gets an SRAM cycle and its mover
+       never advances.
+     - serious
+     - The engine takes one cycle after waiting 8. The single-flow rate is
+       specified (8 lookups in 9 cycles while updates wait), and the rekey
+       bound is stated for keys spread by the shard hash.
+     - bench run ``single_flow``
+   * - 6
+     - An insert into two full buckets needs the residents' keys and
+       entries, but only the hit and handle left the channels.
+     - serious
+     - A way read-out of 128 bits from each row, selected by way, and one
+       128-bit write path to all 16 macros.
+     - bench runs ``workload`` and ``stash``, partition floorplan
+   * - 7
+     - Top static IR drop: 0.6 W on 0.28 mm2 fed at one point per bump on a
+       50 um array gives about 3.7%, over the top's 2% share.
+     - serious
+     - Bumps as 16 um pads on a 40 um array for each rail, feed points along
+       the M9 strap under each pad.
+     - sign-off layout group at the top (first full pass)
+   * - 8
+     - Partition clock insertion with RVT clock buffers is about 635 ps
+       against 590 ps.
+     - serious
+     - LVT or SLVT clock buffers and gates; budget 240 ps trunk, 300 ps
+       partition, 50 ps margin.
+     - flat insertion delay and skew script after the tree
+   * - 9
+     - The 40 ps early SRAM clock tap is only about 21 ps at the fast
+       corner, where the macros need 63 ps of input hold.
+     - minor
+     - Hold budget at the fast corner stated; room for hold buffers kept in
+       the channels.
+     - fast-corner hold at the partition after the tree
+   * - 10
+     - The shard spread was misstated.
+     - minor
+     - At 14,746 entries a partition holds 1,843 entries (standard deviation
+       40), and the design point is a partition at 97% without a refused
+       insert.
+     - model capacity run (specification, Capacity)
+   * - 11
+     - ``req_ready`` cannot depend on the partition of the offered request,
+       and a registered ready takes one request too many when credits run
+       out.
+     - minor
+     - Two-entry skid buffer at the request input, ``req_ready`` from its
+       occupancy.
+     - bench run ``credits``
+   * - 12
+     - After a flip the free slot still holds the retired seed, so a rekey
+       start without a new load rotates back to it.
+     - minor
+     - A next-loaded flag that a rekey start requires and the flip clears.
+     - bench run ``refusals``
+   * - 13
+     - The mover reads a bucket, moves entry A, a delete of B runs, and the
+       next step moves B from the old read and writes a deleted session
+       back.
+     - minor
+     - Each engine operation reads every way it writes.
+     - bench run ``mover``, pipeline model
+   * - 14
+     - The other domain's reset, asserted asynchronously, changes FIFO
+       pointers and dispatch registers inside their setup window, and
+       ``upd_ready`` falls in mid-cycle while the sender runs.
+     - serious
+     - The other domain's reset reaches each side through a synchronizer on
+       both edges, both sides stop and release by handshake, and
+       ``upd_ready`` comes from a ``slow_clk`` flop.
+     - bench runs ``reset_core`` and ``reset_slow``, message model
+   * - 15
+     - During a rekey an insert or a cuckoo path writes an entry under the
+       old seed into a bucket behind the cursor. The cursor never returns,
+       and the entry is lost at the flip.
+     - serious
+     - From the rekey start to the flip every table write of a new or moved
+       entry goes to a bucket of the new seed, or to the stash.
+     - bench run ``mover``
+   * - 16
+     - Stash entries drain only at the end of a walk, so a stash that keeps
+       its reserve in use after a rekey refuses every later rekey start.
+     - minor
+     - A stash retry runs after every delete that freed a way, outside a
+       rekey too. The table copy is written first and the stash entry is
+       freed three cycles later.
+     - bench run ``stash``
+   * - 17
+     - The flip is not ordered with lookups already on their way, so a
+       lookup hashed before the flip is read with one seed only.
+     - serious
+     - The flip travels the lookup bus in order with lookups, every lookup
+       carries its dual-read flag from issue, and primary and secondary
+       buckets are chosen at issue.
+     - bench runs ``workload`` and ``latency``, message model
