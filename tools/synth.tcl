@@ -1,0 +1,47 @@
+set top $env(SYNTH_TOP)
+set out $env(SYNTH_OUT)
+set kit $env(KIT)
+set threads $env(THREADS)
+
+proc read_list {path} {
+  set channel [open $path]
+  set words [split [string trim [read $channel]] \n]
+  close $channel
+  return $words
+}
+
+# libraries
+set_thread_count $threads
+read_liberty [read_list $kit/lib_ss.list]
+read_lef [read_list $kit/lef.list]
+
+# cells kept out of the netlist
+# DFFHQx4 has no scan twin and the level-sensitive and falling-edge cells would not scan. LVT is held
+# back for the clock gates that the RTL instantiates, and SLVT is freed only by SYNTH_VT.
+set barred {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
+if {[lsearch $env(SYNTH_VT) SLVT] < 0} {
+  lappend barred *_ASAP7_75t_SL
+}
+set_dont_use $barred
+
+# sources
+read_rtl -top $top -ignore_assertions [read_list $env(SYNTH_FILES)]
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# constraints
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# build
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 20 -digits 1 > $out/timing.rpt
+report_wns > $out/wns.rpt
+report_tns >> $out/wns.rpt
+
+# results
+write_netlist $out/netlist.v
+write_hints $out/hints
+write_register_record $out/registers.tsv

@@ -1,0 +1,32 @@
+SYNTH := gatesyn
+PNR := laypnr -no_splash -threads $(THREADS) -exit
+EQUIV := eqcheck
+SIM := poppy
+
+# synthesis of one level: $(1) level, $(2) file list, $(3) SDC, $(4) output folder, $(5) Vt set
+define synthesize
+	mkdir -p $(4)
+	SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_VT="$(5)" \
+	  $(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042|^cells|^registers|^area' $(4)/synth.log
+endef
+
+# one stage of the layout: $(1) level, $(2) stage script
+define layout_stage
+	LEVEL=$(1) $(PNR) -log build/$(1)/$(notdir $(basename $(2))).log $(2) > /dev/null
+endef
+
+# equivalence of a placed netlist with the RTL: $(1) level, $(2) file list, $(3) netlist without scan
+# outputs, $(4) stages folder of its synthesis, $(5) clocks. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real folder of the build, with its inputs one folder below.
+define equivalence
+	rm -rf build/$(1)/equivalence
+	mkdir -p build/$(1)/equivalence/in
+	$(SYNTH) ref --top $(1) $(foreach lib,$(shell cat $(KIT)/lib_ss.list),--lib $(lib)) --ignore-assertions \
+	  --remove-port scan_out -o build/$(1)/equivalence/in/reference.v $$(cat $(2)) > build/$(1)/equivalence/ref.log 2>&1
+	cp $(3) build/$(1)/equivalence/in/netlist.v
+	cp -r $(4) build/$(1)/equivalence/in/stages
+	tools/equivalence_job.sh $(1) "$(5)" > build/$(1)/equivalence/job.yaml
+	cd $$(realpath build/$(1)/equivalence) && $(EQUIV) --config job.yaml > check.log 2>&1; \
+	  status=$$?; grep Verdict check.log; exit $$status
+endef
