@@ -1,0 +1,122 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+KIT := build/kit
+
+export KIT THREADS PLATFORM
+
+include tools/tools.mk
+
+.PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
+	early early-part early-top check-floorplan check-withdrawn synth-top place-top views-part
+
+all: part top
+
+# technology setup
+
+VT_TAGS := R L SL
+VT_NAMES := RVT LVT SLVT
+MACROS := fakeram_256x64
+WITHDRAWN := fakeram_256x128
+
+kit: $(KIT)/lef.list $(KIT)/lib_ss.list $(KIT)/lib_tt.list $(KIT)/lib_ff.list $(KIT)/gds.list $(KIT)/macros.list
+
+# The withdrawn memory shape is filtered out of every list, so no step of the flow can read one of its views.
+$(KIT)/lef.list:
+	mkdir -p $(@D)
+	ls -d -U $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	   $(foreach tag,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	   $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef) | grep -v $(WITHDRAWN) > $@
+
+$(KIT)/lib_%.list:
+	mkdir -p $(@D)
+	corner=$$(echo $* | tr a-z A-Z); \
+	ls -d -U $(foreach vt,$(VT_NAMES),$(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$${corner}_nldm_211120.lib.gz \
+	      $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$${corner}_nldm_220122.lib.gz \
+	      $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$${corner}_nldm_211120.lib.gz \
+	      $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$${corner}_nldm_211120.lib.gz \
+	      $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$${corner}_nldm_220123.lib) \
+	   $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib) | grep -v $(WITHDRAWN) > $@
+
+$(KIT)/gds.list:
+	mkdir -p $(@D)
+	ls -d -U $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) | grep -v $(WITHDRAWN) > $@
+
+$(KIT)/macros.list:
+	mkdir -p $(@D)
+	ls -d -U $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef $(PLATFORM)/lib/NLDM/$(macro).lib $(PLATFORM)/verilog/$(macro).v) \
+	   | grep -v $(WITHDRAWN) > $@
+
+# partition
+
+PART_RTL ?= rtl/sess_pkg.sv $(filter-out rtl/sess_pkg.sv rtl/sess_top%,$(wildcard rtl/*.sv))
+PART := build/sess_part
+
+$(PART)/files.list: $(PART_RTL) FORCE
+	mkdir -p $(@D)
+	printf '%s\n' $(PART_RTL) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(PART)/synth/netlist.v: $(PART)/files.list constraints/sess_part.func.sdc tools/synth.tcl $(KIT)/lib_ss.list $(KIT)/lef.list
+	rm -rf $(@D)
+	$(call synthesize,sess_part,$<,constraints/sess_part.func.sdc,$(@D),RVT)
+
+synth-part: $(PART)/synth/netlist.v
+
+# layout stages, each from the checkpoint of the one before
+build/%/floorplan.odb: build/%/synth/netlist.v flow/%.floorplan.tcl flow/%.settings.tcl flow/setup.tcl
+	$(call layout_stage,$*,flow/$*.floorplan.tcl)
+
+build/%/scan_swap.odb: build/%/floorplan.odb flow/scan_swap.tcl
+	$(call layout_stage,$*,flow/scan_swap.tcl)
+
+build/%/global_place.odb: build/%/scan_swap.odb flow/global_place.tcl
+	$(call layout_stage,$*,flow/global_place.tcl)
+
+build/%/scan_stitch.odb: build/%/global_place.odb flow/scan_stitch.tcl
+	$(call layout_stage,$*,flow/scan_stitch.tcl)
+
+build/%/detail_place.odb: build/%/scan_stitch.odb flow/detail_place.tcl
+	$(call layout_stage,$*,flow/detail_place.tcl)
+
+build/%/detail_place.timing.rpt: build/%/detail_place.odb flow/timing.tcl
+	STAGE=detail_place $(call layout_stage,$*,flow/timing.tcl)
+	head -4 $@
+
+build/%/checks.ok: build/%/scan_stitch.odb flow/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc
+	STAGE=scan_stitch $(call layout_stage,$*,flow/checks.tcl)
+	touch $@
+
+build/%/scan_stitch.compare.v: build/%/scan_stitch.odb flow/equivalence_netlist.tcl
+	STAGE=scan_stitch $(call layout_stage,$*,flow/equivalence_netlist.tcl)
+
+build/%/detail_place.png: build/%/detail_place.odb flow/picture.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
+
+place-part: $(PART)/detail_place.odb
+timing-part: $(PART)/detail_place.timing.rpt
+picture-part: $(PART)/detail_place.png
+
+equivalence-part: $(PART)/scan_stitch.compare.v
+	$(call equivalence,sess_part,$(PART)/files.list,$<,$(PART)/synth/stages,'core_clk')
+
+part: timing-part picture-part
+
+# continuous integration: the partition through global placement, its checks and its equivalence
+ci-part: $(PART)/checks.ok equivalence-part check-withdrawn check-floorplan
+
+ci: ci-part early
+
+FORCE:
+
+.SECONDARY:
+
+# project checks
+check-withdrawn: $(PART)/synth/netlist.v $(PART)/scan_stitch.odb
+	scripts/check_withdrawn.sh $(PART)/synth/netlist.v $(PART)/scan_stitch.def $(wildcard build/sess_top/synth/netlist.v build/sess_top/*.def)
+
+check-floorplan: $(PART)/scan_stitch.odb
+	LEVEL=sess_part DEF=$(PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,62 @@
+# core clock
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# slow-path clock
+create_clock -name slow_clk -period 1876 [get_ports slow_clk]
+set_clock_uncertainty -setup 28 [get_clocks slow_clk]
+set_clock_uncertainty -hold 8 [get_clocks slow_clk]
+
+# functional use holds scan_en and test_mode low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memory has a typical view only, so it is derated twice as far as the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+
+# request and response ports, north edge
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 425 [get_ports {req_valid req_data*}]
+set_input_delay {*}$core_outside -min 20 [get_ports {req_valid req_data*}]
+set_output_delay {*}$core_outside -max 380 [get_ports {req_ready rsp_*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {req_ready rsp_*}]
+
+# update ports, south edge
+set slow_outside [at_mean_arrival slow_clk]
+set_input_delay {*}$slow_outside -max 940 [get_ports {upd_valid upd_data*}]
+set_input_delay {*}$slow_outside -min 20 [get_ports {upd_valid upd_data*}]
+set_output_delay {*}$slow_outside -max 940 [get_ports {upd_ready upd_rsp_*}]
+set_output_delay {*}$slow_outside -min 0 [get_ports {upd_ready upd_rsp_*}]
+
+# scan ports, held still in functional mode
+set_input_delay {*}$core_outside -max 425 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 380 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# The resets are asserted asynchronously and released through each domain's own synchronizer, so their
+# pins are bounded to one core period instead of being timed against a clock.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n slow_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n slow_rst_n}]
+
+# The update path crosses between the clocks through Gray-coded queues and two-flop synchronizers, so
+# each crossing is bounded to one core period and has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks slow_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks slow_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks slow_clk]
+set_false_path -hold -from [get_clocks slow_clk] -to [get_clocks core_clk]

@@ -1,0 +1,45 @@
+set extra_lefs {}
+set extra_libs {}
+
+# synthesis
+set sdc_func constraints/sess_part.func.sdc
+set sdc_shift constraints/sess_part.shift.sdc
+
+# floorplan
+set utilization 0.52
+set macro_channel 9.0
+set macro_edge_space 1.1
+set pin_edge_space 4.32
+set far_edge_space 1.08
+set macro_halo 0.5
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer M5
+
+# floorplan targets
+set utilization_range_min 0.50
+set utilization_range_max 0.60
+set pin_layers {M5}
+set pin_sides {* south}
+set centred_pins {core_clk}
+set limit_top_layer M6
+
+# power grid
+set rail_width 0.018
+set strap_layers {M5 M6}
+set strap_width {0.12 0.288}
+set strap_spacing {0.072 0.096}
+set strap_pitch {10.8 10.8}
+
+# placement and routing
+set min_routing_layer M2
+set max_routing_layer M6
+set placement_density 0.62
+set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
+
+# scan
+set scan_chains {{core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out[1]}}
+set scan_strip 10.8
+# the synchronizer wrappers name their flops stage, and those stay plain
+set scan_exclude {\.stage\[[0-9]+\]}
