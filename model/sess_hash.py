@@ -92,3 +92,28 @@ def solve_keys(conditions, count, rng=None, base=None, free_mask=KEY_MASK):
         seen.add(key)
         keys.append(key)
     return keys
+
+
+class SeedHash:
+    """Toeplitz hash under one seed, from one table for each key byte."""
+
+    def __init__(self, seed):
+        self.seed = seed
+        self.tables = []
+        for index in range(KEY_BITS // 8):
+            table = [0] * 256
+            for value in range(256):
+                table[value] = toeplitz(seed, value << (8 * index))
+            self.tables.append(table)
+        self.memo = {}
+
+    def __call__(self, key):
+        value = self.memo.get(key)
+        if value is None:
+            value = 0
+            rest = key
+            for table in self.tables:
+                value ^= table[rest & 0xFF]
+                rest >>= 8
+            self.memo[key] = value
+        return value
