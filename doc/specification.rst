@@ -80,9 +80,13 @@ Cuckoo path search
   the next entry to move, computes that entry's placing bucket in the other
   sub-table, and reads it. If that bucket has an empty way, the path ends
   there. Otherwise that bucket becomes the current bucket. The victim way is
-  taken from a two-bit counter of the partition that advances at every
-  choice, skipping a way that is already on the path. The search ends
-  without a path after ``PATH_DEPTH`` (8) moves. It only reads.
+  taken from a two-bit counter of the partition. The victim is the way that
+  the counter points at or, if that way is already on the path, the next
+  way upwards (modulo 4) that is not, and the counter then points at the
+  way after the victim. The search ends without a path when every way of
+  the current bucket is on the path, or after ``PATH_DEPTH`` (128) moves.
+  It only reads, and it keeps the position of each victim but not its
+  entry. ``PATH_DEPTH`` is set by the capacity run (see Capacity).
 
 Carrying out a path
   The path is written from its free end back to its start: the last entry
@@ -90,6 +94,8 @@ Carrying out a path
   written over the way that the later one has just left, and at last the
   new entry is written over the first victim's way. So every moved entry's
   new copy is written before its old copy is overwritten, in a later cycle.
+  Each moved entry is read again from its position just before it is
+  written.
 
 Stash retry
   For each stash entry, in index order, the engine reads the entry's
@@ -106,12 +112,14 @@ Mover
   under the new seed differs from c (in its own sub-table) is moved, one
   operation each: the operation re-reads the bucket, places the entry as an
   insert would (steps 2 to 4, with the whole stash open to it), and then
-  writes an all-zero entry over its old way in a later cycle. The cursor
-  passes c only when every entry in T0[c] and T1[c] is placed under the new
-  seed. If an entry finds no place, the mover pauses at c, reports a mover
-  failure, and tries again after each delete in the partition. After c =
-  255 the mover runs a stash retry under the new seed, reports walk done,
-  and waits for the flip.
+  writes an all-zero entry over its old way in a later cycle. The way that
+  holds the entry under move counts as a way on the path, so the path
+  search never moves that entry's old copy. The cursor passes c only when
+  every entry in T0[c] and T1[c] is placed under the new seed. If an entry
+  finds no place, the mover pauses at c, reports a mover failure, and tries
+  again after each delete in the partition. After c = 255 the mover runs a stash retry under the new seed, reports walk done,
+  and waits for the flip. The cursor then reads 0, and walk done clears
+  when the partition takes the flip.
 
 Lookup pipeline
 ---------------
@@ -142,6 +150,60 @@ queue. An operation is issued to a partition only against a credit, one for
 each free result queue entry. Seed loads into a slot, the rekey start and
 the flip go to all eight partitions and need a credit from each. The merge
 takes the result at the head of the order queue as soon as it is there.
+
+Capacity
+--------
+
+The capacity of the block is the figure of the reference model, which runs
+the placement, path search, stash and mover described above on random
+keys, with new seeds in every run and ``STASH_DEPTH`` 8. Three runs are
+made. A fill inserts keys into the block until the first insert is
+answered full. A partition run fills one partition alone until it holds
+1,987 entries (97% of 2,048). A rekey run fills the block with 14,746
+entries (90%), loads a next seed and runs the rekey to its flip.
+
+The figures were made with ``python3 model/capacity.py`` (200 fills, 400
+partition runs and 60 rekey runs in two processes, 98 s) and, for the
+depth of 8, with ``python3 model/capacity.py --depth 8 --fills 40
+--partitions 100 --rekeys 20``.
+
+==================================================  ==========  ==========
+Model figure                                        Depth 128   Depth 8
+==================================================  ==========  ==========
+block fill at the first refusal, mean (%)           93.56       84.52
+block fill at the first refusal, lowest (%)         89.36       80.60
+fills refused below 14,746 entries                  2 of 200    40 of 40
+largest partition at the first refusal, mean (%)    96.58       87.46
+stash entries in the block at the first refusal    19          31
+partition runs refused before 97%                   251 of 400  100 of 100
+stash use in a partition run, mean                  4.71        6.00
+refused inserts in the 90% fills of the rekey runs  0           1,096
+partitions with the mover paused                    1 of 480    160 of 160
+rekeys that did not reach the flip                  1 of 60     20 of 20
+largest stash in a rekey                            8           8
+engine slots in a partition during a rekey, mean    11,795
+engine slots in a partition during a rekey, max     22,525
+==================================================  ==========  ==========
+
+At a path depth of 8, a partition refuses inserts from about 87% and the
+block cannot hold the 90% fill. During a rekey the buckets ahead of the
+cursor still hold their old entries while moved entries land in every
+bucket, so the mover needs longer paths than a host insert at the same
+fill, and at 90% every mover paused. ``PATH_DEPTH`` is therefore 128, the
+shortest of the depths tried (16, 32, 64 and 128) at which the 90% fill
+and its rekey passed in nearly every run. Note that even this depth does
+not hold a partition at 97% without refusals, so the block's capacity is
+the model's figure above (a first refusal at 93.6% of 16,384 on average,
+and below 90% in 1% of fills), not 97% of every partition.
+
+An engine slot is one SRAM cycle taken by an engine read or write. During
+a rekey with one lookup per cycle spread by the shard hash, the lookups
+take two read cycles in one of eight partitions, which leaves three
+quarters of each partition's cycles to its engine. The slots of the
+busiest partition divided by 0.75 give about 19,900 cycles for a rekey at
+90% (mean over the rekey runs). This estimate leaves out the engine's own
+delay between a read and the choice that it feeds, so the rekey takes
+longer than that.
 
 Resets
 ------
