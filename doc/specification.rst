@@ -174,7 +174,7 @@ block fill at the first refusal, mean (%)           93.56       84.52
 block fill at the first refusal, lowest (%)         89.36       80.60
 fills refused below 14,746 entries                  2 of 200    40 of 40
 largest partition at the first refusal, mean (%)    96.58       87.46
-stash entries in the block at the first refusal    19          31
+stash entries in the block at the first refusal     19          31
 partition runs refused before 97%                   251 of 400  100 of 100
 stash use in a partition run, mean                  4.71        6.00
 refused inserts in the 90% fills of the rekey runs  0           1,096
