@@ -120,3 +120,12 @@ check-withdrawn: $(PART)/synth/netlist.v $(PART)/scan_stitch.odb
 
 check-floorplan: $(PART)/scan_stitch.odb
 	LEVEL=sess_part DEF=$(PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# early sign-off of constraints and taps
+early-part: $(PART)/scan_stitch.odb
+	signoff run signoff/sess_part.toml --early $(PART)/scan_stitch.def --out build/early/sess_part
+
+early-top: build/sess_top/synth/netlist.v
+	signoff run signoff/sess_top.toml --early $< --out build/early/sess_top
+
+early: early-part early-top

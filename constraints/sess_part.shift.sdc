@@ -17,10 +17,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memory has a typical view only, so it is derated twice as far as the cells
+# The memory has a typical view only, so its delays are derated twice as far as the cells, and its setup
+# and hold times grow by 10% in both directions.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # column bank interface, as in functional mode

@@ -1,0 +1,40 @@
+include = "signoff/sess_part.limits.toml"
+design = "designs/sess_part.json"
+
+[files]
+synth = "build/sess_part/synth/netlist.v"
+def = "build/sess_part/final.def"
+gds = "build/sess_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sess_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sess_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# port budgets against the column bank, derived in the specification (Floorplan and budgets)
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.02, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
