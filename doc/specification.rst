@@ -216,3 +216,77 @@ side of the update path through a two-flop synchronizer on both edges, so
 it never changes a register inside its setup window. Both sides of the
 update path are held until each has seen the other leave reset, and
 ``upd_ready`` rises only after that.
+
+Floorplan and budgets
+---------------------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle whose width is set by its two macro rows and
+whose height is set by a starting utilization of 52%, counted as
+standard-cell and macro area over core area at the first synthesis. The die
+and the core coincide, and both sides are whole multiples of the placement
+site (0.054 um by 0.270 um).
+
+Each row holds the eight macros of one sub-table, T1 along the south edge,
+which carries the pins, and T0 along the north edge. The two macros of a way
+face each other across a 9.0 um channel, the high half mirrored (``MY``) on
+the left and the low half (``R0``) on the right, so that both pin edges open
+into the channel. Neighbouring pairs abut back to back. A row is therefore
+8 x 16.72 + 4 x 9.0 = 169.76 um long, and with 1.1 um at each end the
+partition is 171.99 um wide. The T1 row stands 4.32 um above the south edge,
+which leaves 16 rows under it for the port buffers, and the T0 row ends
+1.08 um below the north edge. The band between the rows holds the lookup
+queue, hit select, stash, update engine and seeds.
+
+Rows within 0.5 um of a macro are cut, and every row piece gets a tap cell
+at both ends, so the short rows of the channels (8 um) are tapped like the
+others. The supply has M1 and M2 rails on every row, M5 and M6 straps at a
+10.8 um pitch and its pins on M6. The macros take their supply from M4 bars,
+which the M5 straps above them join. Signals route on M2 to M6.
+
+Every signal pin and the clock pin lie on the south edge on M5, evenly
+spaced, in interface order: the lookup bus left of the clock, which stands
+at the centre, and the reset, result, update, update response, status and
+scan ports right of it. The pins cross the T1 row above the macros, which
+block M1 to M4 only.
+
+Top
+~~~
+
+The eight partitions stand in two rows of four with 12 um channels between
+columns, the south row mirrored (``MX``) so that both rows turn their pin
+edges to a 32 um spine between them. With 10 um from each outer edge the top
+is 4 x 171.99 + 3 x 12 + 2 x 10 = 743.96 um wide, and two partition heights
+plus the spine and the edge margins give about 372 um, a ratio of 2:1. Each
+column's repeater bank sits in the spine at the column centre, 10 to 30 um
+from the pin edges of both its partitions.
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, and its far end is a flop
+of the column bank. The budgets count from the mean clock arrival at the
+registers and are derived at the slow corner (SS, 0.63 V, 100 C) with
+the figures below.
+
+==================================================  ========
+Item                                                Delay
+==================================================  ========
+bank flop, clock to output (SDFHx1, RVT)            67 ps
+30 um of wire with one BUFx4 repeater               45 ps
+5% late derate on both                              6 ps
+spread of register clock arrivals about the mean    50 ps
+outside part of an input, total                     168 ps
+bank flop setup time (SDFHx1, RVT)                  42 ps
+outside part of an output (45 + 42 + 4 + 50)        141 ps
+==================================================  ========
+
+Both budgets are set to 200 ps, which leaves the partition 943 - 200 - 28 =
+715 ps from an input pin to its first register, and from a register to an
+output pin. The hold budgets are 20 ps on inputs (the fastest clock to
+output of a bank flop is well above it) and 0 ps on outputs. In shift mode
+the scan ports have 4 ns and the other ports keep their functional budgets.
+The driver of every input is ``BUFx2_ASAP7_75t_R`` and the load of every
+output 10 fF.
