@@ -240,11 +240,12 @@ table non-empty               writes the other slot and sets the
 ============================  ===========================================
 
 Updates get status 5 until both the shard seed and a current seed have been
-loaded. A current-slot load completes when every partition holds the seed,
+loaded. An update that is both malformed and early gets status 6. A current-slot load completes when every partition holds the seed,
 and updates wait for that.
 
 A rekey start is refused while a rekey runs (reason 3), without a loaded next
 seed (reason 2), or while a partition's stash reserve is in use (reason 5).
+Where several apply, the reason is the first of 3, 2 and 5 in that order.
 Otherwise the current seed becomes the old seed and the next seed the new
 one. Every partition then walks its tables and moves each entry to its
 place under the new seed. When every partition has finished its walk the
