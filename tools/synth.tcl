@@ -15,6 +15,13 @@ set_thread_count $threads
 read_liberty [read_list $kit/lib_ss.list]
 read_lef [read_list $kit/lef.list]
 
+# hardened blocks by their views
+set blocks [expr {[info exists env(SYNTH_BLOCKS)] ? $env(SYNTH_BLOCKS) : {}}]
+foreach block $blocks {
+  read_liberty $env(SYNTH_VIEWS)/${block}_ss.lib
+  read_lef $env(SYNTH_VIEWS)/$block.lef
+}
+
 # cells kept out of the netlist
 # DFFHQx4 has no scan twin and the level-sensitive and falling-edge cells would not scan. LVT is held
 # back for the clock gates that the RTL instantiates, and SLVT is freed only by SYNTH_VT.
@@ -25,7 +32,8 @@ if {[lsearch $env(SYNTH_VT) SLVT] < 0} {
 set_dont_use $barred
 
 # sources
-read_rtl -top $top -ignore_assertions [read_list $env(SYNTH_FILES)]
+set boxes [concat {*}[lmap block $blocks { list -blackbox $block }]]
+read_rtl -top $top -ignore_assertions {*}$boxes [read_list $env(SYNTH_FILES)]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros

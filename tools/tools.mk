@@ -3,10 +3,12 @@ PNR := laypnr -no_splash -threads $(THREADS) -exit
 EQUIV := eqcheck
 SIM := poppy
 
-# synthesis of one level: $(1) level, $(2) file list, $(3) SDC, $(4) output folder, $(5) Vt set
+# synthesis of one level: $(1) level, $(2) file list, $(3) SDC, $(4) output folder, $(5) Vt set,
+# $(6) hardened blocks, whose views lie in $(7)
 define synthesize
 	mkdir -p $(4)
 	SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_VT="$(5)" \
+	  SYNTH_BLOCKS="$(6)" SYNTH_VIEWS=$(7) \
 	  $(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042|^cells|^registers|^area' $(4)/synth.log
 endef
