@@ -129,3 +129,34 @@ early-top: build/sess_top/synth/netlist.v
 	signoff run signoff/sess_top.toml --early $< --out build/early/sess_top
 
 early: early-part early-top
+
+# views of the placed partition for the top
+$(PART)/views.sdc: constraints/sess_part.func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(PART)/views/sess_part_%.lib: $(PART)/detail_place.odb $(PART)/views.sdc flow/views.tcl
+	CORNER=$* $(call layout_stage,sess_part,flow/views.tcl)
+
+views-part: $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib
+
+# top
+
+TOP_RTL ?= rtl/sess_pkg.sv $(filter-out rtl/sess_pkg.sv,$(wildcard rtl/*.sv))
+TOP := build/sess_top
+
+$(TOP)/files.list: $(TOP_RTL) FORCE
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(TOP)/synth/netlist.v: $(TOP)/files.list constraints/sess_top.func.sdc tools/synth.tcl views-part
+	rm -rf $(@D)
+	$(call synthesize,sess_top,$<,constraints/sess_top.func.sdc,$(@D),RVT,sess_part,$(PART)/views)
+
+synth-top: $(TOP)/synth/netlist.v
+place-top: $(TOP)/detail_place.odb
+timing-top: $(TOP)/detail_place.timing.rpt
+picture-top: $(TOP)/detail_place.png
+
+top: timing-top picture-top

@@ -44,11 +44,16 @@ set_input_delay {*}$slow_outside -min 20 [get_ports {upd_valid upd_data*}]
 set_output_delay {*}$slow_outside -max 940 [get_ports {upd_ready upd_rsp_*}]
 set_output_delay {*}$slow_outside -min 0 [get_ports {upd_ready upd_rsp_*}]
 
-# scan ports, held still in functional mode
-set_input_delay {*}$core_outside -max 425 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 380 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# scan ports, west and east edges, bit 17 on the slow-path clock
+# They carry no data while scan_en is low, so their budget only keeps the chain ends short at speed.
+set_input_delay {*}$core_outside -max 100 [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]}]
+set_input_delay {*}$core_outside -min 0 [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]}]
+set_output_delay {*}$core_outside -max 100 [get_ports -regexp {scan_out\[([0-9]|1[0-6])\]}]
+set_output_delay {*}$core_outside -min 0 [get_ports -regexp {scan_out\[([0-9]|1[0-6])\]}]
+set_input_delay {*}$slow_outside -max 100 [get_ports {scan_in[17]}]
+set_input_delay {*}$slow_outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$slow_outside -max 100 [get_ports {scan_out[17]}]
+set_output_delay {*}$slow_outside -min 0 [get_ports {scan_out[17]}]
 
 # The resets are asserted asynchronously and released through each domain's own synchronizer, so their
 # pins are bounded to one core period instead of being timed against a clock.

@@ -16,8 +16,6 @@ foreach lef [glob -nocomplain build/sess_part/views/sess_part.lef] {
 }
 read_def $out/detail_place.def
 
-# layout picture without routing, supplies dimmed
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $out/detail_place.png
+# layout picture without supplies
+save_image -resolution 0.2 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $out/detail_place.png

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set kit $::env(KIT)
 set platform $::env(PLATFORM)
 set out build/$level
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 source flow/$level.settings.tcl
 
 proc read_list {path} {
@@ -18,7 +19,7 @@ foreach lef [read_list $kit/lef.list] {
 foreach lef $extra_lefs {
   read_lef $lef
 }
-foreach lib [read_list $kit/lib_ss.list] {
+foreach lib [read_list $kit/lib_$corner.list] {
   read_liberty $lib
 }
 foreach lib $extra_libs {

@@ -1,0 +1,47 @@
+set extra_lefs {build/sess_part/views/sess_part.lef}
+set extra_libs [list build/sess_part/views/sess_part_$corner.lib]
+
+# synthesis
+set sdc_func constraints/sess_top.func.sdc
+set sdc_shift constraints/sess_top.shift.sdc
+
+# floorplan
+set site asap7sc7p5t
+set edge_space 10.0
+set column_channel 12.0
+set spine 32.0
+set partition_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# column, row of each partition; the north row faces the spine with its pin edge as drawn, the south row mirrored
+set partition_places {
+  u_part0 {0 north} u_part1 {0 south} u_part2 {1 north} u_part3 {1 south}
+  u_part4 {2 north} u_part5 {2 south} u_part6 {3 north} u_part7 {3 south}
+}
+set vertical_pin_layer M7
+set horizontal_pin_layer M6
+
+# floorplan targets
+set utilization_range_min 0.0
+set utilization_range_max 1.0
+set pin_layers {M6 M7}
+set pin_sides {req_* north rsp_* north core_clk north core_rst_n north upd_* south slow_clk south slow_rst_n south
+  scan_in* west scan_en west test_mode west scan_out* east}
+set centred_pins {core_clk slow_clk}
+set limit_top_layer M7
+
+# power grid
+set rail_width 0.018
+set m7_strap {0.544 0.544 10.8}
+set mesh_strap {1.6 1.6 40.0}
+
+# placement and routing
+set min_routing_layer M2
+set max_routing_layer M7
+set placement_density 0.5
+set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
+
+# scan
+set scan_exclude {\.stage\[[0-9]+\]}
+set scan_chains {{core_clk scan_in[16] scan_out[16]} {slow_clk scan_in[17] scan_out[17]}}
+set scan_strip 10.8

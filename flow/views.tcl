@@ -1,0 +1,14 @@
+source flow/setup.tcl
+read_db $out/detail_place.odb
+
+# The Liberty view of one corner is written in a session of its own, from constraints without driving
+# cells, because a driver on the clock port would count into every arc and several corners loaded at
+# once give every view the slow clock to output.
+read_sdc $out/views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+file mkdir $out/views
+write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+}
