@@ -10,7 +10,8 @@ export KIT THREADS PLATFORM
 include tools/tools.mk
 
 .PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
-	early early-part early-top check-floorplan check-withdrawn synth-top place-top views-part
+	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
+	timing-top picture-top views-part
 
 all: part top
 
@@ -160,3 +161,6 @@ timing-top: $(TOP)/detail_place.timing.rpt
 picture-top: $(TOP)/detail_place.png
 
 top: timing-top picture-top
+
+check-floorplan-top: $(TOP)/scan_stitch.odb
+	LEVEL=sess_top DEF=$(TOP)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -46,10 +46,12 @@ set_output_delay {*}$slow_outside -min 0 [get_ports {upd_ready upd_rsp_*}]
 
 # scan ports, west and east edges, bit 17 on the slow-path clock
 # They carry no data while scan_en is low, so their budget only keeps the chain ends short at speed.
-set_input_delay {*}$core_outside -max 100 [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]}]
-set_input_delay {*}$core_outside -min 0 [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]}]
-set_output_delay {*}$core_outside -max 100 [get_ports -regexp {scan_out\[([0-9]|1[0-6])\]}]
-set_output_delay {*}$core_outside -min 0 [get_ports -regexp {scan_out\[([0-9]|1[0-6])\]}]
+set core_scan_in [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} { format {scan_in[%d]} $bit }]
+set core_scan_out [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} { format {scan_out[%d]} $bit }]
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$slow_outside -max 100 [get_ports {scan_in[17]}]
 set_input_delay {*}$slow_outside -min 0 [get_ports {scan_in[17]}]
 set_output_delay {*}$slow_outside -max 100 [get_ports {scan_out[17]}]

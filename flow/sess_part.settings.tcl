@@ -42,4 +42,4 @@ set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
 set scan_chains {{core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out[1]}}
 set scan_strip 10.8
 # the synchronizer wrappers name their flops stage, and those stay plain
-set scan_exclude {\.stage\[[0-9]+\]}
+set scan_exclude {\.stage\\?\[[0-9]+\\?\]}

@@ -37,7 +37,7 @@ set spine_y [expr {$south_y + $part_height + $spine / 2}]
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $partition_halo -halo_width_y $partition_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
 # Request and response pins sit on the north edge over the two centre columns, the update pins on the
@@ -101,7 +101,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -macro -name partitions -cells sess_part -halo "$partition_halo $partition_halo"
+define_pdn_grid -macro -name partitions -cells sess_part -halo "$macro_halo $macro_halo"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 

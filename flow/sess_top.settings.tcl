@@ -10,13 +10,13 @@ set site asap7sc7p5t
 set edge_space 10.0
 set column_channel 12.0
 set spine 32.0
-set partition_halo 1.0
+set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-# column, row of each partition; the north row faces the spine with its pin edge as drawn, the south row mirrored
+# column and row of each partition, as the column banks serve them
 set partition_places {
-  u_part0 {0 north} u_part1 {0 south} u_part2 {1 north} u_part3 {1 south}
-  u_part4 {2 north} u_part5 {2 south} u_part6 {3 north} u_part7 {3 south}
+  u_part0 {0 north} u_part1 {1 north} u_part2 {2 north} u_part3 {3 north}
+  u_part4 {0 south} u_part5 {1 south} u_part6 {2 south} u_part7 {3 south}
 }
 set vertical_pin_layer M7
 set horizontal_pin_layer M6
@@ -42,6 +42,6 @@ set placement_density 0.5
 set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
 
 # scan
-set scan_exclude {\.stage\[[0-9]+\]}
+set scan_exclude {\.stage\\?\[[0-9]+\\?\]}
 set scan_chains {{core_clk scan_in[16] scan_out[16]} {slow_clk scan_in[17] scan_out[17]}}
 set scan_strip 10.8

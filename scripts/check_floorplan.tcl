@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set corner ss
 source flow/$level.settings.tcl
 set channel [open $::env(KIT)/lef.list]
 foreach lef [split [string trim [read $channel]] \n] {
