@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
-	timing-top picture-top views-part
+	timing-top picture-top views-part FORCE
 
 all: part top
 
@@ -142,7 +142,7 @@ views-part: $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART
 
 # top
 
-TOP_RTL ?= rtl/sess_pkg.sv $(filter-out rtl/sess_pkg.sv,$(wildcard rtl/*.sv))
+TOP_RTL ?= rtl/sess_pkg.sv $(filter-out rtl/sess_pkg.sv rtl/sess_part_%,$(wildcard rtl/*.sv))
 TOP := build/sess_top
 
 $(TOP)/files.list: $(TOP_RTL) FORCE

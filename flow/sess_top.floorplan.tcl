@@ -12,15 +12,15 @@ set part_width [expr {[$partition getWidth] / double($dbu)}]
 set part_height [expr {[$partition getHeight] / double($dbu)}]
 set site_width 0.054
 set row_height 0.270
-set width [expr {ceil((4 * $part_width + 3 * $column_channel + 2 * $edge_space) / $site_width) * $site_width}]
-set height [expr {ceil((2 * $part_height + $spine + 2 * $edge_space) / $row_height) * $row_height}]
+set width [expr {ceil((4 * $part_width + 3 * $column_channel + 2 * $edge_space_x) / $site_width) * $site_width}]
+set height [expr {ceil((2 * $part_height + $spine + 2 * $edge_space_y) / $row_height) * $row_height}]
 puts "outline: $width x $height um"
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
 source $platform/openRoad/make_tracks.tcl
 
 # partitions in two rows of four
 # The south row is mirrored about x, so both rows turn their pin edge to the spine.
-set south_y [expr {round($edge_space / $row_height) * $row_height}]
+set south_y [expr {round($edge_space_y / $row_height) * $row_height}]
 set north_y [expr {$south_y + $part_height + $spine}]
 set left_x [expr {($width - 4 * $part_width - 3 * $column_channel) / 2}]
 foreach {name place} $partition_places {

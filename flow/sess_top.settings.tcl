@@ -7,7 +7,8 @@ set sdc_shift constraints/sess_top.shift.sdc
 
 # floorplan
 set site asap7sc7p5t
-set edge_space 10.0
+set edge_space_x 10.0
+set edge_space_y 7.0
 set column_channel 12.0
 set spine 32.0
 set macro_halo 1.0
