@@ -8,14 +8,17 @@ proc read_list {path} {
   return $words
 }
 
+set corner ss
+source flow/$level.settings.tcl
+
 foreach lef [read_list $::env(KIT)/lef.list] {
   read_lef $lef
 }
-foreach lef [glob -nocomplain build/sess_part/views/sess_part.lef] {
-  if {$level ne "sess_part"} { read_lef $lef }
+foreach lef $extra_lefs {
+  read_lef $lef
 }
 read_def $out/detail_place.def
 
 # layout picture without supplies
-save_image -resolution 0.2 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+save_image -resolution $picture_resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $out/detail_place.png

@@ -43,3 +43,6 @@ set scan_chains {{core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out
 set scan_strip 10.8
 # the synchronizer wrappers name their flops stage, and those stay plain
 set scan_exclude {\.stage\\?\[[0-9]+\\?\]}
+
+# pictures
+set picture_resolution 0.2

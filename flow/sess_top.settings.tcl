@@ -46,3 +46,6 @@ set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
 set scan_exclude {\.stage\\?\[[0-9]+\\?\]}
 set scan_chains {{core_clk scan_in[16] scan_out[16]} {slow_clk scan_in[17] scan_out[17]}}
 set scan_strip 10.8
+
+# pictures
+set picture_resolution 0.25

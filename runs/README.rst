@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the
+slow corner (SS) in functional mode, after detailed placement with ideal
+clocks, 5% OCV, 10% on the memories and 28 ps of setup uncertainty. Hold is
+the worst hold slack at SS with ideal clocks. Overflow is that of global
+placement. Area is the core area.
+
+=======  =========  ======================  ========  ========  ========  ========  ==========  ============
+Run      Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC         Area (um2)
+=======  =========  ======================  ========  ========  ========  ========  ==========  ============
+part_01  sess_part  detailed placement      +46.3     0         +25.9     0.0995    not routed  28,048
+top_01   sess_top   detailed placement      -181.6    -189.7    +16.4     0.0993    not routed  277,018
+=======  =========  ======================  ========  ========  ========  ========  ==========  ============
+
+The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
+placed level.
