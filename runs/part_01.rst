@@ -24,7 +24,8 @@ worst setup endpoint                          ``u_engine.entry_count[10]``
 Synthesis estimated the clock missed by 9 ps with RVT alone. Placement
 repair freed SLVT on 1,201 cells and closed setup with 46 ps to spare.
 
-The flow checks failed at first on every swapped scan flop::
+The flow checks failed at first, while the flow was brought up, on every
+swapped scan flop::
 
     FAIL supply pin ur_tag\[0\]$_DFF_P_/VSS is not connected
     FAIL supply VDD: PSM-0069
@@ -35,12 +36,12 @@ when they run again. The swap and the repair step now end with
 unconstrained endpoints (the open scan inputs), so CI runs them on the
 stitched database.
 
-==============================================  ========  ========
-Check                                           Before    After
-==============================================  ========  ========
-unconnected supply pins at global placement     5,076     0
-unconstrained endpoints, stitched database      0         0
-==============================================  ========  ========
+==============================================  ==================  ========
+Check                                           Before              After
+==============================================  ==================  ========
+unconnected supply pins at global placement     2 per scan flop     0
+unconstrained endpoints at global placement     one per scan flop   0
+==============================================  ==================  ========
 
 The placement leaves the way channels almost empty: the capture flops and
 compares gather in the band between the rows. No fence holds them in their
