@@ -45,6 +45,7 @@ unconstrained endpoints at global placement     one per scan flop   0
 
 The placement leaves the way channels almost empty: the capture flops and
 compares gather in the band between the rows. No fence holds them in their
-channel yet. Not run: clock tree, routing, hold at FF, shift-mode timing in
-the flow, IR drop, and the equivalence check of this netlist, because the
-engine source was being rewritten when it was due.
+channel yet. The stitched netlist after global placement was proved equal to the RTL
+with ``scan_en`` held low and the scan outputs removed from both sides
+(``make equivalence-part``, a few seconds). Not run: clock tree, routing,
+hold at FF, shift-mode timing in the flow and IR drop.
