@@ -151,6 +151,125 @@ each free result queue entry. Seed loads into a slot, the rekey start and
 the flip go to all eight partitions and need a credit from each. The merge
 takes the result at the head of the order queue as soon as it is there.
 
+Partition datapath
+------------------
+
+The lookup bus is registered at the partition input (edge 3). An operation
+that cannot take its slot at once waits in the lookup queue, which holds
+eight operations and is bypassed when it is empty. The top never has more
+than eight operations without a result in one partition, so the queue
+cannot overflow, and an assertion in the queue checks this in simulation.
+
+Slot arbiter
+~~~~~~~~~~~~
+
+In every cycle the 16 macros serve at most one user, chosen in this order:
+
+1. the table clear after reset,
+2. the second read of a dual lookup,
+3. the engine, once it has waited 8 cycles,
+4. the lookup at the head of the queue,
+5. the engine.
+
+The engine's wait counts the cycles in which it requests and is not
+granted, and restarts at each grant, so it never waits more than 8 cycles
+in a row. A dual lookup reads its primary (old) buckets and then its
+secondary (new) buckets in the next cycle, and nothing can come between the
+two reads. A dual lookup therefore does not start when the engine has
+already waited 7 cycles, and the engine takes that cycle instead.
+
+Status, seed, rekey start and flip operations need no SRAM cycle. They
+leave the queue as soon as they reach its head and no second read is
+pending, and the engine can use the SRAMs in the same cycle. Their results
+pass through the same pipeline stages as a lookup, so every result leaves
+in operation order.
+
+==================  ============================  ===========
+Operation           SRAM reads (edge)             Result edge
+==================  ============================  ===========
+lookup              4                             6
+dual lookup         4 (primary), 5 (secondary)    7
+control operation   none                          6
+==================  ============================  ===========
+
+These are the edges of an operation that finds the queue empty and the
+slot free. Each cycle that it waits in the queue moves all of them one
+edge later.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read granted in cycle X has its address sampled at the end of X. The
+entry of every way is captured beside its macro pair at the end of X+1,
+and in X+2 each channel compares the captured key with the key of that
+read. A way matches when its handle is non-zero and its key bits equal the
+key. The result register is loaded at the end of X+2, so an engine read
+returns its flags and the two selected entries in cycle X+3. A write
+granted in X is in the array at the end of X, so a read granted in X+1
+sees it. An engine write enables only the two macros of the addressed way.
+
+The key of a read is registered at the end of X and again at the end of
+X+1, in three copies: one beside each macro row and one beside the stash.
+The read data is captured only in the cycle after a read, because the macro
+output is undefined after a cycle without one.
+
+Hit select
+~~~~~~~~~~
+
+A lookup hits when a way of its last read, a way of its first read (dual
+lookups), or a valid stash entry holds its key. The handle of the result is
+the OR of the handles of every matching place, because every copy of a key
+holds the same handle while the engine moves it. The stash is compared in
+the compare cycle of the last read (two cycles after that read), with the
+valid flags and entries that the engine presents in that cycle. This is why
+the engine frees a stash entry no earlier than three cycles after the table
+write that replaced it.
+
+=================  ===================================================
+Operation          ``rs_data``
+=================  ===================================================
+lookup, hit        code 1, handle in bits 15:0, all other bits 0
+lookup, miss       all bits 0
+status             code 4, partition status word in bits 27:0
+seed, rekey, flip  code 2, all other bits 0
+=================  ===================================================
+
+The partition status word is taken from the engine in the compare cycle of
+the status operation, two cycles after it leaves the queue. A status read
+behind a rekey start or flip therefore sees the cursor and walk done flag
+that the start or flip has set.
+
+Seeds and rekey state
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition holds two seed slots, the current slot pointer and a rekey
+flag. They change when the operation leaves the lookup queue, and the
+engine sees the change from the next cycle.
+
+===========  ============================================================
+Operation    Effect
+===========  ============================================================
+seed         writes ``lk_data`` into slot ``lk_index[0]``
+rekey start  sets the rekey flag, and pulses ``rekey_start`` to the engine
+flip         clears the rekey flag, flips the pointer, and pulses ``flip``
+===========  ============================================================
+
+Outside a rekey the engine places and finds entries with the seed of the
+current slot. During a rekey it places with the other slot and finds
+unmoved entries with the current one. The pointer and the flag reset to 0
+and the seed slots are not reset.
+
+Table clear and status outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the partition writes zero into rows 0 to 255 of all 16 macros,
+one row per cycle, and ``st_ready`` rises in the cycle after the last row
+and stays high until the next reset. Nothing else reaches the SRAMs before
+that, and operations that arrive in the meantime wait in the queue.
+``st_walk_done``, ``st_mover_fail`` and ``st_reserve_used`` are the
+engine's flags registered once. ``scan_out`` is driven low in the RTL,
+because the chains are stitched in the flow.
+
 Capacity
 --------
 
