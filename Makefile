@@ -109,7 +109,8 @@ part: timing-part picture-part
 # continuous integration: the partition through global placement, its checks and its equivalence
 ci-part: $(PART)/checks.ok equivalence-part check-withdrawn check-floorplan
 
-ci: ci-part early
+ci:
+	scripts/ci.sh
 
 FORCE:
 
