@@ -289,8 +289,8 @@ Resets
 Each reset is asynchronous at its pin and is released inside the block on
 the second edge of its own clock.
 
-``core_rst_n`` resets every core-side register, the seeds, the rekey state
-and the update path. After release the block clears every SRAM row (256
+``core_rst_n`` resets the core-side control state, the rekey state and the
+update path, and leaves no seed loaded. After release the block clears every SRAM row (256
 cycles, all macros together). ``req_ready`` is low from the first core edge
 of the reset until the clear has finished. Requests in flight are lost
 without a response, and no response appears while the reset is low.

@@ -141,8 +141,11 @@ Edge   Register                                                        Level
 
 During a rekey a lookup reads its primary (old) buckets at edge 4 and its
 secondary (new) buckets at edge 5, and its result leaves the partition one
-cycle later. The stash compare of a lookup uses the stash as it stood when
-the lookup's last SRAM read took place.
+cycle later. The stash compare of a lookup uses the stash as it stands in the
+lookup's compare cycle, two cycles after its last SRAM read. An entry that
+leaves the stash for a table is therefore freed no earlier than three cycles
+after its table write, and an entry that enters the stash is written there
+before its table copy is cleared.
 
 The top keeps the target of every issued operation in an order queue and
 holds up to eight results of each partition in that partition's result
