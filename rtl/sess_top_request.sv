@@ -46,6 +46,7 @@ module sess_top_request
   localparam int KIND_BLOCK_STATUS = 5;
   localparam int KIND_BAD = 6;
 
+  logic         ready_flop;
   logic         accept;
   logic         skid_push;
   logic         skid_pop;
@@ -129,13 +130,17 @@ module sess_top_request
     .count     (skid_count)
   );
 
+  // A reset pulse shorter than a cycle leaves the flop high at the next
+  // edge, so the synchronized reset also masks the port.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      req_ready <= 1'b0;
+      ready_flop <= 1'b0;
     end else begin
-      req_ready <= (&part_ready) & (skid_count_next != 2'd2);
+      ready_flop <= (&part_ready) & (skid_count_next != 2'd2);
     end
   end
+
+  assign req_ready = ready_flop & core_reset_n;
 
   // input register
   assign s0_fill = (skid_count != 2'd0) | accept;
