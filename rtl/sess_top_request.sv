@@ -358,8 +358,9 @@ module sess_top_request
   assign rekey_accept = s1_take & s1_kind[KIND_REKEY] & s1_broadcast;
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
-    logic slot_clk;
-    logic slot_load;
+    logic         slot_clk;
+    logic         slot_load;
+    logic [127:0] slot_value;
 
     assign slot_load = seed_accept & (write_slot == 1'(slot));
 
@@ -372,11 +373,13 @@ module sess_top_request
 
     always_ff @(posedge slot_clk) begin
       if (!core_reset_n) begin
-        slot_seed[slot] <= '0;
+        slot_value <= '0;
       end else begin
-        slot_seed[slot] <= s1_payload;
+        slot_value <= s1_payload;
       end
     end
+
+    assign slot_seed[slot] = slot_value;
   end
 
   logic shard_clk;
