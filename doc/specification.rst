@@ -339,6 +339,114 @@ it never changes a register inside its setup window. Both sides of the
 update path are held until each has seen the other leave reset, and
 ``upd_ready`` rises only after that.
 
+Update path and its resets
+--------------------------
+
+An update is written by ``upd_valid`` and ``upd_ready`` into an update
+queue of four entries, which carries it from the slow clock to the core
+clock. Its pointers are Gray-coded and each pointer bit crosses through
+``sync_bit``. On the core side the update is held in an update register
+with its shard, then sent from a dispatch register to its partition. The
+partition's response waits in a buffer of its own, and a round robin moves
+the buffered responses into a response queue of eight entries back to the
+slow clock, where ``upd_rsp_valid`` and ``upd_rsp_data`` are driven.
+
+=====================  ==========  ===================================================
+Register or queue      Clock       Contents
+=====================  ==========  ===================================================
+update queue           slow, core  4 update words of 136 bits
+update register        core        one update word and its shard
+dispatch register      core        one update, with ``up_valid`` of its partition
+response buffers       core        one response of each partition (status, tag, epoch)
+local answer           core        one status 5 or 6 answer
+response queue         core, slow  8 words of tag, status and partition
+response output        slow        ``upd_rsp_valid`` and ``upd_rsp_data``
+=====================  ==========  ===================================================
+
+Dispatch
+~~~~~~~~
+
+The update register is checked in this order:
+
+1. A reserved operation or an insert with handle 0 is answered with status
+   6 at once.
+2. While a current-slot seed load is in flight, the update waits until all
+   eight partitions have returned its result.
+3. Without a loaded shard seed and current seed, the update is answered
+   with status 5.
+4. Otherwise the update is sent to the partition given by bits 2:0 of its
+   hash under the shard seed, as soon as the dispatch register is free.
+
+The dispatch register holds ``up_valid`` of one partition until that
+partition's ``up_ready`` is high, so updates leave in acceptance order and
+an update for a busy partition holds back the updates behind it. The first
+update sent marks the table non-empty. While the request path holds a seed
+load in its hash stage, and in the cycle after, nothing is sent. The shard
+of a waiting update is hashed again in every cycle, so it always follows
+the shard seed that the request path has written.
+
+Each update carries the update path's reset epoch (``up_epoch``, 2 bits).
+The epoch resets with the core reset and advances at each update-path reset
+that the slow reset starts. A partition response whose epoch differs from
+the current one is dropped, so a response of an update started before a
+slow reset never follows the reset. This holds while fewer than four slow
+resets pass during one update.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+The two sides exchange these registers, each through a two-flop
+synchronizer on the other side:
+
+==================  =====  ========================================================
+Register            Clock  Meaning
+==================  =====  ========================================================
+``core_request``    core   set by the core reset, cleared once ``core_ack`` is high
+``core_ack``        core   the slow hold, as seen by the core side
+``core_ready``      core   core side running and the SRAM clear finished
+``slow_hold``       slow   slow side held, waiting for ``core_ack``
+``releasing``       slow   slow side held, waiting for ``core_ack`` to fall
+==================  =====  ========================================================
+
+The synchronized core reset itself also crosses to the slow side. The slow
+side runs the handshake in three states:
+
+1. Run. The slow side enters hold at its own reset, or when it sees the
+   core reset or ``core_request``.
+2. Hold. ``slow_hold`` is high. Once ``core_ack`` is seen, the slow
+   pointers of both queues are cleared and the slow side moves to release.
+3. Release. The slow side waits until ``core_ack`` is seen low, and then
+   runs.
+
+The core side is held while its reset, ``core_request``, ``core_ack`` or
+the synchronized ``slow_hold`` is high. It clears its pointers of both
+queues while ``core_ack`` is high, which is only the case while the slow
+side is in hold or release. A pointer is therefore cleared only while the
+side that reads it is held and, because each side stays held for at least
+two of its edges after the other side's clear, no synchronizer ever passes
+a pointer that jumps by more than one step. While held, the core side
+sends nothing, answers nothing and drops every partition response it takes.
+
+A reset pulse of either domain that is shorter than a cycle is stretched by
+the handshake. ``reset_sync`` holds its output for at least two edges,
+``core_request`` then stays high until the slow side has acknowledged it
+through its hold, and the slow side stays in hold until the core side has
+acknowledged it. Neither register depends on the other in a loop, so the
+handshake always ends.
+
+``upd_ready`` comes from a slow flop that is high only in the run state,
+with ``core_ready`` seen, no core reset or ``core_request`` seen and room in
+the update queue. It is masked with the synchronized slow reset, so it is
+low while ``slow_rst_n`` is low. It rises only after both sides have
+released and the SRAM clear has finished. ``upd_rsp_valid`` is masked in
+the same way and stops at the same time as ``upd_ready`` after a core reset,
+within three slow edges. A response shown in those edges belongs to an
+update that had finished before the reset.
+
+Updates that the core side takes from the update queue before it sees
+``slow_hold`` can still be sent to a partition. They run, and their
+responses are dropped by the epoch.
+
 Floorplan and budgets
 ---------------------
 
