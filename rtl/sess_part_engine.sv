@@ -1,0 +1,1317 @@
+module sess_part_engine #(
+  parameter int STASH_DEPTH = 8,
+  parameter int PATH_DEPTH = 128
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       up_valid,
+  output logic                       up_ready,
+  input  logic                       up_delete,
+  input  logic [3:0]                 up_tag,
+  input  logic [1:0]                 up_epoch,
+  input  logic [127:0]               up_entry,
+  output logic                       ur_valid,
+  input  logic                       ur_ready,
+  output logic [3:0]                 ur_status,
+  output logic [3:0]                 ur_tag,
+  output logic [1:0]                 ur_epoch,
+  input  logic                       table_ready,
+  input  logic                       rekey_active,
+  input  logic [127:0]               seed_place,
+  input  logic [127:0]               seed_old,
+  input  logic                       rekey_start,
+  input  logic                       flip,
+  output logic                       eng_req,
+  input  logic                       eng_gnt,
+  output logic                       eng_write,
+  output logic [7:0]                 eng_index0,
+  output logic [7:0]                 eng_index1,
+  output logic                       eng_write_table,
+  output logic [1:0]                 eng_write_way,
+  output logic [127:0]               eng_write_entry,
+  output logic [1:0]                 eng_read_way0,
+  output logic [1:0]                 eng_read_way1,
+  output logic [111:0]               eng_key,
+  input  logic                       eng_result_valid,
+  input  logic [7:0]                 eng_result_empty,
+  input  logic [7:0]                 eng_result_match,
+  input  logic [127:0]               eng_result_entry0,
+  input  logic [127:0]               eng_result_entry1,
+  output logic [STASH_DEPTH-1:0]     stash_valid,
+  output logic [STASH_DEPTH*128-1:0] stash_entries,
+  output logic [11:0]                entry_count,
+  output logic [4:0]                 stash_count,
+  output logic [7:0]                 cursor,
+  output logic                       walk_done,
+  output logic                       mover_fail,
+  output logic                       reserve_used
+);
+
+  import sess_pkg::*;
+
+  localparam int STASH_BITS = $clog2(STASH_DEPTH);
+  localparam int LENGTH_BITS = $clog2(PATH_DEPTH + 1);
+  localparam int KEPT = 4;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_KEY_HASH,
+    S_PROBE_CMD,
+    S_OLD_CMD,
+    S_PROBE_WAIT,
+    S_SEARCH_NEXT,
+    S_SEARCH_CMD,
+    S_SEARCH_WAIT,
+    S_EXEC_READ,
+    S_EXEC_WAIT,
+    S_CLEAR,
+    S_STASH_FREE,
+    S_HOST_END,
+    S_MOVE_START,
+    S_RETRY_PICK
+  } state_t;
+
+  typedef enum logic [1:0] {
+    KIND_INSERT,
+    KIND_DELETE,
+    KIND_MOVE,
+    KIND_RETRY
+  } kind_t;
+
+  typedef enum logic [1:0] {
+    READ_PROBE,
+    READ_OLD,
+    READ_SCAN,
+    READ_PATH
+  } read_t;
+
+  typedef enum logic [1:0] {
+    SCAN_EMPTY,
+    SCAN_BUSY,
+    SCAN_HASHED,
+    SCAN_READY
+  } scan_t;
+
+  function automatic logic [1:0] lowest_way(input logic [3:0] mask);
+    logic [1:0] way;
+    way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (mask[w]) begin
+        way = 2'(w);
+      end
+    end
+    return way;
+  endfunction
+
+  function automatic logic [3:0] way_mask(input logic [1:0] way);
+    return 4'b0001 << way;
+  endfunction
+
+  state_t state;
+  state_t state_next;
+
+  // operation registers
+  kind_t                  op_kind;
+  logic [127:0]           op_entry;
+  logic [3:0]             op_tag;
+  logic [1:0]             op_epoch;
+  logic                   op_dual;
+  logic [3:0]             op_status;
+  logic [15:0]            place_bucket;
+  logic [15:0]            old_bucket;
+  logic [15:0]            hash_q;
+  logic [7:0]             probe_empty;
+  logic [7:0]             probe_match;
+  logic [1:0]             probe_way;
+  logic                   probe_way_ok;
+  logic [STASH_DEPTH-1:0] stash_hit_q;
+  logic                   source_table;
+  logic [1:0]             source_way;
+
+  // cuckoo path
+  logic [LENGTH_BITS-1:0] path_length;
+  logic                   path_top_table;
+  logic [7:0]             path_top_bucket;
+  logic [1:0]             path_top_way;
+  logic                   end_table;
+  logic [7:0]             end_bucket;
+  logic [1:0]             end_way;
+  logic                   search_table;
+  logic [7:0]             search_bucket;
+  logic [1:0]             search_way;
+  logic                   search_way_ok;
+  logic [1:0]             victim_counter;
+
+  // command register
+  logic                   cmd_valid;
+  logic                   cmd_write;
+  logic                   cmd_clear;
+  logic                   cmd_table;
+  logic [7:0]             cmd_index0;
+  logic [7:0]             cmd_index1;
+  logic [1:0]             cmd_way;
+  logic [1:0]             cmd_read_way0;
+  logic [1:0]             cmd_read_way1;
+  read_t                  cmd_read_kind;
+  logic                   cmd_generation;
+  logic [127:0]           cmd_entry;
+
+  // reads in flight
+  logic [2:0]             tag_valid;
+  read_t                  tag_kind [3];
+  logic [2:0]             tag_generation;
+
+  // mover
+  scan_t                  scan_state;
+  logic                   scan_dirty;
+  logic                   scan_generation;
+  logic [1:0]             scan_way0;
+  logic [1:0]             scan_way1;
+  logic                   scan_way0_ok;
+  logic                   scan_way1_ok;
+  logic                   scan_table;
+  logic [1:0]             scan_way;
+  logic [127:0]           scan_entry;
+  logic [15:0]            scan_place;
+  logic [3:0]             done0;
+  logic [3:0]             done1;
+  logic                   walk_active;
+  logic                   walk_final;
+  logic                   paused;
+
+  // stash retry
+  logic                   retry_pending;
+  logic                   retry_resume;
+  logic [STASH_BITS:0]    retry_index;
+  logic [STASH_BITS-1:0]  retry_slot;
+  logic [1:0]             free_delay;
+
+  logic                   up_ready_q;
+
+  // stash
+  logic                   stash_write;
+  logic [STASH_BITS-1:0]  stash_write_index;
+  logic                   stash_free;
+  logic [STASH_BITS-1:0]  stash_free_index;
+  logic [STASH_DEPTH-1:0] stash_hit;
+  logic [STASH_BITS-1:0]  stash_free_slot;
+
+  sess_part_stash #(
+    .DEPTH (STASH_DEPTH)
+  ) u_stash (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .write       (stash_write),
+    .write_index (stash_write_index),
+    .write_entry (op_entry),
+    .free        (stash_free),
+    .free_index  (stash_free_index),
+    .key         (op_entry[127:16]),
+    .hit         (stash_hit),
+    .valid       (stash_valid),
+    .entries     (stash_entries),
+    .count       (stash_count),
+    .free_slot   (stash_free_slot)
+  );
+
+  assign reserve_used = stash_count > 5'(STASH_DEPTH - 2);
+
+  // read results
+  logic   result_valid;
+  read_t  result_kind;
+  logic   probe_result;
+  logic   old_result;
+  logic   path_result;
+  logic   scan_result;
+
+  assign result_valid = eng_result_valid && tag_valid[2];
+  assign result_kind = tag_kind[2];
+  assign probe_result = result_valid && result_kind == READ_PROBE;
+  assign old_result = result_valid && result_kind == READ_OLD;
+  assign path_result = result_valid && result_kind == READ_PATH;
+  assign scan_result = result_valid && result_kind == READ_SCAN && tag_generation[2] == scan_generation
+                       && scan_state == SCAN_BUSY;
+
+  logic cmd_free;
+  logic granted;
+
+  assign cmd_free = !cmd_valid || eng_gnt;
+  assign granted = cmd_valid && eng_gnt;
+
+  // probe decision
+  logic [7:0]            place_empty;
+  logic [7:0]            place_match;
+  logic [7:0]            old_match;
+  logic                  decide;
+  logic                  found_table;
+  logic                  found_side;
+  logic [7:0]            found_bucket;
+  logic [1:0]            found_way;
+  logic                  found_stash;
+  logic [STASH_BITS-1:0] found_stash_index;
+  logic                  free_side;
+  logic                  free_any;
+  logic [1:0]            free_way;
+  logic                  stash_room;
+
+  assign place_empty = probe_result ? eng_result_empty : probe_empty;
+  assign place_match = probe_result ? eng_result_match : probe_match;
+  assign old_match = old_result ? eng_result_match : 8'h00;
+  assign decide = state == S_PROBE_WAIT && ((probe_result && !op_dual) || old_result);
+
+  always_comb begin
+    found_table = 1'b1;
+    found_side = 1'b0;
+    found_bucket = place_bucket[7:0];
+    found_way = lowest_way(place_match[3:0]);
+    if (place_match[7:4] != 4'h0 && place_match[3:0] == 4'h0) begin
+      found_side = 1'b1;
+      found_bucket = place_bucket[15:8];
+      found_way = lowest_way(place_match[7:4]);
+    end else if (place_match == 8'h00 && old_match[3:0] != 4'h0) begin
+      found_bucket = old_bucket[7:0];
+      found_way = lowest_way(old_match[3:0]);
+    end else if (place_match == 8'h00 && old_match[7:4] != 4'h0) begin
+      found_side = 1'b1;
+      found_bucket = old_bucket[15:8];
+      found_way = lowest_way(old_match[7:4]);
+    end else if (place_match == 8'h00) begin
+      found_table = 1'b0;
+    end
+
+    found_stash = stash_hit_q != '0;
+    found_stash_index = '0;
+    for (int i = STASH_DEPTH - 1; i >= 0; i--) begin
+      if (stash_hit_q[i]) begin
+        found_stash_index = STASH_BITS'(i);
+      end
+    end
+
+    free_side = place_empty[3:0] == 4'h0;
+    free_any = place_empty != 8'h00;
+    free_way = free_side ? lowest_way(place_empty[7:4]) : lowest_way(place_empty[3:0]);
+
+    if (op_kind == KIND_MOVE) begin
+      stash_room = stash_count < 5'(STASH_DEPTH);
+    end else begin
+      stash_room = stash_count < 5'(STASH_DEPTH - 2);
+    end
+  end
+
+  // path read result
+  logic [3:0]   search_empty;
+  logic [127:0] search_entry;
+
+  assign search_empty = search_table ? eng_result_empty[7:4] : eng_result_empty[3:0];
+  assign search_entry = search_table ? eng_result_entry1 : eng_result_entry0;
+
+  // mover scan
+  logic        source_busy;
+  logic [3:0]  source_mask0;
+  logic [3:0]  source_mask1;
+  logic [3:0]  open0;
+  logic [3:0]  open1;
+  logic [3:0]  result_empty0;
+  logic [3:0]  result_empty1;
+  logic        take0;
+  logic        take1;
+  logic        scan_capture;
+  logic        scan_need_move;
+  logic [15:0] scan_place_now;
+  logic        all_done;
+  logic        host_waiting;
+  logic        scan_dirty_now;
+
+  assign source_busy = op_kind == KIND_MOVE
+                       && (state == S_PROBE_WAIT || state == S_SEARCH_NEXT || state == S_SEARCH_CMD
+                           || state == S_SEARCH_WAIT || state == S_EXEC_READ || state == S_EXEC_WAIT
+                           || state == S_CLEAR);
+  assign source_mask0 = (source_busy && !source_table) ? way_mask(source_way) : 4'h0;
+  assign source_mask1 = (source_busy && source_table) ? way_mask(source_way) : 4'h0;
+  assign open0 = ~done0 & ~source_mask0;
+  assign open1 = ~done1 & ~source_mask1;
+  assign result_empty0 = eng_result_empty[3:0];
+  assign result_empty1 = eng_result_empty[7:4];
+
+  // Entries are taken in way order with T0 first, as the specification
+  // orders them, so a T1 entry waits until every T0 way is settled.
+  assign take0 = scan_way0_ok && !result_empty0[scan_way0];
+  assign take1 = !take0 && (done0 | result_empty0 | source_mask0) == 4'hF
+                 && scan_way1_ok && !result_empty1[scan_way1];
+  assign scan_capture = scan_result && !scan_dirty && (take0 || take1);
+  assign scan_need_move = (scan_table ? hash_q[15:8] : hash_q[7:0]) != cursor;
+  assign scan_place_now = scan_state == SCAN_HASHED ? hash_q : scan_place;
+  assign all_done = done0 == 4'hF && done1 == 4'hF;
+  assign host_waiting = up_valid && !ur_valid;
+  assign scan_dirty_now = granted && cmd_write && !cmd_clear && cmd_index0 == cursor;
+
+  // hash unit
+  logic [111:0] hash_key;
+  logic [127:0] hash_seed;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [16:0]  hash_value;
+  // verilator lint_on UNUSEDSIGNAL
+  logic         hash_capture;
+
+  always_comb begin
+    hash_key = op_entry[127:16];
+    hash_seed = seed_place;
+    if (probe_result) begin
+      hash_key = eng_result_entry0[127:16];
+    end else if (path_result) begin
+      hash_key = search_entry[127:16];
+    end else if (scan_result) begin
+      hash_key = take0 ? eng_result_entry0[127:16] : eng_result_entry1[127:16];
+    end else if (state == S_PROBE_CMD && op_dual) begin
+      hash_seed = seed_old;
+    end
+  end
+
+  assign hash_capture = probe_result || path_result || scan_capture;
+
+  sess_toeplitz u_hash (
+    .key  (hash_key),
+    .seed (hash_seed),
+    .hash (hash_value)
+  );
+
+  // victim choice
+  logic       victim_table;
+  logic [7:0] victim_bucket;
+  logic       victim_source;
+  logic [3:0] path_used;
+  logic [3:0] victim_used;
+  logic [1:0] victim_way;
+  logic       victim_ok;
+
+  always_comb begin
+    victim_table = 1'b0;
+    victim_bucket = place_bucket[7:0];
+    victim_source = 1'b0;
+    if (state == S_MOVE_START) begin
+      victim_bucket = scan_place_now[7:0];
+    end else if (state == S_SEARCH_NEXT) begin
+      victim_table = path_length[0];
+      victim_bucket = path_length[0] ? hash_q[15:8] : hash_q[7:0];
+      victim_source = op_kind == KIND_MOVE;
+    end
+  end
+
+  always_comb begin
+    victim_used = path_used;
+    if (victim_source && source_table == victim_table && cursor == victim_bucket) begin
+      victim_used = victim_used | way_mask(source_way);
+    end
+
+    victim_way = victim_counter;
+    victim_ok = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!victim_used[victim_counter + 2'(k)]) begin
+        victim_way = victim_counter + 2'(k);
+        victim_ok = 1'b1;
+      end
+    end
+  end
+
+  // path positions
+  logic       path_clear;
+  logic       path_push;
+  logic       path_push_table;
+  logic [7:0] path_push_bucket;
+  logic [1:0] path_push_way;
+  logic       path_pop;
+
+  sess_part_engine_path #(
+    .DEPTH (PATH_DEPTH)
+  ) u_path (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clear        (path_clear),
+    .push         (path_push),
+    .push_table   (path_push_table),
+    .push_bucket  (path_push_bucket),
+    .push_way     (path_push_way),
+    .pop          (path_pop),
+    .query_enable (state == S_SEARCH_NEXT),
+    .query_table  (victim_table),
+    .query_bucket (victim_bucket),
+    .query_used   (path_used),
+    .top_table    (path_top_table),
+    .top_bucket   (path_top_bucket),
+    .top_way      (path_top_way),
+    .length       (path_length)
+  );
+
+  // Entries of the first victims are kept from the search, so a short path
+  // is carried out without reading its entries again.
+  logic [127:0] kept_entry [KEPT];
+  logic         kept_top;
+  logic [127:0] kept_top_entry;
+
+  for (genvar i = 0; i < KEPT; i++) begin : g_kept
+    logic         kept_load;
+    logic         kept_clock;
+    logic [127:0] entry_q;
+
+    if (i == 0) begin : g_first
+      assign kept_load = probe_result;
+    end else begin : g_later
+      assign kept_load = path_push && path_length == LENGTH_BITS'(i);
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (kept_load),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clock)
+    );
+
+    always_ff @(posedge kept_clock) begin
+      entry_q <= i == 0 ? eng_result_entry0 : search_entry;
+    end
+
+    assign kept_entry[i] = entry_q;
+  end
+
+  always_comb begin
+    kept_top = 1'b0;
+    kept_top_entry = kept_entry[0];
+    for (int i = 0; i < KEPT; i++) begin
+      if (path_length == LENGTH_BITS'(i + 1)) begin
+        kept_top = 1'b1;
+        kept_top_entry = kept_entry[i];
+      end
+    end
+  end
+
+  logic [127:0] op_data;
+  logic [127:0] moved_entry;
+
+  assign op_data = op_kind == KIND_DELETE ? 128'h0 : op_entry;
+  assign moved_entry = path_top_table ? eng_result_entry1 : eng_result_entry0;
+
+  // retry candidate
+  logic                  retry_found;
+  logic [STASH_BITS-1:0] retry_candidate;
+  logic [127:0]          retry_entry;
+
+  always_comb begin
+    retry_found = 1'b0;
+    retry_candidate = '0;
+    for (int i = STASH_DEPTH - 1; i >= 0; i--) begin
+      if (stash_valid[i] && (STASH_BITS + 1)'(i) >= retry_index) begin
+        retry_found = 1'b1;
+        retry_candidate = STASH_BITS'(i);
+      end
+    end
+    retry_entry = stash_entries[128*retry_candidate +: 128];
+  end
+
+  // operation sequencer
+  logic                 load_cmd;
+  logic                 next_write;
+  logic                 next_clear;
+  logic                 next_table;
+  logic [7:0]           next_index0;
+  logic [7:0]           next_index1;
+  logic [1:0]           next_way;
+  logic [1:0]           next_read_way0;
+  logic [1:0]           next_read_way1;
+  read_t                next_read_kind;
+  logic [127:0]         next_entry;
+
+  logic                 accept;
+  logic                 retry_take;
+  logic                 consume;
+  logic                 probe_way_load;
+  logic                 end_load;
+  logic                 end_table_next;
+  logic [7:0]           end_bucket_next;
+  logic [1:0]           end_way_next;
+  logic                 status_load;
+  logic [3:0]           status_value;
+  logic                 search_load;
+  logic                 done_source;
+  logic                 advance;
+  logic                 pause;
+  logic                 respond;
+  logic                 retry_begin;
+  logic                 retry_end;
+  logic                 free_arm;
+  logic                 scan_issue;
+  logic                 scan_drop;
+  logic                 stash_fallback;
+
+  always_comb begin
+    state_next = state;
+    load_cmd = 1'b0;
+    next_write = 1'b0;
+    next_clear = 1'b0;
+    next_table = 1'b0;
+    next_index0 = place_bucket[7:0];
+    next_index1 = place_bucket[15:8];
+    next_way = 2'd0;
+    next_read_way0 = victim_way;
+    next_read_way1 = 2'd0;
+    next_read_kind = READ_PROBE;
+    next_entry = op_entry;
+
+    accept = 1'b0;
+    retry_take = 1'b0;
+    consume = 1'b0;
+    probe_way_load = 1'b0;
+    path_clear = state == S_KEY_HASH;
+    path_push = 1'b0;
+    path_push_table = search_table;
+    path_push_bucket = search_bucket;
+    path_push_way = search_way;
+    path_pop = 1'b0;
+    end_load = 1'b0;
+    end_table_next = 1'b0;
+    end_bucket_next = place_bucket[7:0];
+    end_way_next = free_way;
+    status_load = 1'b0;
+    status_value = UST_INSERTED;
+    search_load = 1'b0;
+    done_source = 1'b0;
+    advance = 1'b0;
+    pause = 1'b0;
+    respond = 1'b0;
+    retry_begin = 1'b0;
+    retry_end = 1'b0;
+    free_arm = 1'b0;
+    scan_issue = 1'b0;
+    scan_drop = 1'b0;
+    stash_fallback = 1'b0;
+    stash_write = 1'b0;
+    stash_write_index = stash_free_slot;
+    stash_free = 1'b0;
+    stash_free_index = retry_slot;
+
+    unique case (state)
+      S_IDLE: begin
+        if (up_ready_q && up_valid) begin
+          accept = 1'b1;
+          state_next = S_KEY_HASH;
+        end else if (retry_pending) begin
+          state_next = S_RETRY_PICK;
+        end else if (walk_active && !paused) begin
+          state_next = S_MOVE_START;
+        end
+      end
+
+      S_KEY_HASH: begin
+        state_next = S_PROBE_CMD;
+      end
+
+      S_PROBE_CMD: begin
+        if (cmd_free) begin
+          load_cmd = 1'b1;
+          probe_way_load = 1'b1;
+          state_next = op_dual ? S_OLD_CMD : S_PROBE_WAIT;
+        end
+      end
+
+      S_OLD_CMD: begin
+        next_index0 = old_bucket[7:0];
+        next_index1 = old_bucket[15:8];
+        next_read_kind = READ_OLD;
+        if (cmd_free) begin
+          load_cmd = 1'b1;
+          state_next = S_PROBE_WAIT;
+        end
+      end
+
+      S_PROBE_WAIT: begin
+        if (decide) begin
+          if ((op_kind == KIND_INSERT || op_kind == KIND_DELETE) && found_table) begin
+            end_load = 1'b1;
+            end_table_next = found_side;
+            end_bucket_next = found_bucket;
+            end_way_next = found_way;
+            status_load = 1'b1;
+            status_value = op_kind == KIND_DELETE ? UST_DELETED : UST_REPLACED;
+            state_next = S_EXEC_READ;
+          end else if ((op_kind == KIND_INSERT || op_kind == KIND_DELETE) && found_stash) begin
+            status_load = 1'b1;
+            if (op_kind == KIND_DELETE) begin
+              stash_free = 1'b1;
+              stash_free_index = found_stash_index;
+              status_value = UST_DELETED;
+            end else begin
+              stash_write = 1'b1;
+              stash_write_index = found_stash_index;
+              status_value = UST_REPLACED;
+            end
+            state_next = S_HOST_END;
+          end else if (op_kind == KIND_DELETE) begin
+            status_load = 1'b1;
+            status_value = UST_NOT_FOUND;
+            state_next = S_HOST_END;
+          end else if (free_any) begin
+            end_load = 1'b1;
+            end_table_next = free_side;
+            end_bucket_next = free_side ? place_bucket[15:8] : place_bucket[7:0];
+            end_way_next = free_way;
+            status_load = 1'b1;
+            status_value = UST_INSERTED;
+            if (cmd_free) begin
+              load_cmd = 1'b1;
+              next_write = 1'b1;
+              next_table = free_side;
+              next_index0 = end_bucket_next;
+              next_index1 = end_bucket_next;
+              next_way = free_way;
+              state_next = op_kind == KIND_MOVE ? S_CLEAR
+                         : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
+            end else begin
+              state_next = S_EXEC_READ;
+            end
+          end else if (op_kind == KIND_RETRY) begin
+            state_next = S_RETRY_PICK;
+          end else if (probe_way_ok) begin
+            path_push = 1'b1;
+            path_push_table = 1'b0;
+            path_push_bucket = place_bucket[7:0];
+            path_push_way = probe_way;
+            state_next = S_SEARCH_NEXT;
+          end else begin
+            stash_fallback = 1'b1;
+          end
+        end
+      end
+
+      S_SEARCH_NEXT: begin
+        search_load = 1'b1;
+        next_index0 = victim_bucket;
+        next_index1 = victim_bucket;
+        next_read_way0 = victim_way;
+        next_read_way1 = victim_way;
+        next_read_kind = READ_PATH;
+        if (cmd_free) begin
+          load_cmd = 1'b1;
+          state_next = S_SEARCH_WAIT;
+        end else begin
+          state_next = S_SEARCH_CMD;
+        end
+      end
+
+      S_SEARCH_CMD: begin
+        next_index0 = search_bucket;
+        next_index1 = search_bucket;
+        next_read_way0 = search_way;
+        next_read_way1 = search_way;
+        next_read_kind = READ_PATH;
+        if (cmd_free) begin
+          load_cmd = 1'b1;
+          state_next = S_SEARCH_WAIT;
+        end
+      end
+
+      S_SEARCH_WAIT: begin
+        if (path_result) begin
+          if (search_empty != 4'h0) begin
+            end_load = 1'b1;
+            end_table_next = search_table;
+            end_bucket_next = search_bucket;
+            end_way_next = lowest_way(search_empty);
+            status_load = 1'b1;
+            status_value = UST_INSERTED;
+            state_next = S_EXEC_READ;
+          end else if (!search_way_ok || path_length == LENGTH_BITS'(PATH_DEPTH)) begin
+            stash_fallback = 1'b1;
+          end else begin
+            path_push = 1'b1;
+            state_next = S_SEARCH_NEXT;
+          end
+        end
+      end
+
+      // Each moved entry is read again from its position just before it is
+      // written into the way that the later entry has left.
+      S_EXEC_READ: begin
+        if (path_length == '0) begin
+          next_write = 1'b1;
+          next_table = end_table;
+          next_index0 = end_bucket;
+          next_index1 = end_bucket;
+          next_way = end_way;
+          next_entry = op_data;
+          if (cmd_free) begin
+            load_cmd = 1'b1;
+            state_next = op_kind == KIND_MOVE ? S_CLEAR
+                       : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
+          end
+        end else if (kept_top) begin
+          next_write = 1'b1;
+          next_table = end_table;
+          next_index0 = end_bucket;
+          next_index1 = end_bucket;
+          next_way = end_way;
+          next_entry = kept_top_entry;
+          if (cmd_free) begin
+            load_cmd = 1'b1;
+            end_load = 1'b1;
+            end_table_next = path_top_table;
+            end_bucket_next = path_top_bucket;
+            end_way_next = path_top_way;
+            path_pop = 1'b1;
+          end
+        end else begin
+          next_index0 = path_top_bucket;
+          next_index1 = path_top_bucket;
+          next_read_way0 = path_top_way;
+          next_read_way1 = path_top_way;
+          next_read_kind = READ_PATH;
+          if (cmd_free) begin
+            load_cmd = 1'b1;
+            state_next = S_EXEC_WAIT;
+          end
+        end
+      end
+
+      S_EXEC_WAIT: begin
+        next_write = 1'b1;
+        next_table = end_table;
+        next_index0 = end_bucket;
+        next_index1 = end_bucket;
+        next_way = end_way;
+        next_entry = moved_entry;
+        if (path_result) begin
+          load_cmd = 1'b1;
+          end_load = 1'b1;
+          end_table_next = path_top_table;
+          end_bucket_next = path_top_bucket;
+          end_way_next = path_top_way;
+          path_pop = 1'b1;
+          state_next = S_EXEC_READ;
+        end
+      end
+
+      S_CLEAR: begin
+        next_write = 1'b1;
+        next_clear = 1'b1;
+        next_table = source_table;
+        next_index0 = cursor;
+        next_index1 = cursor;
+        next_way = source_way;
+        next_entry = 128'h0;
+        if (cmd_free) begin
+          load_cmd = 1'b1;
+          done_source = 1'b1;
+          state_next = S_MOVE_START;
+        end
+      end
+
+      // The entry leaves the stash on the third edge after its table write
+      // was granted, so a lookup that read the table before the write still
+      // finds it in the stash.
+      S_STASH_FREE: begin
+        if (granted) begin
+          free_arm = 1'b1;
+        end else if (!cmd_valid && free_delay == 2'd1) begin
+          stash_free = 1'b1;
+          state_next = S_RETRY_PICK;
+        end
+      end
+
+      S_HOST_END: begin
+        if (cmd_free) begin
+          respond = 1'b1;
+          if (op_kind == KIND_DELETE && op_status == UST_DELETED) begin
+            retry_begin = 1'b1;
+          end
+          state_next = S_IDLE;
+        end
+      end
+
+      S_MOVE_START: begin
+        next_index0 = cursor;
+        next_index1 = cursor;
+        next_read_way0 = lowest_way(open0);
+        next_read_way1 = lowest_way(open1);
+        next_read_kind = READ_SCAN;
+        unique case (scan_state)
+          SCAN_EMPTY: begin
+            if (all_done) begin
+              advance = 1'b1;
+              state_next = S_IDLE;
+            end else if (host_waiting) begin
+              state_next = S_IDLE;
+            end else if (cmd_free) begin
+              load_cmd = 1'b1;
+              scan_issue = 1'b1;
+            end
+          end
+          SCAN_BUSY: begin
+          end
+          SCAN_HASHED,
+          SCAN_READY: begin
+            if (!scan_dirty && !scan_dirty_now && (scan_state == SCAN_READY || scan_need_move) && cmd_free) begin
+              consume = 1'b1;
+              path_clear = 1'b1;
+              load_cmd = 1'b1;
+              next_index0 = scan_place_now[7:0];
+              next_index1 = scan_place_now[15:8];
+              next_read_way0 = victim_way;
+              next_read_way1 = 2'd0;
+              next_read_kind = READ_PROBE;
+              next_entry = scan_entry;
+              probe_way_load = 1'b1;
+              state_next = S_PROBE_WAIT;
+            end
+          end
+        endcase
+      end
+
+      S_RETRY_PICK: begin
+        if (retry_found) begin
+          retry_take = 1'b1;
+          state_next = S_KEY_HASH;
+        end else begin
+          retry_end = 1'b1;
+          state_next = S_IDLE;
+        end
+      end
+
+      default: begin
+        state_next = S_IDLE;
+      end
+    endcase
+
+    // stash fallback
+    if (stash_fallback) begin
+      if (stash_room) begin
+        stash_write = 1'b1;
+        stash_write_index = stash_free_slot;
+        status_load = 1'b1;
+        status_value = UST_INSERTED;
+        state_next = op_kind == KIND_MOVE ? S_CLEAR : S_HOST_END;
+      end else if (op_kind == KIND_MOVE) begin
+        pause = 1'b1;
+        scan_drop = 1'b1;
+        state_next = S_IDLE;
+      end else begin
+        status_load = 1'b1;
+        status_value = UST_FULL;
+        state_next = S_HOST_END;
+      end
+    end
+
+    // The next mover step reads its bucket while this step still runs. The
+    // read is dropped if this step writes the same bucket index.
+    if (!load_cmd && cmd_free && op_kind == KIND_MOVE && scan_state == SCAN_EMPTY && !host_waiting
+        && (state == S_PROBE_WAIT || state == S_SEARCH_WAIT) && (open0 != 4'h0 || open1 != 4'h0)) begin
+      load_cmd = 1'b1;
+      scan_issue = 1'b1;
+      next_index0 = cursor;
+      next_index1 = cursor;
+      next_read_way0 = lowest_way(open0);
+      next_read_way1 = lowest_way(open1);
+      next_read_kind = READ_SCAN;
+      next_entry = op_entry;
+    end
+  end
+
+  // state and update port
+  logic retry_pending_next;
+  logic ur_valid_next;
+
+  assign retry_pending_next = (retry_pending && !retry_end) || retry_begin || (advance && cursor == 8'hFF);
+  assign ur_valid_next = respond || (ur_valid && !ur_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      up_ready_q <= 1'b0;
+    end else begin
+      state <= state_next;
+      up_ready_q <= state_next == S_IDLE && table_ready && !retry_pending_next && !ur_valid_next;
+    end
+  end
+
+  assign up_ready = up_ready_q;
+
+  // operation entry
+  logic         op_entry_load;
+  logic         op_entry_clock;
+  logic [127:0] op_entry_next;
+
+  assign op_entry_load = accept || retry_take || consume;
+
+  always_comb begin
+    op_entry_next = up_entry;
+    if (retry_take) begin
+      op_entry_next = retry_entry;
+    end else if (consume) begin
+      op_entry_next = scan_entry;
+    end
+  end
+
+  clock_gate u_op_entry_gate (
+    .clk         (clk),
+    .enable      (op_entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_entry_clock)
+  );
+
+  always_ff @(posedge op_entry_clock) begin
+    op_entry <= op_entry_next;
+  end
+
+  // operation control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_kind <= KIND_INSERT;
+      op_dual <= 1'b0;
+      op_status <= UST_INSERTED;
+      victim_counter <= 2'd0;
+    end else begin
+      if (accept) begin
+        op_kind <= up_delete ? KIND_DELETE : KIND_INSERT;
+      end else if (retry_take) begin
+        op_kind <= KIND_RETRY;
+      end else if (consume) begin
+        op_kind <= KIND_MOVE;
+      end
+
+      if (state == S_KEY_HASH) begin
+        op_dual <= rekey_active && (op_kind == KIND_INSERT || op_kind == KIND_DELETE);
+      end else if (consume) begin
+        op_dual <= 1'b0;
+      end
+
+      if (status_load) begin
+        op_status <= status_value;
+      end
+
+      if (path_push) begin
+        victim_counter <= path_push_way + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      op_tag <= up_tag;
+      op_epoch <= up_epoch;
+    end
+
+    if (state == S_KEY_HASH) begin
+      place_bucket <= hash_value[15:0];
+      stash_hit_q <= stash_hit;
+    end else if (consume) begin
+      place_bucket <= scan_place_now;
+    end
+
+    if (state == S_PROBE_CMD && op_dual) begin
+      old_bucket <= hash_value[15:0];
+    end
+
+    if (hash_capture) begin
+      hash_q <= hash_value[15:0];
+    end
+
+    if (probe_result) begin
+      probe_empty <= eng_result_empty;
+      probe_match <= eng_result_match;
+    end
+
+    if (probe_way_load) begin
+      probe_way <= victim_way;
+      probe_way_ok <= victim_ok;
+    end
+
+    if (consume) begin
+      source_table <= scan_table;
+      source_way <= scan_way;
+    end
+
+    if (end_load) begin
+      end_table <= end_table_next;
+      end_bucket <= end_bucket_next;
+      end_way <= end_way_next;
+    end
+
+    if (search_load) begin
+      search_table <= victim_table;
+      search_bucket <= victim_bucket;
+      search_way <= victim_way;
+      search_way_ok <= victim_ok;
+    end
+  end
+
+  // sram command
+  logic cmd_entry_clock;
+
+  clock_gate u_cmd_entry_gate (
+    .clk         (clk),
+    .enable      (load_cmd),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_entry_clock)
+  );
+
+  always_ff @(posedge cmd_entry_clock) begin
+    cmd_entry <= next_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else if (load_cmd) begin
+      cmd_valid <= 1'b1;
+    end else if (eng_gnt) begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_cmd) begin
+      cmd_write <= next_write;
+      cmd_clear <= next_clear;
+      cmd_table <= next_table;
+      cmd_index0 <= next_index0;
+      cmd_index1 <= next_index1;
+      cmd_way <= next_way;
+      cmd_read_way0 <= next_read_way0;
+      cmd_read_way1 <= next_read_way1;
+      cmd_read_kind <= next_read_kind;
+      cmd_generation <= scan_generation;
+    end
+  end
+
+  assign eng_req = cmd_valid;
+  assign eng_write = cmd_write;
+  assign eng_index0 = cmd_index0;
+  assign eng_index1 = cmd_index1;
+  assign eng_write_table = cmd_table;
+  assign eng_write_way = cmd_way;
+  assign eng_write_entry = cmd_entry;
+  assign eng_read_way0 = cmd_read_way0;
+  assign eng_read_way1 = cmd_read_way1;
+  assign eng_key = cmd_entry[127:16];
+
+  // read tags, three cycles to the result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= 3'b000;
+    end else begin
+      tag_valid <= {tag_valid[1:0], granted && !cmd_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_kind[0] <= cmd_read_kind;
+    tag_kind[1] <= tag_kind[0];
+    tag_kind[2] <= tag_kind[1];
+    tag_generation <= {tag_generation[1:0], cmd_generation};
+  end
+
+  // scan candidate
+  logic scan_entry_clock;
+
+  clock_gate u_scan_entry_gate (
+    .clk         (clk),
+    .enable      (scan_capture),
+    .test_enable (scan_en),
+    .gated_clk   (scan_entry_clock)
+  );
+
+  always_ff @(posedge scan_entry_clock) begin
+    scan_entry <= take0 ? eng_result_entry0 : eng_result_entry1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_state <= SCAN_EMPTY;
+      scan_dirty <= 1'b0;
+      scan_generation <= 1'b0;
+    end else begin
+      if (scan_issue) begin
+        scan_state <= SCAN_BUSY;
+      end else if (scan_drop) begin
+        scan_state <= SCAN_EMPTY;
+        if (scan_state == SCAN_BUSY) begin
+          scan_generation <= !scan_generation;
+        end
+      end else if (scan_result) begin
+        scan_state <= scan_capture ? SCAN_HASHED : SCAN_EMPTY;
+      end else if (consume) begin
+        scan_state <= SCAN_EMPTY;
+      end else if (scan_state == SCAN_HASHED) begin
+        scan_state <= (scan_dirty || scan_dirty_now || !scan_need_move) ? SCAN_EMPTY : SCAN_READY;
+      end else if (scan_state == SCAN_READY && (scan_dirty || scan_dirty_now)) begin
+        scan_state <= SCAN_EMPTY;
+      end
+
+      if (scan_issue) begin
+        scan_dirty <= 1'b0;
+      end else if (scan_state != SCAN_EMPTY && scan_dirty_now) begin
+        scan_dirty <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_issue) begin
+      scan_way0 <= lowest_way(open0);
+      scan_way1 <= lowest_way(open1);
+      scan_way0_ok <= open0 != 4'h0;
+      scan_way1_ok <= open1 != 4'h0;
+    end
+
+    if (scan_capture) begin
+      scan_table <= !take0;
+      scan_way <= take0 ? scan_way0 : scan_way1;
+    end
+
+    if (scan_state == SCAN_HASHED) begin
+      scan_place <= hash_q;
+    end
+  end
+
+  // walk
+  logic [3:0] done0_next;
+  logic [3:0] done1_next;
+
+  always_comb begin
+    done0_next = done0;
+    done1_next = done1;
+    if (scan_result && !scan_dirty) begin
+      done0_next = done0_next | result_empty0;
+      done1_next = done1_next | result_empty1;
+    end
+    if (scan_state == SCAN_HASHED && !consume && !scan_dirty && !scan_dirty_now && !scan_need_move) begin
+      if (scan_table) begin
+        done1_next = done1_next | way_mask(scan_way);
+      end else begin
+        done0_next = done0_next | way_mask(scan_way);
+      end
+    end
+    if (done_source) begin
+      if (source_table) begin
+        done1_next = done1_next | way_mask(source_way);
+      end else begin
+        done0_next = done0_next | way_mask(source_way);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cursor <= 8'h00;
+      done0 <= 4'h0;
+      done1 <= 4'h0;
+      walk_active <= 1'b0;
+      walk_final <= 1'b0;
+      walk_done <= 1'b0;
+      paused <= 1'b0;
+      mover_fail <= 1'b0;
+    end else if (rekey_start) begin
+      cursor <= 8'h00;
+      done0 <= 4'h0;
+      done1 <= 4'h0;
+      walk_active <= 1'b1;
+      walk_final <= 1'b0;
+      walk_done <= 1'b0;
+      paused <= 1'b0;
+      mover_fail <= 1'b0;
+    end else if (flip) begin
+      cursor <= 8'h00;
+      walk_active <= 1'b0;
+      walk_final <= 1'b0;
+      walk_done <= 1'b0;
+      paused <= 1'b0;
+      mover_fail <= 1'b0;
+    end else begin
+      if (advance) begin
+        cursor <= cursor + 8'h01;
+        done0 <= 4'h0;
+        done1 <= 4'h0;
+        mover_fail <= 1'b0;
+        if (cursor == 8'hFF) begin
+          walk_active <= 1'b0;
+          walk_final <= 1'b1;
+        end
+      end else begin
+        done0 <= done0_next;
+        done1 <= done1_next;
+      end
+
+      if (pause) begin
+        paused <= 1'b1;
+        mover_fail <= 1'b1;
+      end else if (retry_end && retry_resume) begin
+        paused <= 1'b0;
+      end
+
+      if (retry_end && walk_final) begin
+        walk_final <= 1'b0;
+        walk_done <= 1'b1;
+      end
+    end
+  end
+
+  // stash retry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_pending <= 1'b0;
+      retry_resume <= 1'b0;
+      retry_index <= '0;
+      free_delay <= 2'd0;
+    end else begin
+      retry_pending <= retry_pending_next;
+
+      if (retry_begin) begin
+        retry_resume <= paused;
+      end else if (retry_end) begin
+        retry_resume <= 1'b0;
+      end
+
+      if (retry_begin || advance) begin
+        retry_index <= '0;
+      end else if (retry_take) begin
+        retry_index <= {1'b0, retry_candidate} + (STASH_BITS + 1)'(1);
+      end
+
+      if (free_arm) begin
+        free_delay <= 2'd2;
+      end else if (free_delay != 2'd0) begin
+        free_delay <= free_delay - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retry_take) begin
+      retry_slot <= retry_candidate;
+    end
+  end
+
+  // entry count and response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= 12'h000;
+      ur_valid <= 1'b0;
+    end else begin
+      if (respond && op_status == UST_INSERTED) begin
+        entry_count <= entry_count + 12'h001;
+      end else if (respond && op_status == UST_DELETED) begin
+        entry_count <= entry_count - 12'h001;
+      end
+      ur_valid <= ur_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (respond) begin
+      ur_status <= op_status;
+      ur_tag <= op_tag;
+      ur_epoch <= op_epoch;
+    end
+  end
+
+endmodule
