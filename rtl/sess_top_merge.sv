@@ -50,7 +50,6 @@ module sess_top_merge
   logic [2:0]                  merge_field;
   logic [31:0]                 merge_word;
   logic                        merge_clk;
-  logic                        response_flop;
   logic                        response_clk;
   logic                        fill_partition;
 
@@ -190,16 +189,13 @@ module sess_top_merge
   // response word
   assign fill_partition = (merge_type == ORDER_PART) & (merge_word[31:29] == 3'd0);
 
-  // no response may show while the reset is asserted
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      response_flop <= 1'b0;
+      rsp_valid <= 1'b0;
     end else begin
-      response_flop <= merge_valid & (merge_type != ORDER_FLIP);
+      rsp_valid <= merge_valid & (merge_type != ORDER_FLIP);
     end
   end
-
-  assign rsp_valid = response_flop & core_reset_n;
 
   clock_gate u_response_gate (
     .clk         (core_clk),

@@ -46,7 +46,6 @@ module sess_top_request
   localparam int KIND_BLOCK_STATUS = 5;
   localparam int KIND_BAD = 6;
 
-  logic         ready_flop;
   logic         accept;
   logic         skid_push;
   logic         skid_pop;
@@ -130,17 +129,13 @@ module sess_top_request
     .count     (skid_count)
   );
 
-  // A reset pulse shorter than a cycle leaves the flop high at the next
-  // edge, so the synchronized reset also masks the port.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      ready_flop <= 1'b0;
+      req_ready <= 1'b0;
     end else begin
-      ready_flop <= (&part_ready) & (skid_count_next != 2'd2);
+      req_ready <= (&part_ready) & (skid_count_next != 2'd2);
     end
   end
-
-  assign req_ready = ready_flop & core_reset_n;
 
   // input register
   assign s0_fill = (skid_count != 2'd0) | accept;

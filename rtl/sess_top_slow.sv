@@ -33,8 +33,6 @@ module sess_top_slow
   logic hold_next;
   logic releasing_next;
   logic core_quiet;
-  logic ready_flop;
-  logic response_flop;
   logic response_clk;
 
   // core side state, two flops each
@@ -97,24 +95,22 @@ module sess_top_slow
 
   // update port
   always_ff @(posedge slow_clk) begin
-    ready_flop <= !hold_next & !releasing_next & core_quiet & core_ready_seen & !update_full_next;
+    upd_ready <= !hold_next & !releasing_next & core_quiet & core_ready_seen & !update_full_next;
   end
 
-  assign upd_ready = ready_flop & slow_reset_n;
-  assign update_write = upd_valid & upd_ready;
+  // no transfer at an edge where the slow reset is asserted
+  assign update_write = upd_valid & upd_ready & slow_reset_n;
 
   // responses
   assign response_pop = response_valid & !slow_hold & !releasing & core_quiet;
 
   always_ff @(posedge slow_clk) begin
     if (!slow_reset_n) begin
-      response_flop <= 1'b0;
+      upd_rsp_valid <= 1'b0;
     end else begin
-      response_flop <= response_pop;
+      upd_rsp_valid <= response_pop;
     end
   end
-
-  assign upd_rsp_valid = response_flop & slow_reset_n;
 
   clock_gate u_response_gate (
     .clk         (slow_clk),

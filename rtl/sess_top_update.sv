@@ -49,7 +49,7 @@ module sess_top_update
   logic         u1_clk;
   logic [135:0] u1_data;
   logic [2:0]   u1_shard;
-  logic [111:0] hash_key;
+  logic         u1_hashed;
   logic [2:0]   hash_shard;
   logic [16:3]  unused_hash;
   logic         u1_insert;
@@ -137,16 +137,15 @@ module sess_top_update
 
   // The shard is hashed again every cycle an update waits, so a shard seed
   // load ahead of it is seen one cycle after the seed register changes.
-  assign hash_key = u1_load ? update_data[127:16] : u1_data[127:16];
-
   sess_toeplitz u_shard_hash (
-    .key  (hash_key),
+    .key  (u1_data[127:16]),
     .seed (shard_seed),
     .hash ({unused_hash, hash_shard})
   );
 
   always_ff @(posedge core_clk) begin
     u1_shard <= hash_shard;
+    u1_hashed <= !u1_load;
   end
 
   // dispatch or local answer
@@ -154,7 +153,7 @@ module sess_top_update
   assign u1_delete = u1_data[135:132] == UPD_DELETE;
   assign u1_bad = !(u1_insert | u1_delete) | (u1_insert & (u1_data[15:0] == 16'd0));
   assign dispatch_free = !(|up_valid) | (|(up_valid & up_ready));
-  assign dispatch = u1_valid & !hold & !u1_bad & seeds_loaded & !current_load_pending & !seed_interlock & dispatch_free;
+  assign dispatch = u1_valid & u1_hashed & !hold & !u1_bad & seeds_loaded & !current_load_pending & !seed_interlock & dispatch_free;
   assign answer = u1_valid & !hold & (!local_valid | local_grant)
                 & (u1_bad | (!seeds_loaded & !current_load_pending & !seed_interlock));
   assign u1_done = dispatch | answer;
