@@ -436,12 +436,12 @@ handshake always ends.
 
 ``upd_ready`` comes from a slow flop that is high only in the run state,
 with ``core_ready`` seen, no core reset or ``core_request`` seen and room in
-the update queue. It is masked with the synchronized slow reset, so it is
-low while ``slow_rst_n`` is low. It rises only after both sides have
-released and the SRAM clear has finished. ``upd_rsp_valid`` is masked in
-the same way and stops at the same time as ``upd_ready`` after a core reset,
-within three slow edges. A response shown in those edges belongs to an
-update that had finished before the reset.
+the update queue. It is low from the first slow edge of the slow reset, and
+no update is written at an edge where the synchronized slow reset is
+asserted. It rises only after both sides have released and the SRAM clear
+has finished. ``upd_rsp_valid`` also comes from a slow flop. After a core
+reset both stop within three slow edges, and a response shown in those
+edges belongs to an update that had finished before the reset.
 
 Updates that the core side takes from the update queue before it sees
 ``slow_hold`` can still be sent to a partition. They run, and their
