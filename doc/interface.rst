@@ -187,8 +187,8 @@ Status  Meaning
 ======  ==================================================================
 
 Each accepted update gets one response, except where a reset discards it
-(see Resets). Updates that run in one partition respond in the order they
-were accepted. Updates in different partitions can respond in any order.
+(see Resets). Updates are sent to the partitions one at a time in the order they
+were accepted, so updates that run in one partition respond in that order. Updates in different partitions can respond in any order.
 
 Hashing
 -------
@@ -290,10 +290,12 @@ Each reset is asynchronous at its pin and is released inside the block on
 the second edge of its own clock.
 
 ``core_rst_n`` resets the core-side control state, the rekey state and the
-update path, and leaves no seed loaded. After release the block clears every SRAM row (256
-cycles, all macros together). ``req_ready`` is low from the first core edge
-of the reset until the clear has finished. Requests in flight are lost
-without a response, and no response appears while the reset is low.
+update path, and leaves no seed loaded. After release the block clears every
+SRAM row (256 cycles, all macros together). ``req_ready`` is low from the
+first core edge of the reset until the clear has finished. Requests in flight
+are lost without a response, and no response appears from the first core
+edge of the reset on. A request taken at the first edge after a reset pulse
+that held no core edge is lost like a request in flight.
 
 ``slow_rst_n`` resets the update path alone: the slow-side port logic and
 both crossing queues. Lookups, seeds and the table are not touched.
@@ -301,8 +303,9 @@ both crossing queues. Lookups, seeds and the table are not touched.
 Either reset discards the updates and update responses queued in the update
 path, without a response. An update that a partition has started always
 finishes, so a table never holds half a relocation, but its response is
-dropped. ``upd_ready`` is low while ``slow_rst_n`` is low, and falls within
-three slow edges after ``core_rst_n`` falls. An update taken in that window
+dropped. ``upd_ready`` and ``upd_rsp_valid`` are low from the first slow
+edge of a slow reset, and fall within three slow edges after ``core_rst_n``
+falls. An update taken in that window
 is discarded without a response. After either reset both sides of the update
 path release together, and ``upd_ready`` rises only after that and after the
 SRAM clear. The first update taken after ``upd_ready`` rises is served
