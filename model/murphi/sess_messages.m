@@ -1,0 +1,938 @@
+const
+  PARTS: 2;
+  CREDITS: 2;
+  ORDER_DEPTH: 2;
+  SEQS: 3;
+  VERSIONS: 2;
+  EPOCHS: 4;
+  IDS: 2;
+  BUDGET: 7;
+
+type
+  part_t: 0..PARTS-1;
+  slot_t: 0..1;
+  seq_t: 0..SEQS-1;
+  version_t: 0..VERSIONS-1;
+  epoch_t: 0..EPOCHS-1;
+  pointer_t: 0..1;
+  update_id: scalarset(IDS);
+  credit_count: 0..CREDITS;
+  order_count: 0..ORDER_DEPTH;
+  list_count: 0..IDS;
+
+  bus_kind: enum { LOOKUP, STATUS, SEED, REKEY, FLIP };
+  target_kind: enum { ONE, ALL, LOCAL, INTERNAL };
+  effect_kind: enum { NO_EFFECT, CURRENT_LOAD, REKEY_START };
+  core_state_t: enum { CORE_RESET, CORE_CLEAR, CORE_RUN };
+  position_t: 0..3;
+  walk_t: enum { IDLE, WALKING, MOVED, DONE };
+
+  bus_op: record
+    kind: bus_kind;
+    seq: seq_t;
+    dual: boolean;
+    current: slot_t;
+    seeds: array[slot_t] of version_t;
+  end;
+
+  result_t: record
+    kind: bus_kind;
+    seq: seq_t;
+  end;
+
+  order_entry: record
+    target: target_kind;
+    part: part_t;
+    seq: seq_t;
+    effect: effect_kind;
+  end;
+
+  update_t: record
+    id: update_id;
+    part: part_t;
+    epoch: epoch_t;
+    shard: boolean;
+  end;
+
+  response_t: record
+    id: update_id;
+    epoch: epoch_t;
+  end;
+
+  partition_t: record
+    bus: array[0..CREDITS-1] of bus_op;
+    bus_count: credit_count;
+    results: array[0..CREDITS-1] of result_t;
+    result_count: credit_count;
+    current: slot_t;
+    seeds: array[slot_t] of version_t;
+    walk: walk_t;
+    holds: array[slot_t] of boolean;
+    busy: boolean;
+    update: update_t;
+    responding: boolean;
+    response: response_t;
+  end;
+
+  fifo_t: record
+    write: pointer_t;
+    read: pointer_t;
+    write_seen: pointer_t;
+    read_seen: pointer_t;
+    data: update_t;
+  end;
+
+  id_list: record
+    items: array[0..IDS-1] of update_id;
+    count: list_count;
+  end;
+
+var
+  budget: 0..BUDGET;
+
+  -- request side of the block
+  core_pin_low: boolean;
+  core: core_state_t;
+  shard_loaded: boolean;
+  shard: boolean;
+  seeds: array[slot_t] of version_t;
+  current: slot_t;
+  current_loaded: boolean;
+  current_pending: boolean;
+  next_loaded: boolean;
+  rekey: boolean;
+  rekey_merged: boolean;
+  non_empty: boolean;
+  seed_counter: version_t;
+  order: array[0..ORDER_DEPTH-1] of order_entry;
+  order_used: order_count;
+  next_seq: seq_t;
+  expect_seq: seq_t;
+
+  part: array[part_t] of partition_t;
+
+  -- update path
+  slow_pin_low: boolean;
+  position: position_t;
+  cleared: boolean;
+  slow_open: boolean;
+  slow_pending: boolean;
+  acknowledged: position_t;
+  slow_sees_position: position_t;
+  core_sees_acknowledged: position_t;
+  core_sees_request: boolean;
+  epoch: epoch_t;
+  forward: fifo_t;
+  backward: fifo_t;
+  dispatch_valid: boolean;
+  dispatch: update_t;
+  waiting: array[part_t] of id_list;
+
+
+function offer(): boolean;
+begin
+  return budget > 0;
+end;
+
+function credit(p: part_t): boolean;
+begin
+  return part[p].bus_count + part[p].result_count < CREDITS;
+end;
+
+function credit_all(): boolean;
+begin
+  return forall p: part_t do credit(p) end;
+end;
+
+function order_space(): boolean;
+begin
+  return order_used < ORDER_DEPTH;
+end;
+
+function same_seed(a: version_t; b: version_t): boolean;
+begin
+  if isundefined(a) | isundefined(b) then
+    return isundefined(a) & isundefined(b);
+  endif;
+  return a = b;
+end;
+
+function core_open(): boolean;
+begin
+  return position % 2 = 0;
+end;
+
+function placing_slot(p: part_t): slot_t;
+begin
+  if part[p].walk = IDLE then
+    return part[p].current;
+  else
+    return 1 - part[p].current;
+  endif;
+end;
+
+function in_list(i: update_id): boolean;
+begin
+  return exists p: part_t do
+           exists k: 0..IDS-1 do
+             k < waiting[p].count & waiting[p].items[k] = i
+           end
+         end;
+end;
+
+function in_system(i: update_id): boolean;
+begin
+  return (!isundefined(forward.data.id) & forward.data.id = i)
+       | (!isundefined(backward.data.id) & backward.data.id = i)
+       | (dispatch_valid & dispatch.id = i)
+       | (exists p: part_t do
+            (part[p].busy & part[p].update.id = i)
+            | (part[p].responding & part[p].response.id = i)
+          end);
+end;
+
+function old_update_in_partition(): boolean;
+begin
+  return exists p: part_t do
+           (part[p].busy & part[p].update.epoch = epoch)
+           | (part[p].responding & part[p].response.epoch = epoch)
+         end;
+end;
+
+function drained(): boolean;
+begin
+  return core = CORE_RUN & !core_pin_low & !slow_pin_low
+       & slow_open & core_open()
+       & order_used = 0 & !rekey & !dispatch_valid
+       & forward.write = forward.read & backward.write = backward.read
+       & (forall p: part_t do
+            waiting[p].count = 0 & part[p].bus_count = 0 & part[p].result_count = 0
+            & !part[p].busy & !part[p].responding & part[p].walk = IDLE
+          end);
+end;
+
+
+-- queues
+
+procedure push_order(target: target_kind; p: part_t; effect: effect_kind);
+begin
+  order[order_used].target := target;
+  if target = ONE then
+    order[order_used].part := p;
+  endif;
+  if target != INTERNAL then
+    order[order_used].seq := next_seq;
+    next_seq := (next_seq + 1) % SEQS;
+  endif;
+  order[order_used].effect := effect;
+  order_used := order_used + 1;
+end;
+
+procedure pop_order();
+begin
+  for k: 0..ORDER_DEPTH-2 do
+    order[k] := order[k + 1];
+  endfor;
+  undefine order[ORDER_DEPTH - 1];
+  order_used := order_used - 1;
+end;
+
+procedure send(p: part_t; kind: bus_kind; seed_slot: slot_t; seed: version_t);
+begin
+  alias slot: part[p].bus[part[p].bus_count] do
+    slot.kind := kind;
+    if kind != FLIP then
+      slot.seq := next_seq;
+    endif;
+    if kind = LOOKUP then
+      slot.dual := rekey;
+      slot.current := current;
+      for s: slot_t do
+        if (s = current | rekey) & !isundefined(seeds[s]) then
+          slot.seeds[s] := seeds[s];
+        endif;
+      endfor;
+    endif;
+    if kind = SEED then
+      slot.current := seed_slot;
+      slot.seeds[seed_slot] := seed;
+    endif;
+  endalias;
+  part[p].bus_count := part[p].bus_count + 1;
+end;
+
+procedure send_all(kind: bus_kind; seed_slot: slot_t; seed: version_t);
+begin
+  for p: part_t do
+    send(p, kind, seed_slot, seed);
+  endfor;
+end;
+
+procedure pop_bus(p: part_t);
+begin
+  for k: 0..CREDITS-1 do
+    if k + 1 < CREDITS then
+      part[p].bus[k] := part[p].bus[k + 1];
+    else
+      undefine part[p].bus[k];
+    endif;
+  endfor;
+  part[p].bus_count := part[p].bus_count - 1;
+end;
+
+procedure push_result(p: part_t; kind: bus_kind; seq: seq_t);
+begin
+  part[p].results[part[p].result_count].kind := kind;
+  if kind != FLIP then
+    part[p].results[part[p].result_count].seq := seq;
+  endif;
+  part[p].result_count := part[p].result_count + 1;
+end;
+
+procedure pop_result(p: part_t; kind: bus_kind; seq: seq_t);
+begin
+  assert part[p].result_count > 0 "merge took a result that is not there";
+  assert part[p].results[0].kind = kind "result of another operation at the head";
+  if kind != FLIP then
+    assert part[p].results[0].seq = seq "result out of order";
+  endif;
+  for k: 0..CREDITS-1 do
+    if k + 1 < CREDITS then
+      part[p].results[k] := part[p].results[k + 1];
+    else
+      undefine part[p].results[k];
+    endif;
+  endfor;
+  part[p].result_count := part[p].result_count - 1;
+end;
+
+procedure respond(seq: seq_t);
+begin
+  assert core = CORE_RUN "response while the core is in reset";
+  assert seq = expect_seq "response out of request order";
+  expect_seq := (expect_seq + 1) % SEQS;
+end;
+
+procedure remove_waiting(i: update_id);
+var found: boolean;
+begin
+  found := false;
+  for p: part_t do
+    if waiting[p].count > 0 & waiting[p].items[0] = i then
+      for k: 0..IDS-2 do
+        if k + 1 < waiting[p].count then
+          waiting[p].items[k] := waiting[p].items[k + 1];
+        else
+          undefine waiting[p].items[k];
+        endif;
+      endfor;
+      undefine waiting[p].items[IDS - 1];
+      waiting[p].count := waiting[p].count - 1;
+      found := true;
+    endif;
+  endfor;
+  assert found "update response without an update, or out of partition order";
+end;
+
+
+-- resets
+
+procedure reset_partition(p: part_t);
+begin
+  undefine part[p];
+  part[p].bus_count := 0;
+  part[p].result_count := 0;
+  part[p].current := 0;
+  part[p].walk := IDLE;
+  part[p].holds[0] := false;
+  part[p].holds[1] := false;
+  part[p].busy := false;
+  part[p].responding := false;
+end;
+
+procedure reset_core();
+begin
+  core := CORE_RESET;
+  shard_loaded := false;
+  undefine shard;
+  undefine seeds;
+  current := 0;
+  current_loaded := false;
+  current_pending := false;
+  next_loaded := false;
+  rekey := false;
+  rekey_merged := false;
+  non_empty := false;
+  undefine order;
+  order_used := 0;
+  expect_seq := next_seq;
+  for p: part_t do
+    reset_partition(p);
+  endfor;
+end;
+
+function request(): boolean;
+begin
+  return slow_pin_low | slow_pending;
+end;
+
+procedure core_hold();
+begin
+  if core_open() then
+    position := (position + 1) % 4;
+    epoch := (epoch + 1) % EPOCHS;
+  endif;
+  cleared := false;
+  dispatch_valid := false;
+  undefine dispatch;
+end;
+
+procedure close_slow_port();
+begin
+  for p: part_t do
+    undefine waiting[p];
+    waiting[p].count := 0;
+  endfor;
+end;
+
+-- each side clears its queue pointers only while the other side is known to be closed, so neither side ever sees a pointer move backwards.
+procedure clear_core_pointers();
+begin
+  forward.read := 0;
+  forward.write_seen := 0;
+  backward.write := 0;
+  backward.read_seen := 0;
+end;
+
+procedure clear_slow_pointers();
+begin
+  forward.write := 0;
+  forward.read_seen := 0;
+  backward.read := 0;
+  backward.write_seen := 0;
+end;
+
+
+startstate "power on"
+begin
+  budget := BUDGET;
+  next_seq := 0;
+  seed_counter := 0;
+  reset_core();
+  core_pin_low := true;
+  slow_pin_low := true;
+  undefine forward;
+  undefine backward;
+  forward.write := 0;
+  forward.read := 0;
+  backward.write := 0;
+  backward.read := 0;
+  clear_core_pointers();
+  clear_slow_pointers();
+  epoch := 0;
+  position := 1;
+  cleared := true;
+  acknowledged := 1;
+  slow_open := false;
+  slow_pending := false;
+  close_slow_port();
+  slow_sees_position := 1;
+  core_sees_acknowledged := 1;
+  core_sees_request := true;
+  dispatch_valid := false;
+end;
+
+
+-- host
+
+rule "idle when drained"
+  budget = 0 & drained()
+==>
+begin
+end;
+
+ruleset p: part_t do
+  rule "lookup"
+    offer() & core = CORE_RUN & credit(p) & order_space()
+  ==>
+  begin
+    budget := budget - 1;
+    send(p, LOOKUP, 0, 0);
+    push_order(ONE, p, NO_EFFECT);
+  end;
+
+  rule "partition status read"
+    offer() & core = CORE_RUN & credit(p) & order_space()
+  ==>
+  begin
+    budget := budget - 1;
+    send(p, STATUS, 0, 0);
+    push_order(ONE, p, NO_EFFECT);
+  end;
+end;
+
+rule "block status read"
+  offer() & core = CORE_RUN & order_space()
+==>
+begin
+  budget := budget - 1;
+  push_order(LOCAL, 0, NO_EFFECT);
+end;
+
+rule "shard seed load"
+  offer() & core = CORE_RUN & order_space()
+==>
+begin
+  budget := budget - 1;
+  if !non_empty then
+    shard_loaded := true;
+    if isundefined(shard) then
+      shard := false;
+    else
+      shard := !shard;
+    endif;
+  endif;
+  push_order(LOCAL, 0, NO_EFFECT);
+end;
+
+rule "lookup seed load refused"
+  offer() & core = CORE_RUN & order_space() & rekey
+==>
+begin
+  budget := budget - 1;
+  push_order(LOCAL, 0, NO_EFFECT);
+end;
+
+rule "lookup seed load"
+  offer() & core = CORE_RUN & order_space() & !rekey & credit_all()
+==>
+var slot: slot_t;
+begin
+  budget := budget - 1;
+  seed_counter := (seed_counter + 1) % VERSIONS;
+  if non_empty then
+    slot := 1 - current;
+    next_loaded := true;
+  else
+    slot := current;
+    current_loaded := true;
+    current_pending := true;
+  endif;
+  seeds[slot] := seed_counter;
+  send_all(SEED, slot, seed_counter);
+  if non_empty then
+    push_order(ALL, 0, NO_EFFECT);
+  else
+    push_order(ALL, 0, CURRENT_LOAD);
+  endif;
+end;
+
+rule "rekey start refused"
+  offer() & core = CORE_RUN & order_space() & (rekey | !next_loaded)
+==>
+begin
+  budget := budget - 1;
+  push_order(LOCAL, 0, NO_EFFECT);
+end;
+
+rule "rekey start"
+  offer() & core = CORE_RUN & order_space() & !rekey & next_loaded & credit_all()
+==>
+begin
+  budget := budget - 1;
+  send_all(REKEY, 0, 0);
+  push_order(ALL, 0, REKEY_START);
+  rekey := true;
+  rekey_merged := false;
+end;
+
+ruleset p: part_t do
+  rule "insert offered"
+    offer() & slow_open & forward.write = forward.read_seen
+    & (exists i: update_id do !in_list(i) & !in_system(i) end)
+  ==>
+  var chosen: update_id;
+  var found: boolean;
+  begin
+    budget := budget - 1;
+    found := false;
+    for i: update_id do
+      if !found & !in_list(i) & !in_system(i) then
+        chosen := i;
+        found := true;
+      endif;
+    endfor;
+    if found then
+      forward.data.id := chosen;
+      forward.data.part := p;
+      forward.write := 1 - forward.write;
+      alias list: waiting[p] do
+        list.items[list.count] := chosen;
+        list.count := list.count + 1;
+      endalias;
+    endif;
+  end;
+end;
+
+
+-- reset pins
+
+rule "core reset asserted"
+  offer() & !core_pin_low
+==>
+begin
+  budget := budget - 1;
+  core_pin_low := true;
+  reset_core();
+  core_hold();
+end;
+
+rule "core reset released"
+  core_pin_low
+==>
+begin
+  core_pin_low := false;
+  core := CORE_CLEAR;
+end;
+
+rule "sram clear finished"
+  core = CORE_CLEAR
+==>
+begin
+  core := CORE_RUN;
+end;
+
+rule "slow reset asserted"
+  offer() & !slow_pin_low
+==>
+begin
+  budget := budget - 1;
+  slow_pin_low := true;
+  slow_open := false;
+  slow_pending := true;
+  close_slow_port();
+end;
+
+rule "slow reset released"
+  slow_pin_low
+==>
+begin
+  slow_pin_low := false;
+end;
+
+
+-- update path handshake
+
+rule "slow side samples position"
+  slow_sees_position != position
+==>
+begin
+  slow_sees_position := position;
+end;
+
+rule "core side samples acknowledge"
+  core_sees_acknowledged != acknowledged
+==>
+begin
+  core_sees_acknowledged := acknowledged;
+end;
+
+rule "core side samples request"
+  core_sees_request != request()
+==>
+begin
+  core_sees_request := request();
+end;
+
+rule "core side holds"
+  core_open() & core_sees_request
+==>
+begin
+  core_hold();
+end;
+
+rule "slow side acknowledges"
+  slow_sees_position % 2 = 1 & (slow_sees_position != acknowledged | slow_pending)
+==>
+begin
+  acknowledged := slow_sees_position;
+  slow_open := false;
+  slow_pending := false;
+  close_slow_port();
+  clear_slow_pointers();
+end;
+
+rule "core side clears"
+  !core_open() & !cleared & core_sees_acknowledged = position
+==>
+begin
+  cleared := true;
+  clear_core_pointers();
+end;
+
+-- a response of an older epoch that is still in a partition would carry the epoch that this release starts, after four resets inside one long update.
+rule "core side releases"
+  !core_open() & cleared & core = CORE_RUN & !core_sees_request
+  & !old_update_in_partition()
+==>
+begin
+  position := (position + 1) % 4;
+end;
+
+rule "slow side opens"
+  !slow_open & !slow_pin_low & !slow_pending
+  & slow_sees_position = (acknowledged + 1) % 4
+==>
+begin
+  slow_open := true;
+end;
+
+
+-- crossing queue pointers
+
+rule "core side samples update write pointer"
+  core_open() & forward.write_seen != forward.write
+==>
+begin
+  forward.write_seen := forward.write;
+end;
+
+rule "slow side samples update read pointer"
+  slow_open & forward.read_seen != forward.read
+==>
+begin
+  forward.read_seen := forward.read;
+end;
+
+rule "slow side samples response write pointer"
+  slow_open & backward.write_seen != backward.write
+==>
+begin
+  backward.write_seen := backward.write;
+end;
+
+rule "core side samples response read pointer"
+  core_open() & backward.read_seen != backward.read
+==>
+begin
+  backward.read_seen := backward.read;
+end;
+
+
+-- core side of the update path
+
+rule "update taken from the crossing queue"
+  core = CORE_RUN & core_open() & !dispatch_valid & forward.read != forward.write_seen
+==>
+begin
+  assert !isundefined(forward.data.id) "update read from an empty queue entry";
+  dispatch := forward.data;
+  undefine forward.data;
+  dispatch_valid := true;
+  forward.read := 1 - forward.read;
+end;
+
+rule "update refused for missing seeds"
+  core = CORE_RUN & core_open() & dispatch_valid
+  & (!shard_loaded | !current_loaded)
+  & backward.write = backward.read_seen
+==>
+begin
+  backward.data.id := dispatch.id;
+  backward.write := 1 - backward.write;
+  dispatch_valid := false;
+  undefine dispatch;
+end;
+
+ruleset p: part_t do
+  rule "update sent to partition"
+    core = CORE_RUN & core_open() & dispatch_valid
+    & shard_loaded & current_loaded & !current_pending
+    & dispatch.part = p & !part[p].busy & !part[p].responding
+  ==>
+  begin
+    part[p].busy := true;
+    part[p].update := dispatch;
+    part[p].update.epoch := epoch;
+    part[p].update.shard := shard;
+    non_empty := true;
+    dispatch_valid := false;
+    undefine dispatch;
+  end;
+
+  -- the capture of partition responses is reset by the core reset alone, keeps taking responses while the update path is held, and drops them, so a long update cannot hold up the release.
+  rule "update response captured"
+    core = CORE_RUN & part[p].responding
+    & (part[p].response.epoch != epoch | !core_open() | backward.write = backward.read_seen)
+  ==>
+  begin
+    if part[p].response.epoch = epoch & core_open() then
+      backward.data.id := part[p].response.id;
+      backward.write := 1 - backward.write;
+    endif;
+    part[p].responding := false;
+    undefine part[p].response;
+  end;
+end;
+
+
+-- slow side response port
+
+rule "update response sent"
+  slow_open & backward.read != backward.write_seen
+==>
+begin
+  assert !isundefined(backward.data.id) "response read from an empty queue entry";
+  remove_waiting(backward.data.id);
+  undefine backward.data;
+  backward.read := 1 - backward.read;
+end;
+
+
+-- partitions
+
+ruleset p: part_t do
+  rule "partition takes a lookup bus operation"
+    core = CORE_RUN & part[p].bus_count > 0
+  ==>
+  begin
+    alias op: part[p].bus[0] do
+      switch op.kind
+      case LOOKUP:
+        if op.dual != (part[p].walk != IDLE) then
+          error "lookup hashed for another rekey state than the partition holds";
+        endif;
+        assert op.current = part[p].current "lookup hashed with another current slot";
+        for s: slot_t do
+          if s = op.current | op.dual then
+            assert same_seed(op.seeds[s], part[p].seeds[s]) "lookup hashed with another seed than the partition holds";
+          endif;
+        endfor;
+        for s: slot_t do
+          if part[p].holds[s] then
+            assert s = op.current | (op.dual & s != op.current) "lookup does not read the seed that holds entries";
+          endif;
+        endfor;
+        push_result(p, LOOKUP, op.seq);
+      case STATUS:
+        push_result(p, STATUS, op.seq);
+      case SEED:
+        if part[p].walk != IDLE then
+          error "seed load reached a partition during its rekey";
+        endif;
+        assert !part[p].holds[op.current] "seed load overwrites a seed that places entries";
+        part[p].seeds[op.current] := op.seeds[op.current];
+        push_result(p, SEED, op.seq);
+      case REKEY:
+        if part[p].walk != IDLE then
+          error "rekey start reached a partition that is still rekeying";
+        endif;
+        part[p].walk := WALKING;
+        push_result(p, REKEY, op.seq);
+      case FLIP:
+        if part[p].walk != DONE then
+          error "flip reached a partition before its walk finished";
+        endif;
+        part[p].walk := IDLE;
+        part[p].current := 1 - part[p].current;
+        push_result(p, FLIP, 0);
+      endswitch;
+    endalias;
+    pop_bus(p);
+  end;
+
+  rule "mover writes new copies"
+    core = CORE_RUN & part[p].walk = WALKING & !part[p].busy
+  ==>
+  begin
+    if part[p].holds[part[p].current] then
+      part[p].holds[1 - part[p].current] := true;
+    endif;
+    part[p].walk := MOVED;
+  end;
+
+  rule "mover clears old copies"
+    core = CORE_RUN & part[p].walk = MOVED & !part[p].busy
+  ==>
+  begin
+    part[p].holds[part[p].current] := false;
+    part[p].walk := DONE;
+  end;
+
+  rule "partition runs an update"
+    core = CORE_RUN & part[p].busy
+  ==>
+  var slot: slot_t;
+  begin
+    assert shard_loaded & part[p].update.shard = shard "update placed under another shard seed";
+    assert !current_pending "update placed before the current seed load completed";
+    slot := placing_slot(p);
+    assert !isundefined(part[p].seeds[slot]) "update placed under a seed the partition does not hold";
+    assert part[p].seeds[slot] = seeds[slot] "update placed under a seed the top does not hash with";
+    part[p].holds[slot] := true;
+    part[p].response.id := part[p].update.id;
+    part[p].response.epoch := part[p].update.epoch;
+    part[p].responding := true;
+    part[p].busy := false;
+    undefine part[p].update;
+  end;
+end;
+
+
+-- flip and merge
+
+rule "flip issued"
+  core = CORE_RUN & rekey & rekey_merged & order_space() & credit_all()
+  & (forall p: part_t do part[p].walk = DONE end)
+==>
+begin
+  send_all(FLIP, 0, 0);
+  push_order(INTERNAL, 0, NO_EFFECT);
+  current := 1 - current;
+  rekey := false;
+  rekey_merged := false;
+  next_loaded := false;
+end;
+
+rule "merge"
+  core = CORE_RUN & order_used > 0
+  & (order[0].target != ONE | part[order[0].part].result_count > 0)
+  & ((order[0].target != ALL & order[0].target != INTERNAL)
+     | (forall p: part_t do part[p].result_count > 0 end))
+==>
+begin
+  alias head: order[0] do
+    switch head.target
+    case ONE:
+      pop_result(head.part, part[head.part].results[0].kind, head.seq);
+      respond(head.seq);
+    case ALL:
+      for p: part_t do
+        pop_result(p, part[p].results[0].kind, head.seq);
+      endfor;
+      respond(head.seq);
+      if head.effect = CURRENT_LOAD then
+        current_pending := exists k: 1..ORDER_DEPTH-1 do
+                             k < order_used & order[k].effect = CURRENT_LOAD
+                           end;
+      endif;
+      if head.effect = REKEY_START then
+        rekey_merged := true;
+      endif;
+    case LOCAL:
+      respond(head.seq);
+    case INTERNAL:
+      for p: part_t do
+        pop_result(p, FLIP, 0);
+      endfor;
+    endswitch;
+  endalias;
+  pop_order();
+end;
+
+
+invariant "no request outstanding once the order queue is empty"
+  core != CORE_RUN | order_used > 0 | next_seq = expect_seq;
+
+invariant "walk done only inside a rekey"
+  forall p: part_t do part[p].walk = IDLE | rekey | (exists k: 0..CREDITS-1 do k < part[p].bus_count & part[p].bus[k].kind = FLIP end) end;
