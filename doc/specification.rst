@@ -447,6 +447,76 @@ Updates that the core side takes from the update queue before it sees
 ``slow_hold`` can still be sent to a partition. They run, and their
 responses are dropped by the epoch.
 
+Protocol models
+---------------
+
+Two Murphi models are checked with Rumur by ``make model``. The message
+model holds the top, two partitions and the update path, with either reset
+asserted at any time. The pipeline model steps one partition cycle by cycle
+with a table of two sub-tables of two buckets of one way. What each model
+leaves out is listed beside the models. The rules below are the ones that
+the models needed and that the sections above leave open or state
+differently.
+
+Updates behind seed loads
+  An update waits while any current-slot seed load is in flight, not only
+  the first. With two loads in flight, a flag cleared by the first load's
+  results let an update be placed under the first seed while the top
+  already hashed with the second.
+
+Flip
+  The top issues the flip only when the results of the rekey start have
+  come back from every partition and every ``st_walk_done`` is high. A
+  partition that still holds the previous flip in its queue shows the walk
+  done flag of the previous rekey.
+
+Epoch reuse
+  The core side of the update path leaves a hold only when no partition
+  holds an update, or its response, with the epoch that the release starts,
+  and it keeps taking and dropping partition responses while held. Without
+  this rule the model found four slow resets inside one update that let its
+  response through as the answer to a new update. This rule removes the
+  limit of fewer than four slow resets during one update stated in Update
+  path and its resets.
+
+Queue pointers
+  A side clears its pointers of the crossing queues only while the other
+  side is known to be held, never at the reset pin. A pointer cleared at
+  the slow reset pin was seen by the core side to move back, and one entry
+  was read twice.
+
+Reset handshake
+  The message model checks a handshake in which the core side numbers its
+  holds with a two-bit Gray counter and the slow side echoes the number it
+  has acknowledged. The core side raises a hold in the cycle that its reset
+  is asserted, or when it sees the slow request, which stays high from the
+  slow reset until a hold is acknowledged. The slow side acknowledges a hold
+  by closing its port and clearing its pointers. The core side clears its
+  pointers when it sees the echo of its current hold, and releases by
+  advancing the counter once its reset and the SRAM clear have ended and
+  the request is low. The slow side opens when it sees the number after the
+  one it acknowledged. A level handshake without numbers failed in the
+  model, because a late sample of an earlier hold made the slow side clear
+  its pointers while the core side was running. The handshake in Reset
+  handshake above has not been checked by the model.
+
+Updates at a reset
+  An update that the core side has taken from the queue before it sees a
+  reset can still run in its partition, and its response is dropped, so an
+  update without a response may or may not have changed the table.
+
+Stash release
+  A lookup compares the stash two cycles after its last read, so a stash
+  entry moved into the table must stay valid to the end of the cycle after
+  the table write. The release three cycles after the write keeps two
+  cycles of margin. A delete frees a stash copy of its key at once, also
+  while that copy waits for its release.
+
+Engine slots during a rekey
+  The check that the engine never waits past its limit failed while a dual
+  lookup could start with the engine one cycle short of its limit. The rule
+  in Slot arbiter, which holds such a lookup back, passes.
+
 Floorplan and budgets
 ---------------------
 
