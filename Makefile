@@ -8,6 +8,7 @@ KIT := build/kit
 export KIT THREADS PLATFORM
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 .PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \

@@ -8,7 +8,7 @@ from sess_hash import KEY_MASK, SeedHash  # noqa: E402
 PARTITIONS = 8
 BUCKETS = 256
 WAYS = 4
-STASH_DEPTH = 8
+STASH_DEPTH = 4
 PATH_DEPTH = 128
 PAYLOAD_MASK = (1 << 128) - 1
 

@@ -144,7 +144,8 @@ def test_stash_reserve_and_full():
 def test_reserve_refuses_rekey():
     cache = loaded_cache()
     keys = colliding(16, (SEED_A, SEED_B))
-    for index, key in enumerate(keys[:14]):
+    held = 8 + STASH_DEPTH - 2
+    for index, key in enumerate(keys[:held]):
         assert status(cache.insert(key, index + 1)) == INSERTED
     cache.load_lookup_seed(SEED_B)
 
@@ -154,8 +155,8 @@ def test_reserve_refuses_rekey():
 
     # put two entries into the reserve by hand, as a paused mover would
     partition = cache.partitions[3]
-    partition._stash_put(6, keys[14], 50)
-    partition._stash_put(7, keys[15], 51)
+    partition._stash_put(STASH_DEPTH - 2, keys[held], 50)
+    partition._stash_put(STASH_DEPTH - 1, keys[held + 1], 51)
     partition.entries += 2
     assert partition.reserve_in_use()
     cache.load_lookup_seed(SEED_C)

@@ -1,7 +1,7 @@
 module sess_part
   import sess_pkg::*;
 #(
-  parameter int STASH_DEPTH = 8
+  parameter int STASH_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
