@@ -1,0 +1,219 @@
+package sess_tb_pkg;
+
+  // request operations
+  localparam logic [3:0] OP_LOOKUP = 4'd0;
+  localparam logic [3:0] OP_SEED = 4'd1;
+  localparam logic [3:0] OP_REKEY = 4'd2;
+  localparam logic [3:0] OP_STATUS = 4'd3;
+
+  // response codes
+  localparam logic [3:0] CODE_MISS = 4'd0;
+  localparam logic [3:0] CODE_HIT = 4'd1;
+  localparam logic [3:0] CODE_DONE = 4'd2;
+  localparam logic [3:0] CODE_REFUSED = 4'd3;
+  localparam logic [3:0] CODE_STATUS = 4'd4;
+
+  // done kinds
+  localparam int KIND_SHARD = 0;
+  localparam int KIND_CURRENT = 1;
+  localparam int KIND_NEXT = 2;
+  localparam int KIND_REKEY = 3;
+
+  // refusal reasons
+  localparam int WHY_SEED_IN_REKEY = 1;
+  localparam int WHY_NO_NEXT_SEED = 2;
+  localparam int WHY_REKEY_RUNNING = 3;
+  localparam int WHY_TABLE_NOT_EMPTY = 4;
+  localparam int WHY_RESERVE_IN_USE = 5;
+  localparam int WHY_BAD_REQUEST = 6;
+
+  // update operations and statuses
+  localparam logic [3:0] UPD_INSERT = 4'd1;
+  localparam logic [3:0] UPD_DELETE = 4'd2;
+  localparam int ST_INSERTED = 0;
+  localparam int ST_REPLACED = 1;
+  localparam int ST_DELETED = 2;
+  localparam int ST_NOT_FOUND = 3;
+  localparam int ST_FULL = 4;
+  localparam int ST_NO_SEED = 5;
+  localparam int ST_BAD = 6;
+
+  // block status bits
+  localparam int BS_SHARD = 0;
+  localparam int BS_CURRENT = 1;
+  localparam int BS_NEXT = 2;
+  localparam int BS_SLOT = 3;
+  localparam int BS_REKEY = 4;
+  localparam int BS_NONEMPTY = 5;
+  localparam int BS_RESERVE = 6;
+
+  typedef logic [111:0] key_t;
+  typedef logic [127:0] seed_t;
+
+  // request words
+  function automatic logic [135:0] lookup_req(key_t key);
+    return {OP_LOOKUP, 4'd0, 16'd0, key};
+  endfunction
+
+  function automatic logic [135:0] seed_req(logic [3:0] argument, seed_t seed);
+    return {OP_SEED, argument, seed};
+  endfunction
+
+  function automatic logic [135:0] rekey_req();
+    return {OP_REKEY, 4'd0, 128'd0};
+  endfunction
+
+  function automatic logic [135:0] status_req(logic [3:0] argument);
+    return {OP_STATUS, argument, 128'd0};
+  endfunction
+
+  function automatic logic [135:0] update_word(logic [3:0] operation, logic [3:0] tag, key_t key,
+                                               logic [15:0] handle);
+    return {operation, tag, key, handle};
+  endfunction
+
+  // response words
+  function automatic logic [31:0] hit_word(int partition, logic [15:0] handle);
+    return {CODE_HIT, 1'b0, 3'(partition), 8'd0, handle};
+  endfunction
+
+  function automatic logic [31:0] miss_word(int partition);
+    return {CODE_MISS, 1'b0, 3'(partition), 24'd0};
+  endfunction
+
+  function automatic logic [31:0] done_word(int kind);
+    return {CODE_DONE, 26'd0, 2'(kind)};
+  endfunction
+
+  function automatic logic [31:0] refused_word(int reason);
+    return {CODE_REFUSED, 24'd0, 4'(reason)};
+  endfunction
+
+  function automatic logic [15:0] update_rsp_word(logic [3:0] tag, int status, int partition);
+    return {tag, 4'(status), 5'd0, 3'(partition)};
+  endfunction
+
+  // partition status fields
+  function automatic int part_entries(logic [31:0] word);
+    return int'(word[11:0]);
+  endfunction
+
+  function automatic int part_stash(logic [31:0] word);
+    return int'(word[16:12]);
+  endfunction
+
+  function automatic int part_cursor(logic [31:0] word);
+    return int'(word[24:17]);
+  endfunction
+
+  localparam int IMAGE_BITS = 51;
+  typedef logic [IMAGE_BITS-1:0] image_t;
+
+  // Class methods are not inlined by the simulator, which keeps the bench
+  // small to compile although the hash is called from many places.
+  class key_hash;
+
+    static function automatic logic [16:0] toeplitz(seed_t seed, key_t key);
+      logic [16:0] hash = '0;
+      for (int k = 0; k < 112; k++) begin
+        if (key[k]) begin
+          hash ^= seed[k +: 17];
+        end
+      end
+      return hash;
+    endfunction
+
+    // key solver
+    // The image of a key packs the hash bits that a test may fix: shard 2:0, then
+    // bits 15:0 under seeds A, B and C. Pivots are kept fully reduced, so with full
+    // rank every pivot key changes exactly one image bit.
+    static seed_t solver_seed [4];
+    static key_t pivot_key [IMAGE_BITS];
+    static image_t pivot_image [IMAGE_BITS];
+    static bit pivot_valid [IMAGE_BITS];
+
+    static function automatic image_t key_image(key_t key);
+      image_t image;
+      image[2:0] = toeplitz(solver_seed[0], key) [2:0];
+      image[18:3] = toeplitz(solver_seed[1], key) [15:0];
+      image[34:19] = toeplitz(solver_seed[2], key) [15:0];
+      image[50:35] = toeplitz(solver_seed[3], key) [15:0];
+      return image;
+    endfunction
+
+    static function automatic int solver_init(seed_t shard, seed_t seed_a, seed_t seed_b, seed_t seed_c);
+      int rank = 0;
+      solver_seed[0] = shard;
+      solver_seed[1] = seed_a;
+      solver_seed[2] = seed_b;
+      solver_seed[3] = seed_c;
+      for (int b = 0; b < IMAGE_BITS; b++) begin
+        pivot_valid[b] = 0;
+      end
+      for (int k = 0; k < 112; k++) begin
+        key_t vector = key_t'(1) << k;
+        image_t image = key_image(vector);
+        int chosen = -1;
+        for (int b = 0; b < IMAGE_BITS; b++) begin
+          if (pivot_valid[b] && image[b]) begin
+            image ^= pivot_image[b];
+            vector ^= pivot_key[b];
+          end
+        end
+        for (int b = 0; b < IMAGE_BITS; b++) begin
+          if (chosen < 0 && image[b]) begin
+            chosen = b;
+          end
+        end
+        if (chosen >= 0) begin
+          for (int b = 0; b < IMAGE_BITS; b++) begin
+            if (pivot_valid[b] && pivot_image[b][chosen]) begin
+              pivot_image[b] ^= image;
+              pivot_key[b] ^= vector;
+            end
+          end
+          pivot_valid[chosen] = 1;
+          pivot_image[chosen] = image;
+          pivot_key[chosen] = vector;
+          rank++;
+        end
+      end
+      return rank;
+    endfunction
+
+    static function automatic key_t random_key();
+      return key_t'({$urandom, $urandom, $urandom, $urandom});
+    endfunction
+
+    // random key whose image equals target on the bits of mask
+    static function automatic key_t solve_key(image_t target, image_t mask);
+      key_t key = random_key();
+      image_t wrong = (key_image(key) ^ target) & mask;
+      for (int b = 0; b < IMAGE_BITS; b++) begin
+        if (wrong[b]) begin
+          key ^= pivot_key[b];
+        end
+      end
+      return key;
+    endfunction
+
+    static function automatic image_t shard_mask();
+      return image_t'(3'h7);
+    endfunction
+
+    static function automatic image_t shard_image(int partition);
+      return image_t'(3'(partition));
+    endfunction
+
+    // seed 1 is A, 2 is B, 3 is C
+    static function automatic image_t bucket_mask(int seed_index);
+      return image_t'(16'hffff) << (3 + 16 * (seed_index - 1));
+    endfunction
+
+    static function automatic image_t bucket_image(int seed_index, int bucket_t0, int bucket_t1);
+      return image_t'({8'(bucket_t1), 8'(bucket_t0)}) << (3 + 16 * (seed_index - 1));
+    endfunction
+
+  endclass
+
+endpackage
