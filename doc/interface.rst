@@ -203,7 +203,8 @@ Latency and rate
 ----------------
 
 Latency is counted in core cycles from the cycle in which a request is
-taken to the cycle in which its response is on ``rsp_data``.
+taken to the cycle in which its response is on ``rsp_data``. A request taken
+at edge 0 whose response is driven by edge 9 has a latency of 9.
 
 ================================================  ======  =====
 Case                                              Limit   Built
@@ -225,7 +226,8 @@ Seeds and rekey
 The block holds a shard seed, two lookup seed slots and a current-slot
 pointer. The shard seed can be loaded only while the table is empty. The
 table counts as non-empty from the first update that the core side sends to
-a partition, and stays non-empty until a core reset. In a cycle in which the
+a partition, and stays non-empty until a core reset. An update answered with
+status 5 or 6 is sent to no partition. In a cycle in which the
 request path takes a shard seed load or a current-slot seed load, the update
 path sends nothing, so every update is hashed under the seeds it will be
 placed with.
@@ -306,7 +308,8 @@ finishes, so a table never holds half a relocation, but its response is
 dropped. ``upd_ready`` and ``upd_rsp_valid`` are low from the first slow
 edge of a slow reset, and fall within three slow edges after ``core_rst_n``
 falls. An update taken in that window
-is discarded without a response. After either reset both sides of the update
+is discarded without a response. An update response can still leave in
+that window, and none leaves after it until the next update is taken. After either reset both sides of the update
 path release together, and ``upd_ready`` rises only after that and after the
 SRAM clear. The first update taken after ``upd_ready`` rises is served
 normally.
