@@ -79,7 +79,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sess_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sess_part"
   ],
   "platform": "asap7",
   "flow": {

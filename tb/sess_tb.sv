@@ -20,11 +20,16 @@ module sess_tb;
   logic core_clk = 1'b0;
   logic slow_clk = 1'b0;
 
+  // halves rounded to whole picoseconds so that the period stays exact
   initial begin
+    real low_ns;
+    real high_ns;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    low_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    high_ns = core_period_ns - low_ns;
     forever begin
-      #(core_period_ns / 2.0) core_clk = 1'b1;
-      #(core_period_ns / 2.0) core_clk = 1'b0;
+      #(low_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
     end
   end
 
@@ -603,7 +608,7 @@ module sess_tb;
     if (!next_loaded) begin
       return refused_word(WHY_NO_NEXT_SEED);
     end
-    if (reserve_expected != 0) begin
+    if (reserve_expected > 0) begin
       return refused_word(WHY_RESERVE_IN_USE);
     end
     rekey_running = 1;

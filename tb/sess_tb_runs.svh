@@ -63,6 +63,10 @@
       if (word[15:8] != 0) begin
         $display("note: block status %h shows a paused mover", word);
       end
+      if (i > 0 && word[23:16] != previous[23:16] && word[BS_REKEY]) begin
+        $display("walks done %b at request %0d, %0d cycles into the rekey", word[23:16], tickets[i],
+                 accept_cycle[tickets[i]] - accept_cycle[tickets[0]]);
+      end
       if (first_over < 0 && !word[BS_REKEY]) begin
         first_over = tickets[i];
       end
