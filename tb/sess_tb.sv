@@ -85,6 +85,7 @@ module sess_tb;
   longint core_cycle = 0;
   longint slow_cycle = 0;
   string test_name = "workload";
+  bit verbose = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -294,8 +295,6 @@ module sess_tb;
       upd_data = '0;
     end
   end
-
-  bit verbose = 0;
 
   always @(posedge slow_clk) begin
     slow_cycle++;
