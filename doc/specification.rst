@@ -278,54 +278,56 @@ Capacity
 
 The capacity of the block is the figure of the reference model, which runs
 the placement, path search, stash and mover described above on random
-keys, with new seeds in every run and ``STASH_DEPTH`` 8. Three runs are
-made. A fill inserts keys into the block until the first insert is
-answered full. A partition run fills one partition alone until it holds
-1,987 entries (97% of 2,048). A rekey run fills the block with 14,746
-entries (90%), loads a next seed and runs the rekey to its flip.
+keys, with new seeds in every run, ``STASH_DEPTH`` 4 and ``PATH_DEPTH``
+128. Three runs are made. A fill inserts keys into the block until the
+first insert is answered full. A partition run fills one partition alone
+until it holds 1,987 entries (97% of 2,048). A rekey run fills the block
+with 14,746 entries (90%), loads a next seed and runs the rekey to its
+flip. The figures below were made with ``python3 model/capacity.py`` (200
+fills, 400 partition runs and 60 rekey runs in two processes, 83 s).
 
-The figures were made with ``python3 model/capacity.py`` (200 fills, 400
-partition runs and 60 rekey runs in two processes, 98 s) and, for the
-depth of 8, with ``python3 model/capacity.py --depth 8 --fills 40
---partitions 100 --rekeys 20``.
+==================================================  ================
+Model figure                                        Value
+==================================================  ================
+block fill at the first refusal, min, mean, max     89.0, 93.1, 95.5%
+fills refused below 14,746 entries                  4 of 200
+largest partition at the first refusal, mean        96.1%
+partition runs refused before 97%                   321 of 400
+refused inserts in the 90% fills of the rekey runs  0
+partitions with the mover paused                    1 of 480
+rekeys that did not reach the flip                  1 of 60
+largest stash use in a rekey                        4
+engine slots in a partition during a rekey, mean    11,788
+engine slots in a partition during a rekey, max     20,968
+==================================================  ================
 
-==================================================  ==========  ==========
-Model figure                                        Depth 128   Depth 8
-==================================================  ==========  ==========
-block fill at the first refusal, mean (%)           93.56       84.52
-block fill at the first refusal, lowest (%)         89.36       80.60
-fills refused below 14,746 entries                  2 of 200    40 of 40
-largest partition at the first refusal, mean (%)    96.58       87.46
-stash entries in the block at the first refusal     19          31
-partition runs refused before 97%                   251 of 400  100 of 100
-stash use in a partition run, mean                  4.71        6.00
-refused inserts in the 90% fills of the rekey runs  0           1,096
-partitions with the mover paused                    1 of 480    160 of 160
-rekeys that did not reach the flip                  1 of 60     20 of 20
-largest stash in a rekey                            8           8
-engine slots in a partition during a rekey, mean    11,795
-engine slots in a partition during a rekey, max     22,525
-==================================================  ==========  ==========
+``STASH_DEPTH`` is 4, because that brings the partition nearest its planned
+size (26,255 cells at the first synthesis, against 29,690 at 8 and 34,948
+at 16). The depth of the stash changes little in these figures: at 8 the
+mean first refusal was 93.6% and 2 of 200 fills were refused below 14,746
+entries.
 
-At a path depth of 8, a partition refuses inserts from about 87% and the
-block cannot hold the 90% fill. During a rekey the buckets ahead of the
-cursor still hold their old entries while moved entries land in every
-bucket, so the mover needs longer paths than a host insert at the same
-fill, and at 90% every mover paused. ``PATH_DEPTH`` is therefore 128, the
-shortest of the depths tried (16, 32, 64 and 128) at which the 90% fill
-and its rekey passed in nearly every run. Note that even this depth does
-not hold a partition at 97% without refusals, so the block's capacity is
-the model's figure above (a first refusal at 93.6% of 16,384 on average,
-and below 90% in 1% of fills), not 97% of every partition.
+At a path depth of 8 (``python3 model/capacity.py --depth 8 --fills 40
+--partitions 100 --rekeys 20``, with a stash of 8) every fill was refused
+below 90%, every mover paused and no rekey reached its flip. During a rekey
+the buckets ahead of the cursor still hold their old entries while moved
+entries land in every bucket, so the mover needs longer paths than a host
+insert at the same fill. ``PATH_DEPTH`` is therefore 128, the shortest of
+the depths tried (16, 32, 64 and 128) at which the 90% fill and its rekey
+passed in nearly every run. Even this depth does not hold a partition at
+97% without refusals, so the block's capacity is the model's figure above,
+not 97% of every partition.
 
 An engine slot is one SRAM cycle taken by an engine read or write. During
-a rekey with one lookup per cycle spread by the shard hash, the lookups
-take two read cycles in one of eight partitions, which leaves three
-quarters of each partition's cycles to its engine. The slots of the
-busiest partition divided by 0.75 give about 19,900 cycles for a rekey at
-90% (mean over the rekey runs). This estimate leaves out the engine's own
-delay between a read and the choice that it feeds, so the rekey takes
-longer than that.
+a rekey with one lookup per cycle spread by the shard hash, lookups take
+about a quarter of each partition's cycles. The slots of the busiest
+partition divided by 0.75 give about 19,800 cycles for a rekey at 90%
+(mean over the rekey runs). This estimate leaves out the engine's own wait
+of three cycles between a read and the choice that it feeds, and most path
+steps depend on the read before them, so the rekey takes longer. A cost
+model of the engine with that wait put the busiest partition's rekey at
+about 47,000 cycles on average, and showed that the free ways gather
+behind the cursor during the walk, so nearly every move needs a path.
 
 Resets
 ------
