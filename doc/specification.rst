@@ -324,10 +324,9 @@ about a quarter of each partition's cycles. The slots of the busiest
 partition divided by 0.75 give about 19,800 cycles for a rekey at 90%
 (mean over the rekey runs). This estimate leaves out the engine's own wait
 of three cycles between a read and the choice that it feeds, and most path
-steps depend on the read before them, so the rekey takes longer. A cost
-model of the engine with that wait put the busiest partition's rekey at
-about 47,000 cycles on average, and showed that the free ways gather
-behind the cursor during the walk, so nearly every move needs a path.
+steps depend on the read before them, so the rekey takes longer. The free
+ways also gather behind the cursor during the walk, so nearly every move
+needs a path.
 
 Resets
 ------
