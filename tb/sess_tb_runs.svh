@@ -406,6 +406,8 @@
     int pushed = 0;
     int rekey_taken;
     int rekey_offered;
+    int tail_taken;
+    int tail_offered;
     longint over_cycle = 0;
     logic [31:0] word;
     watchdog_cycles = 80000;
@@ -434,7 +436,7 @@
     measuring = 1;
     rekey_ticket = rekey_start();
     measure_from = rekey_ticket + 1;
-    while (over_cycle == 0 || core_cycle < over_cycle + 2000) begin
+    while (over_cycle == 0 || core_cycle < over_cycle + 2300) begin
       @(posedge core_clk);
       while (request_queue.size() < 4) begin
         if (pushed % STATUS_EVERY == 0) begin
@@ -452,8 +454,22 @@
             rekey_offered = offered_edges;
           end
         end
+
+        // after the flip, every update into the partition and more than its engine share can serve
+        if (first_over >= 0) begin
+          updates_on = 1;
+          fork
+            update_traffic(partition, 100);
+          join_none
+        end
+      end
+      if (over_cycle != 0 && core_cycle == over_cycle + 300) begin
+        tail_taken = taken_edges;
+        tail_offered = offered_edges;
       end
     end
+    tail_taken = taken_edges - tail_taken;
+    tail_offered = offered_edges - tail_offered;
     measuring = 0;
     updates_on = 0;
     wait_requests();
@@ -461,11 +477,15 @@
     check_status_stream(status_tickets, first_over);
     block_status(word);
 
+    // with updates waiting the engine keeps one cycle in nine; the bound allows for the window's ends
+    if (tail_taken * 1000 > tail_offered * 900) begin
+      fail($sformatf("%0d lookups in %0d cycles into one partition while its updates waited, above 8 in 9",
+                     tail_taken, tail_offered));
+    end
     $display("single flow: rekey over after %0d cycles, %0d lookups and status reads taken in %0d cycles",
              accept_cycle[first_over] - accept_cycle[rekey_ticket], taken_edges, offered_edges);
     $display("FIGURE single_flow_rekey_req_per_kcycle %0d", (rekey_taken * 1000) / rekey_offered);
-    $display("FIGURE single_flow_req_per_kcycle %0d",
-             ((taken_edges - rekey_taken) * 1000) / (offered_edges - rekey_offered));
+    $display("FIGURE single_flow_req_per_kcycle %0d", (tail_taken * 1000) / tail_offered);
     check_all_keys(present);
   endtask
 
