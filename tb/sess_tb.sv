@@ -86,6 +86,7 @@ module sess_tb;
   longint slow_cycle = 0;
   string test_name = "workload";
   bit verbose = 0;
+  longint watchdog_cycles = 20000;
 
   function automatic void fail(string message);
     errors++;
@@ -783,8 +784,6 @@ module sess_tb;
   `include "sess_tb_runs.svh"
 
   // watchdog
-  longint watchdog_cycles = 20000;
-
   initial begin
     @(posedge core_clk);
     wait (core_cycle > watchdog_cycles);
