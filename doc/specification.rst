@@ -44,8 +44,9 @@ Each partition has one update engine, which runs host inserts, host
 deletes, stash retries and mover steps one at a time. An operation reads
 every way that it writes, and no result of a read is used after the
 operation that made it has ended. The engine reaches the SRAMs in the
-cycles that lookups leave free. Once it has waited 8 cycles for a cycle, it
-takes the next one while the lookups wait.
+cycles that lookups leave free. Once 8 cycles have passed since its last
+SRAM cycle, a requesting engine takes the next cycle while the lookups wait,
+so it gets at least one cycle in nine.
 
 An engine read reads one bucket of T0 and one of T1 in the same cycle. For
 each of the eight ways it returns whether the way is empty and whether its
@@ -170,16 +171,18 @@ In every cycle the 16 macros serve at most one user, chosen in this order:
 
 1. the table clear after reset,
 2. the second read of a dual lookup,
-3. the engine, once it has waited 8 cycles,
+3. the engine, once 8 cycles have passed since its last grant,
 4. the lookup at the head of the queue,
 5. the engine.
 
-The engine's wait counts the cycles in which it requests and is not
-granted, and restarts at each grant, so it never waits more than 8 cycles
-in a row. A dual lookup reads its primary (old) buckets and then its
+The wait counter counts every cycle since the engine's last grant, whether
+the engine requests or waits for a read result, and stops at 8. A chain of
+dependent engine reads therefore gets one cycle in nine however many
+lookups wait, and a single flow into one partition gets at most eight
+lookups in nine cycles while the engine has work. A dual lookup reads its primary (old) buckets and then its
 secondary (new) buckets in the next cycle, and nothing can come between the
-two reads. A dual lookup therefore does not start when the engine has
-already waited 7 cycles, and the engine takes that cycle instead.
+two reads. A dual lookup therefore does not start when the counter stands
+at 7 and the engine requests, and the engine takes that cycle instead.
 
 Status, seed, rekey start and flip operations need no SRAM cycle. They
 leave the queue as soon as they reach its head and no second read is

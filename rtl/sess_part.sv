@@ -161,7 +161,7 @@ module sess_part
   // slot arbiter
   // A dual lookup holds two slots in a row, so it does not start when the
   // engine would be owed the second one.
-  assign force_engine = wait_count[3];
+  assign force_engine = wait_count[3] && eng_req;
   assign head_lookup = head_valid && head_op == LB_LOOKUP;
   assign dual_blocked = head_dual && eng_req && wait_count == 4'd7;
   assign lookup_grant = st_ready && !second_pending && !force_engine && head_lookup && !dual_blocked;
@@ -176,7 +176,7 @@ module sess_part
       wait_count <= 4'd0;
     end else if (eng_gnt) begin
       wait_count <= 4'd0;
-    end else if (eng_req && !force_engine) begin
+    end else if (!wait_count[3]) begin
       wait_count <= wait_count + 4'd1;
     end
   end
