@@ -601,8 +601,8 @@
       fail($sformatf("partition status %h: stash not empty after every delete", word));
     end
 
-    // Keys spread under A that share one bucket pair under B: the mover puts
-    // eight in the pair and seven in the stash, one past the host's share.
+    // Keys spread under A that share one bucket pair under B: the mover fills
+    // the pair and puts the rest in the stash, one past the host's share.
     for (int i = 0; i < 2 * 4 + HOST_STASH + 1; i++) begin
       key_t key = key_at(partition, 2, bucket_1, bucket_0);
       movers.push_back(key);
