@@ -149,9 +149,13 @@ after its table write, and an entry that enters the stash is written there
 before its table copy is cleared.
 
 The top keeps the target of every issued operation in an order queue and
-holds up to eight results of each partition in that partition's result
+holds up to twelve results of each partition in that partition's result
 queue. An operation is issued to a partition only against a credit, one for
-each free result queue entry. Seed loads into a slot, the rekey start and
+each free result queue entry. Twelve credits keep the request port open at
+one request per cycle during a rekey: with eight, a burst of spread keys into
+one partition, whose lookups then take two cycles each and whose engine
+takes one cycle in nine, stopped ``req_ready`` for two cycles in the
+workload run. Seed loads into a slot, the rekey start and
 the flip go to all eight partitions and need a credit from each. The merge
 takes the result at the head of the order queue as soon as it is there.
 
@@ -160,8 +164,8 @@ Partition datapath
 
 The lookup bus is registered at the partition input (edge 3). An operation
 that cannot take its slot at once waits in the lookup queue, which holds
-eight operations and is bypassed when it is empty. The top never has more
-than eight operations without a result in one partition, so the queue
+twelve operations and is bypassed when it is empty. The top never has more
+than twelve operations without a result in one partition, so the queue
 cannot overflow, and an assertion in the queue checks this in simulation.
 
 Slot arbiter

@@ -125,7 +125,7 @@ module sess_part
 
   // lookup queue
   sess_part_queue #(
-    .DEPTH (8)
+    .DEPTH (12)
   ) u_queue (
     .clk        (core_clk),
     .rst_n      (core_rst_n),

@@ -101,10 +101,10 @@ module sess_part_queue #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (take) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(take);
     end

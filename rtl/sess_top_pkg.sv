@@ -8,7 +8,7 @@ package sess_top_pkg;
 
   localparam int ORDER_DEPTH = 32;
   localparam int LOCAL_DEPTH = 4;
-  localparam int RESULT_DEPTH = 8;
+  localparam int RESULT_DEPTH = 12;
 
   // update response word towards the slow side: tag, status, partition
   localparam int UPDATE_RESPONSE_BITS = 11;

@@ -24,8 +24,12 @@ module sess_top_queue #(
       read_index <= '0;
       count <= '0;
     end else begin
-      write_index <= write_index + ADDR_BITS'(push);
-      read_index <= read_index + ADDR_BITS'(pop);
+      if (push) begin
+        write_index <= write_index == ADDR_BITS'(DEPTH - 1) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index == ADDR_BITS'(DEPTH - 1) ? '0 : read_index + 1'b1;
+      end
       count <= count + (ADDR_BITS+1)'(push) - (ADDR_BITS+1)'(pop);
     end
   end
