@@ -63,8 +63,7 @@ module sess_part_engine #(
     S_SEARCH_NEXT,
     S_SEARCH_CMD,
     S_SEARCH_WAIT,
-    S_EXEC_READ,
-    S_EXEC_WAIT,
+    S_EXEC,
     S_CLEAR,
     S_STASH_FREE,
     S_HOST_END,
@@ -86,13 +85,6 @@ module sess_part_engine #(
     READ_PATH
   } read_t;
 
-  typedef enum logic [1:0] {
-    SCAN_EMPTY,
-    SCAN_BUSY,
-    SCAN_HASHED,
-    SCAN_READY
-  } scan_t;
-
   function automatic logic [1:0] lowest_way(input logic [3:0] mask);
     logic [1:0] way;
     way = 2'd0;
@@ -106,6 +98,10 @@ module sess_part_engine #(
 
   function automatic logic [3:0] way_mask(input logic [1:0] way);
     return 4'b0001 << way;
+  endfunction
+
+  function automatic logic [3:0] ways_below(input logic [1:0] way);
+    return way_mask(way) - 4'd1;
   endfunction
 
   state_t state;
@@ -134,6 +130,11 @@ module sess_part_engine #(
   logic                   path_top_table;
   logic [7:0]             path_top_bucket;
   logic [1:0]             path_top_way;
+  logic [7:0]             path_second_bucket;
+  logic [1:0]             path_second_way;
+  logic [1:0]             exec_reads;
+  logic                   exec_buffer_valid;
+  logic [127:0]           exec_buffer;
   logic                   end_table;
   logic [7:0]             end_bucket;
   logic [1:0]             end_way;
@@ -163,17 +164,23 @@ module sess_part_engine #(
   logic [2:0]             tag_generation;
 
   // mover
-  scan_t                  scan_state;
-  logic                   scan_dirty;
+  logic [1:0]             scan_busy;
+  logic                   scan_hashed;
+  logic                   scan_held;
+  logic [1:0]             scan_dirty;
+  logic                   hashed_dirty;
   logic                   scan_generation;
-  logic [1:0]             scan_way0;
-  logic [1:0]             scan_way1;
-  logic                   scan_way0_ok;
-  logic                   scan_way1_ok;
+  logic [1:0]             scan_way0 [2];
+  logic [1:0]             scan_way1 [2];
+  logic                   scan_way0_ok [2];
+  logic                   scan_way1_ok [2];
   logic                   scan_table;
   logic [1:0]             scan_way;
   logic [127:0]           scan_entry;
-  logic [15:0]            scan_place;
+  logic                   candidate_valid;
+  logic                   candidate_table;
+  logic [1:0]             candidate_way;
+  logic [15:0]            candidate_place;
   logic [3:0]             done0;
   logic [3:0]             done1;
   logic                   walk_active;
@@ -232,7 +239,7 @@ module sess_part_engine #(
   assign old_result = result_valid && result_kind == READ_OLD;
   assign path_result = result_valid && result_kind == READ_PATH;
   assign scan_result = result_valid && result_kind == READ_SCAN && tag_generation[2] == scan_generation
-                       && scan_state == SCAN_BUSY;
+                       && scan_busy != 2'd0;
 
   logic cmd_free;
   logic granted;
@@ -311,38 +318,81 @@ module sess_part_engine #(
   logic        source_busy;
   logic [3:0]  source_mask0;
   logic [3:0]  source_mask1;
+  logic [3:0]  taken_mask0;
+  logic [3:0]  taken_mask1;
   logic [3:0]  open0;
   logic [3:0]  open1;
+  logic        open_any;
   logic [3:0]  result_empty0;
   logic [3:0]  result_empty1;
-  logic        take0;
-  logic        take1;
+  logic        hit0;
+  logic        hit1;
   logic        scan_capture;
   logic        scan_need_move;
-  logic [15:0] scan_place_now;
+  logic        scan_first;
+  logic        scan_eligible;
+  logic        scan_settles;
+  logic        candidate_ready;
+  logic [15:0] move_place;
   logic        all_done;
   logic        host_waiting;
   logic        scan_dirty_now;
 
   assign source_busy = op_kind == KIND_MOVE
                        && (state == S_PROBE_WAIT || state == S_SEARCH_NEXT || state == S_SEARCH_CMD
-                           || state == S_SEARCH_WAIT || state == S_EXEC_READ || state == S_EXEC_WAIT
-                           || state == S_CLEAR);
+                           || state == S_SEARCH_WAIT || state == S_EXEC || state == S_CLEAR);
   assign source_mask0 = (source_busy && !source_table) ? way_mask(source_way) : 4'h0;
   assign source_mask1 = (source_busy && source_table) ? way_mask(source_way) : 4'h0;
-  assign open0 = ~done0 & ~source_mask0;
-  assign open1 = ~done1 & ~source_mask1;
+
+  // ways already held by the waiting candidate or the entry being hashed
+  always_comb begin
+    taken_mask0 = 4'h0;
+    taken_mask1 = 4'h0;
+    if (candidate_valid && !candidate_table) begin
+      taken_mask0 = taken_mask0 | way_mask(candidate_way);
+    end
+    if (candidate_valid && candidate_table) begin
+      taken_mask1 = taken_mask1 | way_mask(candidate_way);
+    end
+    if (scan_hashed && !scan_table) begin
+      taken_mask0 = taken_mask0 | way_mask(scan_way);
+    end
+    if (scan_hashed && scan_table) begin
+      taken_mask1 = taken_mask1 | way_mask(scan_way);
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (scan_busy > 2'(i) && scan_way0_ok[i]) begin
+        taken_mask0 = taken_mask0 | way_mask(scan_way0[i]);
+      end
+      if (scan_busy > 2'(i) && scan_way1_ok[i]) begin
+        taken_mask1 = taken_mask1 | way_mask(scan_way1[i]);
+      end
+    end
+  end
+
+  assign open0 = ~done0 & ~source_mask0 & ~taken_mask0;
+  assign open1 = ~done1 & ~source_mask1 & ~taken_mask1;
+  assign open_any = open0 != 4'h0 || open1 != 4'h0;
   assign result_empty0 = eng_result_empty[3:0];
   assign result_empty1 = eng_result_empty[7:4];
-
-  // Entries are taken in way order with T0 first, as the specification
-  // orders them, so a T1 entry waits until every T0 way is settled.
-  assign take0 = scan_way0_ok && !result_empty0[scan_way0];
-  assign take1 = !take0 && (done0 | result_empty0 | source_mask0) == 4'hF
-                 && scan_way1_ok && !result_empty1[scan_way1];
-  assign scan_capture = scan_result && !scan_dirty && (take0 || take1);
+  assign hit0 = scan_way0_ok[0] && !result_empty0[scan_way0[0]];
+  assign hit1 = scan_way1_ok[0] && !result_empty1[scan_way1[0]];
+  assign scan_capture = scan_result && !scan_dirty[0] && (hit0 || hit1);
   assign scan_need_move = (scan_table ? hash_q[15:8] : hash_q[7:0]) != cursor;
-  assign scan_place_now = scan_state == SCAN_HASHED ? hash_q : scan_place;
+
+  // The mover takes entries in way order with T0 first, as the
+  // specification orders them. A hashed entry that needs a move becomes the
+  // next candidate only if every earlier way is settled; any other hashed
+  // entry only settles its way or is read again later.
+  assign scan_first = scan_table
+                      ? ((done0 | source_mask0) == 4'hF
+                         && ((done1 | source_mask1) & ways_below(scan_way)) == ways_below(scan_way))
+                      : ((done0 | source_mask0) & ways_below(scan_way)) == ways_below(scan_way);
+  assign scan_eligible = scan_hashed && scan_held && !candidate_valid && scan_first && scan_need_move
+                         && !hashed_dirty && !scan_dirty_now;
+  assign scan_settles = scan_hashed && !scan_need_move && !hashed_dirty && !scan_dirty_now;
+  assign candidate_ready = candidate_valid && !scan_dirty_now;
+  assign move_place = candidate_valid ? candidate_place : hash_q;
   assign all_done = done0 == 4'hF && done1 == 4'hF;
   assign host_waiting = up_valid && !ur_valid;
   assign scan_dirty_now = granted && cmd_write && !cmd_clear && cmd_index0 == cursor;
@@ -363,7 +413,7 @@ module sess_part_engine #(
     end else if (path_result) begin
       hash_key = search_entry[127:16];
     end else if (scan_result) begin
-      hash_key = take0 ? eng_result_entry0[127:16] : eng_result_entry1[127:16];
+      hash_key = hit0 ? eng_result_entry0[127:16] : eng_result_entry1[127:16];
     end else if (state == S_PROBE_CMD && op_dual) begin
       hash_seed = seed_old;
     end
@@ -391,7 +441,7 @@ module sess_part_engine #(
     victim_bucket = place_bucket[7:0];
     victim_source = 1'b0;
     if (state == S_MOVE_START) begin
-      victim_bucket = scan_place_now[7:0];
+      victim_bucket = move_place[7:0];
     end else if (state == S_SEARCH_NEXT) begin
       victim_table = path_length[0];
       victim_bucket = path_length[0] ? hash_q[15:8] : hash_q[7:0];
@@ -442,6 +492,8 @@ module sess_part_engine #(
     .top_table    (path_top_table),
     .top_bucket   (path_top_bucket),
     .top_way      (path_top_way),
+    .second_bucket (path_second_bucket),
+    .second_way    (path_second_way),
     .length       (path_length)
   );
 
@@ -544,6 +596,11 @@ module sess_part_engine #(
   logic                 scan_issue;
   logic                 scan_drop;
   logic                 stash_fallback;
+  logic                 exec_read;
+  logic                 exec_write;
+  logic                 exec_deep;
+
+  assign exec_deep = exec_reads != 2'd2 && path_length > LENGTH_BITS'(KEPT) + LENGTH_BITS'(exec_reads);
 
   always_comb begin
     state_next = state;
@@ -586,6 +643,8 @@ module sess_part_engine #(
     scan_issue = 1'b0;
     scan_drop = 1'b0;
     stash_fallback = 1'b0;
+    exec_read = 1'b0;
+    exec_write = 1'b0;
     stash_write = 1'b0;
     stash_write_index = stash_free_slot;
     stash_free = 1'b0;
@@ -634,7 +693,7 @@ module sess_part_engine #(
             end_way_next = found_way;
             status_load = 1'b1;
             status_value = op_kind == KIND_DELETE ? UST_DELETED : UST_REPLACED;
-            state_next = S_EXEC_READ;
+            state_next = S_EXEC;
           end else if ((op_kind == KIND_INSERT || op_kind == KIND_DELETE) && found_stash) begin
             status_load = 1'b1;
             if (op_kind == KIND_DELETE) begin
@@ -668,7 +727,7 @@ module sess_part_engine #(
               state_next = op_kind == KIND_MOVE ? S_CLEAR
                          : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
             end else begin
-              state_next = S_EXEC_READ;
+              state_next = S_EXEC;
             end
           end else if (op_kind == KIND_RETRY) begin
             state_next = S_RETRY_PICK;
@@ -720,7 +779,7 @@ module sess_part_engine #(
             end_way_next = lowest_way(search_empty);
             status_load = 1'b1;
             status_value = UST_INSERTED;
-            state_next = S_EXEC_READ;
+            state_next = S_EXEC;
           end else if (!search_way_ok || path_length == LENGTH_BITS'(PATH_DEPTH)) begin
             stash_fallback = 1'b1;
           end else begin
@@ -730,27 +789,39 @@ module sess_part_engine #(
         end
       end
 
-      // Each moved entry is read again from its position just before it is
-      // written into the way that the later entry has left.
-      S_EXEC_READ: begin
-        if (path_length == '0) begin
-          next_write = 1'b1;
-          next_table = end_table;
-          next_index0 = end_bucket;
-          next_index1 = end_bucket;
-          next_way = end_way;
-          next_entry = op_data;
+      // Victims beyond the kept ones are read again from their positions,
+      // up to two reads ahead of the writes. A read result that finds the
+      // command register taken waits in the buffer.
+      S_EXEC: begin
+        next_write = 1'b1;
+        next_table = end_table;
+        next_index0 = end_bucket;
+        next_index1 = end_bucket;
+        next_way = end_way;
+        next_entry = op_data;
+        if (path_result || exec_buffer_valid) begin
+          next_entry = exec_buffer_valid ? exec_buffer : moved_entry;
           if (cmd_free) begin
             load_cmd = 1'b1;
-            state_next = op_kind == KIND_MOVE ? S_CLEAR
-                       : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
+            end_load = 1'b1;
+            end_table_next = path_top_table;
+            end_bucket_next = path_top_bucket;
+            end_way_next = path_top_way;
+            path_pop = 1'b1;
+            exec_write = 1'b1;
           end
-        end else if (kept_top) begin
-          next_write = 1'b1;
-          next_table = end_table;
-          next_index0 = end_bucket;
-          next_index1 = end_bucket;
-          next_way = end_way;
+        end else if (exec_deep) begin
+          next_write = 1'b0;
+          next_index0 = exec_reads[0] ? path_second_bucket : path_top_bucket;
+          next_index1 = next_index0;
+          next_read_way0 = exec_reads[0] ? path_second_way : path_top_way;
+          next_read_way1 = next_read_way0;
+          next_read_kind = READ_PATH;
+          if (cmd_free) begin
+            load_cmd = 1'b1;
+            exec_read = 1'b1;
+          end
+        end else if (exec_reads == 2'd0 && kept_top) begin
           next_entry = kept_top_entry;
           if (cmd_free) begin
             load_cmd = 1'b1;
@@ -760,34 +831,12 @@ module sess_part_engine #(
             end_way_next = path_top_way;
             path_pop = 1'b1;
           end
-        end else begin
-          next_index0 = path_top_bucket;
-          next_index1 = path_top_bucket;
-          next_read_way0 = path_top_way;
-          next_read_way1 = path_top_way;
-          next_read_kind = READ_PATH;
+        end else if (exec_reads == 2'd0 && path_length == '0) begin
           if (cmd_free) begin
             load_cmd = 1'b1;
-            state_next = S_EXEC_WAIT;
+            state_next = op_kind == KIND_MOVE ? S_CLEAR
+                       : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
           end
-        end
-      end
-
-      S_EXEC_WAIT: begin
-        next_write = 1'b1;
-        next_table = end_table;
-        next_index0 = end_bucket;
-        next_index1 = end_bucket;
-        next_way = end_way;
-        next_entry = moved_entry;
-        if (path_result) begin
-          load_cmd = 1'b1;
-          end_load = 1'b1;
-          end_table_next = path_top_table;
-          end_bucket_next = path_top_bucket;
-          end_way_next = path_top_way;
-          path_pop = 1'b1;
-          state_next = S_EXEC_READ;
         end
       end
 
@@ -834,37 +883,32 @@ module sess_part_engine #(
         next_read_way0 = lowest_way(open0);
         next_read_way1 = lowest_way(open1);
         next_read_kind = READ_SCAN;
-        unique case (scan_state)
-          SCAN_EMPTY: begin
-            if (all_done) begin
-              advance = 1'b1;
-              state_next = S_IDLE;
-            end else if (host_waiting) begin
-              state_next = S_IDLE;
-            end else if (cmd_free) begin
-              load_cmd = 1'b1;
-              scan_issue = 1'b1;
-            end
+        if ((candidate_ready || scan_eligible) && cmd_free) begin
+          consume = 1'b1;
+          path_clear = 1'b1;
+          load_cmd = 1'b1;
+          next_index0 = move_place[7:0];
+          next_index1 = move_place[15:8];
+          next_read_way0 = victim_way;
+          next_read_way1 = 2'd0;
+          next_read_kind = READ_PROBE;
+          next_entry = scan_entry;
+          probe_way_load = 1'b1;
+          state_next = S_PROBE_WAIT;
+        end else if (candidate_valid || scan_busy != 2'd0 || scan_hashed) begin
+          if (!candidate_valid && scan_busy != 2'd2 && open_any && !cmd_valid) begin
+            load_cmd = 1'b1;
+            scan_issue = 1'b1;
           end
-          SCAN_BUSY: begin
-          end
-          SCAN_HASHED,
-          SCAN_READY: begin
-            if (!scan_dirty && !scan_dirty_now && (scan_state == SCAN_READY || scan_need_move) && cmd_free) begin
-              consume = 1'b1;
-              path_clear = 1'b1;
-              load_cmd = 1'b1;
-              next_index0 = scan_place_now[7:0];
-              next_index1 = scan_place_now[15:8];
-              next_read_way0 = victim_way;
-              next_read_way1 = 2'd0;
-              next_read_kind = READ_PROBE;
-              next_entry = scan_entry;
-              probe_way_load = 1'b1;
-              state_next = S_PROBE_WAIT;
-            end
-          end
-        endcase
+        end else if (all_done) begin
+          advance = 1'b1;
+          state_next = S_IDLE;
+        end else if (host_waiting) begin
+          state_next = S_IDLE;
+        end else if (open_any && cmd_free) begin
+          load_cmd = 1'b1;
+          scan_issue = 1'b1;
+        end
       end
 
       S_RETRY_PICK: begin
@@ -901,10 +945,13 @@ module sess_part_engine #(
       end
     end
 
-    // The next mover step reads its bucket while this step still runs. The
-    // read is dropped if this step writes the same bucket index.
-    if (!load_cmd && cmd_free && op_kind == KIND_MOVE && scan_state == SCAN_EMPTY && !host_waiting
-        && (state == S_PROBE_WAIT || state == S_SEARCH_WAIT) && (open0 != 4'h0 || open1 != 4'h0)) begin
+    // The next mover step reads bucket c while this step still runs. A read
+    // is dropped if a write of this step lands in bucket c before its use.
+    // Two scans may be in flight; the second is loaded only into an empty
+    // command register, so their results come at least two cycles apart.
+    if (!load_cmd && op_kind == KIND_MOVE && !host_waiting
+        && (scan_busy == 2'd0 ? cmd_free : scan_busy == 2'd1 && !cmd_valid)
+        && (state == S_PROBE_WAIT || state == S_SEARCH_WAIT) && open_any) begin
       load_cmd = 1'b1;
       scan_issue = 1'b1;
       next_index0 = cursor;
@@ -1004,7 +1051,7 @@ module sess_part_engine #(
       place_bucket <= hash_value[15:0];
       stash_hit_q <= stash_hit;
     end else if (consume) begin
-      place_bucket <= scan_place_now;
+      place_bucket <= move_place;
     end
 
     if (state == S_PROBE_CMD && op_dual) begin
@@ -1026,8 +1073,8 @@ module sess_part_engine #(
     end
 
     if (consume) begin
-      source_table <= scan_table;
-      source_way <= scan_way;
+      source_table <= candidate_valid ? candidate_table : scan_table;
+      source_way <= candidate_valid ? candidate_way : scan_way;
     end
 
     if (end_load) begin
@@ -1041,6 +1088,42 @@ module sess_part_engine #(
       search_bucket <= victim_bucket;
       search_way <= victim_way;
       search_way_ok <= victim_ok;
+    end
+  end
+
+  // path reads ahead of their writes
+  logic exec_buffer_clock;
+  logic exec_buffer_load;
+
+  assign exec_buffer_load = state == S_EXEC && path_result && (exec_buffer_valid || !cmd_free);
+
+  clock_gate u_exec_buffer_gate (
+    .clk         (clk),
+    .enable      (exec_buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (exec_buffer_clock)
+  );
+
+  always_ff @(posedge exec_buffer_clock) begin
+    exec_buffer <= moved_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exec_reads <= 2'd0;
+      exec_buffer_valid <= 1'b0;
+    end else begin
+      if (exec_read) begin
+        exec_reads <= exec_reads + 2'd1;
+      end else if (exec_write) begin
+        exec_reads <= exec_reads - 2'd1;
+      end
+
+      if (exec_buffer_load) begin
+        exec_buffer_valid <= 1'b1;
+      end else if (exec_write) begin
+        exec_buffer_valid <= 1'b0;
+      end
     end
   end
 
@@ -1112,64 +1195,99 @@ module sess_part_engine #(
 
   // scan candidate
   logic scan_entry_clock;
+  logic scan_entry_load;
+
+  assign scan_entry_load = scan_capture && !candidate_valid;
 
   clock_gate u_scan_entry_gate (
     .clk         (clk),
-    .enable      (scan_capture),
+    .enable      (scan_entry_load),
     .test_enable (scan_en),
     .gated_clk   (scan_entry_clock)
   );
 
   always_ff @(posedge scan_entry_clock) begin
-    scan_entry <= take0 ? eng_result_entry0 : eng_result_entry1;
+    scan_entry <= hit0 ? eng_result_entry0 : eng_result_entry1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_state <= SCAN_EMPTY;
-      scan_dirty <= 1'b0;
+      scan_busy <= 2'd0;
+      scan_hashed <= 1'b0;
       scan_generation <= 1'b0;
+      candidate_valid <= 1'b0;
+    end else if (scan_drop) begin
+      scan_busy <= 2'd0;
+      scan_hashed <= 1'b0;
+      candidate_valid <= 1'b0;
+      if (scan_busy != 2'd0) begin
+        scan_generation <= !scan_generation;
+      end
     end else begin
-      if (scan_issue) begin
-        scan_state <= SCAN_BUSY;
-      end else if (scan_drop) begin
-        scan_state <= SCAN_EMPTY;
-        if (scan_state == SCAN_BUSY) begin
-          scan_generation <= !scan_generation;
-        end
-      end else if (scan_result) begin
-        scan_state <= scan_capture ? SCAN_HASHED : SCAN_EMPTY;
-      end else if (consume) begin
-        scan_state <= SCAN_EMPTY;
-      end else if (scan_state == SCAN_HASHED) begin
-        scan_state <= (scan_dirty || scan_dirty_now || !scan_need_move) ? SCAN_EMPTY : SCAN_READY;
-      end else if (scan_state == SCAN_READY && (scan_dirty || scan_dirty_now)) begin
-        scan_state <= SCAN_EMPTY;
+      if (scan_issue && !scan_result) begin
+        scan_busy <= scan_busy + 2'd1;
+      end else if (scan_result && !scan_issue) begin
+        scan_busy <= scan_busy - 2'd1;
       end
 
-      if (scan_issue) begin
-        scan_dirty <= 1'b0;
-      end else if (scan_state != SCAN_EMPTY && scan_dirty_now) begin
-        scan_dirty <= 1'b1;
+      scan_hashed <= scan_capture;
+
+
+      if (consume || (candidate_valid && scan_dirty_now)) begin
+        candidate_valid <= 1'b0;
+      end else if (scan_eligible) begin
+        candidate_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    // A scan is dirty once a write of bucket c is granted after its read.
+    scan_dirty[0] <= scan_dirty[0] | scan_dirty_now;
+    scan_dirty[1] <= scan_dirty[1] | scan_dirty_now;
+    if (scan_result) begin
+      hashed_dirty <= scan_dirty[0] | scan_dirty_now;
+      scan_dirty[0] <= scan_dirty[1] | scan_dirty_now;
+    end
     if (scan_issue) begin
-      scan_way0 <= lowest_way(open0);
-      scan_way1 <= lowest_way(open1);
-      scan_way0_ok <= open0 != 4'h0;
-      scan_way1_ok <= open1 != 4'h0;
+      if (scan_busy == 2'd0 || (scan_busy == 2'd1 && scan_result)) begin
+        scan_dirty[0] <= 1'b0;
+      end else begin
+        scan_dirty[1] <= 1'b0;
+      end
+    end
+
+    // read ways of the scans in flight, oldest first
+    if (scan_result) begin
+      scan_way0[0] <= scan_way0[1];
+      scan_way1[0] <= scan_way1[1];
+      scan_way0_ok[0] <= scan_way0_ok[1];
+      scan_way1_ok[0] <= scan_way1_ok[1];
+    end
+    if (scan_issue) begin
+      if (scan_busy == 2'd0 || (scan_busy == 2'd1 && scan_result)) begin
+        scan_way0[0] <= lowest_way(open0);
+        scan_way1[0] <= lowest_way(open1);
+        scan_way0_ok[0] <= open0 != 4'h0;
+        scan_way1_ok[0] <= open1 != 4'h0;
+      end else begin
+        scan_way0[1] <= lowest_way(open0);
+        scan_way1[1] <= lowest_way(open1);
+        scan_way0_ok[1] <= open0 != 4'h0;
+        scan_way1_ok[1] <= open1 != 4'h0;
+      end
     end
 
     if (scan_capture) begin
-      scan_table <= !take0;
-      scan_way <= take0 ? scan_way0 : scan_way1;
+      scan_table <= !hit0;
+      scan_way <= hit0 ? scan_way0[0] : scan_way1[0];
+      scan_held <= !candidate_valid;
     end
 
-    if (scan_state == SCAN_HASHED) begin
-      scan_place <= hash_q;
+    if (scan_eligible && !consume) begin
+      candidate_table <= scan_table;
+      candidate_way <= scan_way;
+      candidate_place <= hash_q;
     end
   end
 
@@ -1180,11 +1298,11 @@ module sess_part_engine #(
   always_comb begin
     done0_next = done0;
     done1_next = done1;
-    if (scan_result && !scan_dirty) begin
+    if (scan_result && !scan_dirty[0]) begin
       done0_next = done0_next | result_empty0;
       done1_next = done1_next | result_empty1;
     end
-    if (scan_state == SCAN_HASHED && !consume && !scan_dirty && !scan_dirty_now && !scan_need_move) begin
+    if (scan_settles) begin
       if (scan_table) begin
         done1_next = done1_next | way_mask(scan_way);
       end else begin

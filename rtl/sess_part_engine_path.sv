@@ -18,6 +18,8 @@ module sess_part_engine_path #(
   output logic                   top_table,
   output logic [7:0]             top_bucket,
   output logic [1:0]             top_way,
+  output logic [7:0]             second_bucket,
+  output logic [1:0]             second_way,
   output logic [LENGTH_BITS-1:0] length
 );
 
@@ -71,6 +73,8 @@ module sess_part_engine_path #(
   assign top_table = table_q[0];
   assign top_bucket = bucket_q[0];
   assign top_way = way_q[0];
+  assign second_bucket = bucket_q[1];
+  assign second_way = way_q[1];
 
   // ways of the queried bucket already on the path
   always_comb begin
