@@ -397,6 +397,12 @@ module sess_part_engine #(
   assign host_waiting = up_valid && !ur_valid;
   assign scan_dirty_now = granted && cmd_write && !cmd_clear && cmd_index0 == cursor;
 
+  // A scan loaded just before a read result of the running step would hold
+  // the command register when that step issues its next read.
+  logic step_result_near;
+
+  assign step_result_near = (tag_valid[1] && tag_kind[1] != READ_SCAN) || (tag_valid[2] && tag_kind[2] != READ_SCAN);
+
   // hash unit
   logic [111:0] hash_key;
   logic [127:0] hash_seed;
@@ -949,7 +955,7 @@ module sess_part_engine #(
     // is dropped if a write of this step lands in bucket c before its use.
     // Two scans may be in flight; the second is loaded only into an empty
     // command register, so their results come at least two cycles apart.
-    if (!load_cmd && op_kind == KIND_MOVE && !host_waiting
+    if (!load_cmd && op_kind == KIND_MOVE && !host_waiting && !step_result_near
         && (scan_busy == 2'd0 ? cmd_free : scan_busy == 2'd1 && !cmd_valid)
         && (state == S_PROBE_WAIT || state == S_SEARCH_WAIT) && open_any) begin
       load_cmd = 1'b1;
