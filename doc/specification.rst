@@ -122,6 +122,92 @@ Mover
   and waits for the flip. The cursor then reads 0, and walk done clears
   when the partition takes the flip.
 
+Update engine implementation
+----------------------------
+
+The engine (``sess_part_engine``) runs one operation at a time from a
+single set of operation registers. Every SRAM access leaves from one
+command register, which holds its command until the slot arbiter grants
+it, so accesses reach the macros in the order the engine issued them. A
+three-stage tag pipeline, loaded at each granted read, names the purpose
+of the result that arrives three cycles later. One Toeplitz hash unit
+serves every hash of the engine: the probe key under the placing and the
+old seed, each path victim, and each entry that the mover examines. Its
+result is registered before any compare or command uses it. The path
+positions sit in a stack (``sess_part_engine_path``) of ``PATH_DEPTH``
+entries whose newest entry is at a fixed place, and the stash with its key
+compare is ``sess_part_stash``.
+
+======================  ======================================================
+State                   Action
+======================  ======================================================
+``S_IDLE``              takes a host update, starts a stash retry or a mover
+                        step
+``S_KEY_HASH``          hashes the key under the placing seed and compares it
+                        with the stash
+``S_PROBE_CMD``         issues the read of the placing buckets, hashes the key
+                        under the old seed during a rekey
+``S_OLD_CMD``           issues the read of the old buckets (rekey only)
+``S_PROBE_WAIT``        decides on the probe result: replace, delete, free way,
+                        path search, stash or full
+``S_SEARCH_NEXT``       chooses the victim way in the next bucket and issues
+                        its read
+``S_SEARCH_CMD``        issues that read once the command register is free
+``S_SEARCH_WAIT``       ends the path at a free way, or pushes the victim
+``S_EXEC``              writes the path from its free end back to its start
+``S_CLEAR``             clears the old copy of the entry that the mover placed
+``S_STASH_FREE``        frees a retried stash entry after its table write
+``S_HOST_END``          waits for the last write grant and presents the
+                        response
+``S_MOVE_START``        takes the next mover candidate, scans bucket c, or
+                        advances the cursor
+``S_RETRY_PICK``        finds the next valid stash entry of a stash retry
+======================  ======================================================
+
+The cycle counts below hold when the arbiter grants every engine request at
+once.
+
+==============================================  ================================
+Operation                                       Cycles
+==============================================  ================================
+insert or delete, acceptance to ``ur_valid``    8, and 9 during a rekey
+each victim of a path search                    5 more
+writing a path of n victims (n up to 4)         n + 1 writes on successive cycles
+each victim beyond the fourth                   about 2.5 more
+mover step that finds a free way                6 from one step to the next
+stash retry of one entry                        8 (from its hash to its free)
+==============================================  ================================
+
+The entries of the first four victims of a path are kept from the search
+reads, so a short path is written without reading its entries again.
+Victims beyond the fourth are read again from their positions, at most two
+reads ahead of the writes, and a result that finds the command register
+taken waits in a one-entry buffer. The written data are the same as with a
+read before every write, because no other operation runs between the search
+and the writes.
+
+The mover keeps an 8-bit mask of the ways of T0[c] and T1[c] that are empty
+or hold an entry placed under the new seed. A way stays in the mask until
+the cursor moves, because during a rekey every table write either places
+an entry under the new seed, replaces a handle in place, or clears a way.
+While a step runs, the mover reads bucket c for the next steps (at most two
+reads in flight) and hashes one entry of each read. A hashed entry that
+needs a move becomes the next candidate only if every earlier way (T0
+first) is in the mask. Such a read is dropped if a write of bucket index c
+other than the clear of the running step's old copy is granted after it.
+No such read is issued while a host update waits, so a waiting update runs
+after at most one further mover step.
+
+A stash entry that moves to a table is freed on the third clock edge after
+its table write is granted. A host update is taken only while the engine is
+idle, no stash retry is pending, and the previous response has been taken.
+``mover_fail`` clears when the cursor passes the bucket at which the mover
+paused, and a paused mover tries again after the stash retry that follows a
+delete. A rekey start that arrives while an operation runs lets that
+operation finish with the buckets it has already hashed. An entry that it
+places then stands in an old bucket, where the mover finds it, because the
+mover starts after that operation.
+
 Lookup pipeline
 ---------------
 
