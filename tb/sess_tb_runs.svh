@@ -562,44 +562,63 @@
     int bucket_0 = 8'h21;
     int bucket_1 = 8'h9e;
     logic [31:0] word;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
 
-    // both buckets of the pair, then the host part of the stash, then full
-    for (int i = 0; i < 2 * 4 + HOST_STASH; i++) begin
-      key_t key = key_at(partition, 1, bucket_0, bucket_1);
-      colliders.push_back(key);
-      void'(insert_key(key, random_handle()));
+    // In every partition: both buckets of a pair, then the host part of the
+    // stash, then full. A delete from a bucket lets the retry move one stash
+    // entry into the freed way.
+    for (int target = 0; target < 8; target++) begin
+      int bucket_0 = $urandom_range(255);
+      int bucket_1 = $urandom_range(255);
+      colliders.delete();
+      for (int i = 0; i < 2 * 4 + HOST_STASH; i++) begin
+        key_t key = key_at(target, 1, bucket_0, bucket_1);
+        colliders.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
+      wait_updates();
+      partition_status(target, word);
+      if (part_stash(word) != HOST_STASH) begin
+        fail($sformatf("partition %0d status %h: stash holds %0d, expected %0d", target, word, part_stash(word),
+                       HOST_STASH));
+      end
+      for (int i = 0; i < 2; i++) begin
+        key_t key = key_at(target, 1, bucket_0, bucket_1);
+        void'(update_push(update_word(UPD_INSERT, next_tag(), key, random_handle()), 16'(1 << ST_FULL), target));
+        wait_updates();
+        ticket = lookup_key(key);
+      end
+      check_all_keys(colliders);
+      partition_status(target, word);
+
+      void'(delete_key(colliders.pop_front()));
+      wait_updates();
+      core_wait(16);
+      partition_status(target, word);
+      if (part_stash(word) != HOST_STASH - 1) begin
+        fail($sformatf("partition %0d status %h: stash holds %0d after a delete from a bucket, expected %0d",
+                       target, word, part_stash(word), HOST_STASH - 1));
+      end
+      check_all_keys(colliders);
+
+      foreach (colliders[i]) begin
+        void'(delete_key(colliders[i]));
+      end
+      wait_updates();
+      partition_status(target, word);
+      if (part_stash(word) != 0) begin
+        fail($sformatf("partition %0d status %h: stash not empty after every delete", target, word));
+      end
+      check_all_keys(colliders);
     end
-    wait_updates();
-    partition_status(partition, word);
-    if (part_stash(word) != HOST_STASH) begin
-      fail($sformatf("partition status %h: stash holds %0d, expected %0d", word, part_stash(word), HOST_STASH));
-    end
-    for (int i = 0; i < 2; i++) begin
-      key_t key = key_at(partition, 1, bucket_0, bucket_1);
-      void'(update_push(update_word(UPD_INSERT, next_tag(), key, random_handle()), 16'(1 << ST_FULL), partition));
-      ticket = lookup_key(key);
-    end
-    wait_updates();
-    check_all_keys(colliders);
-    partition_status(partition, word);
     block_status(word);
 
     // the host never takes the reserve, so the rekey start is refused only for the missing seed
     ticket = rekey_start();
     wait_response(ticket);
-
-    foreach (colliders[i]) begin
-      void'(delete_key(colliders[i]));
-    end
-    wait_updates();
-    partition_status(partition, word);
-    if (part_stash(word) != 0) begin
-      fail($sformatf("partition status %h: stash not empty after every delete", word));
-    end
 
     // Keys spread under A that share one bucket pair under B: the mover fills
     // the pair and puts the rest in the stash, one past the host's share.
