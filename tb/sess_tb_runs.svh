@@ -323,37 +323,41 @@
   task automatic run_reset_slow();
     key_t keys[$];
     key_t colliders[$];
-    int partition = 3;
-    int bucket_0 = 8'h5a;
-    int bucket_1 = 8'hc3;
     int delays[5] = '{1, 3, 5, 8, 12};
     int finished = 0;
     watchdog_cycles = 30000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
-    for (int i = 0; i < 2 * 4; i++) begin
-      key_t key = key_at(partition, 1, bucket_0, bucket_1);
-      colliders.push_back(key);
-      void'(insert_key(key, random_handle()));
-    end
     fill_random(40, keys);
     wait_updates();
 
     traffic_keys = keys;
-    foreach (colliders[i]) begin
-      traffic_keys.push_back(colliders[i]);
-    end
     traffic_on = 1;
     fork
       lookup_traffic();
     join_none
 
+    // each trial takes its own partition, so the long insert always finds room in the stash
     for (int trial = 0; trial < 5; trial++) begin
-      key_t long_key = key_at(partition, 1, bucket_0, bucket_1);
+      int partition = trial + 1;
+      int bucket_0 = $urandom_range(255);
+      int bucket_1 = $urandom_range(255);
+      key_t long_key;
       key_t reuse_key = key_in(partition);
       int long_ticket;
       int reuse_ticket;
+
+      for (int i = 0; i < 2 * 4; i++) begin
+        key_t key = key_at(partition, 1, bucket_0, bucket_1);
+        colliders.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
+      wait_updates();
+      foreach (colliders[i]) begin
+        traffic_keys.push_back(colliders[i]);
+      end
+      long_key = key_at(partition, 1, bucket_0, bucket_1);
 
       // both buckets are full and every victim's other bucket is the full one,
       // so the insert searches the whole path depth before it takes the stash
@@ -379,8 +383,6 @@
       resolve_unsure();
       if (model_handle.exists(long_key)) begin
         finished++;
-      end
-      if (model_handle.exists(long_key)) begin
         $display("trial %0d: reset %0d slow cycles after the long insert, which finished", trial, delays[trial]);
       end else begin
         $display("trial %0d: reset %0d slow cycles after the long insert, which was dropped", trial, delays[trial]);
@@ -764,9 +766,11 @@
       model_handle[key] = 16'h0bad;
       ticket = lookup_key(key);
       wait_response(ticket);
-      $display("trial %0d: shard seed load %s, insert %s", trial,
-               response_word[load_ticket] == done_word(KIND_SHARD) ? "taken" : "refused",
-               update_response_cycle[update_ticket] > load_cycle ? "still in flight" : "answered");
+      begin
+        string load_outcome = response_word[load_ticket] == done_word(KIND_SHARD) ? "taken" : "refused";
+        string insert_state = update_response_cycle[update_ticket] > load_cycle ? "still in flight" : "answered";
+        $display("trial %0d: shard seed load %0s, insert %0s", trial, load_outcome, insert_state);
+      end
     end
     if (in_flight_refusals == 0) begin
       fail("no shard seed load was refused while the first insert was still in flight");
