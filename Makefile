@@ -51,6 +51,17 @@ $(KIT)/macros.list:
 	ls -d -U $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef $(PLATFORM)/lib/NLDM/$(macro).lib $(PLATFORM)/verilog/$(macro).v) \
 	   | grep -v $(WITHDRAWN) > $@
 
+# content stamps
+# A stage is redone when the content of a source changes, not its date, because a fresh checkout
+# dates every file anew while the build folder may be kept.
+src = $(addprefix build/stamps/,$(addsuffix .sha,$(1)))
+
+build/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
 # partition
 
 PART_RTL ?= rtl/sess_pkg.sv $(filter-out rtl/sess_pkg.sv rtl/sess_top%,$(wildcard rtl/*.sv))
@@ -62,40 +73,40 @@ $(PART)/files.list: $(PART_RTL) FORCE
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-$(PART)/synth/netlist.v: $(PART)/files.list constraints/sess_part.func.sdc tools/synth.tcl $(KIT)/lib_ss.list $(KIT)/lef.list
+$(PART)/synth/netlist.v: $(PART)/files.list $(call src,$(PART_RTL) constraints/sess_part.func.sdc tools/synth.tcl) $(KIT)/lib_ss.list $(KIT)/lef.list
 	rm -rf $(@D)
 	$(call synthesize,sess_part,$<,constraints/sess_part.func.sdc,$(@D),RVT)
 
 synth-part: $(PART)/synth/netlist.v
 
 # layout stages, each from the checkpoint of the one before
-build/%/floorplan.odb: build/%/synth/netlist.v flow/%.floorplan.tcl flow/%.settings.tcl flow/setup.tcl
+build/%/floorplan.odb: build/%/synth/netlist.v build/stamps/flow/%.floorplan.tcl.sha build/stamps/flow/%.settings.tcl.sha $(call src,flow/setup.tcl)
 	$(call layout_stage,$*,flow/$*.floorplan.tcl)
 
-build/%/scan_swap.odb: build/%/floorplan.odb flow/scan_swap.tcl
+build/%/scan_swap.odb: build/%/floorplan.odb $(call src,flow/scan_swap.tcl)
 	$(call layout_stage,$*,flow/scan_swap.tcl)
 
-build/%/global_place.odb: build/%/scan_swap.odb flow/global_place.tcl
+build/%/global_place.odb: build/%/scan_swap.odb $(call src,flow/global_place.tcl)
 	$(call layout_stage,$*,flow/global_place.tcl)
 
-build/%/scan_stitch.odb: build/%/global_place.odb flow/scan_stitch.tcl
+build/%/scan_stitch.odb: build/%/global_place.odb $(call src,flow/scan_stitch.tcl)
 	$(call layout_stage,$*,flow/scan_stitch.tcl)
 
-build/%/detail_place.odb: build/%/scan_stitch.odb flow/detail_place.tcl
+build/%/detail_place.odb: build/%/scan_stitch.odb $(call src,flow/detail_place.tcl)
 	$(call layout_stage,$*,flow/detail_place.tcl)
 
-build/%/detail_place.timing.rpt: build/%/detail_place.odb flow/timing.tcl
+build/%/detail_place.timing.rpt: build/%/detail_place.odb $(call src,flow/timing.tcl)
 	STAGE=detail_place $(call layout_stage,$*,flow/timing.tcl)
 	head -4 $@
 
-build/%/checks.ok: build/%/scan_stitch.odb flow/checks.tcl constraints/%.func.sdc constraints/%.shift.sdc
+build/%/checks.ok: build/%/scan_stitch.odb $(call src,flow/checks.tcl) build/stamps/constraints/%.func.sdc.sha build/stamps/constraints/%.shift.sdc.sha
 	STAGE=scan_stitch $(call layout_stage,$*,flow/checks.tcl)
 	touch $@
 
-build/%/scan_stitch.compare.v: build/%/scan_stitch.odb flow/equivalence_netlist.tcl
+build/%/scan_stitch.compare.v: build/%/scan_stitch.odb $(call src,flow/equivalence_netlist.tcl)
 	STAGE=scan_stitch $(call layout_stage,$*,flow/equivalence_netlist.tcl)
 
-build/%/detail_place.png: build/%/detail_place.odb flow/picture.tcl
+build/%/detail_place.png: build/%/detail_place.odb $(call src,flow/picture.tcl)
 	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
 
 place-part: $(PART)/detail_place.odb
@@ -134,10 +145,10 @@ early-top: build/sess_top/synth/netlist.v
 early: early-part early-top
 
 # views of the placed partition for the top
-$(PART)/views.sdc: constraints/sess_part.func.sdc
-	grep -v set_driving_cell $< > $@
+$(PART)/views.sdc: $(call src,constraints/sess_part.func.sdc)
+	grep -v set_driving_cell constraints/sess_part.func.sdc > $@
 
-$(PART)/views/sess_part_%.lib: $(PART)/detail_place.odb $(PART)/views.sdc flow/views.tcl
+$(PART)/views/sess_part_%.lib: $(PART)/detail_place.odb $(PART)/views.sdc $(call src,flow/views.tcl)
 	CORNER=$* $(call layout_stage,sess_part,flow/views.tcl)
 
 views-part: $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib
@@ -153,7 +164,7 @@ $(TOP)/files.list: $(TOP_RTL) FORCE
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-$(TOP)/synth/netlist.v: $(TOP)/files.list constraints/sess_top.func.sdc tools/synth.tcl views-part
+$(TOP)/synth/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/sess_top.func.sdc tools/synth.tcl) $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib
 	rm -rf $(@D)
 	$(call synthesize,sess_top,$<,constraints/sess_top.func.sdc,$(@D),RVT,sess_part,$(PART)/views)
 

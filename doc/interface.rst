@@ -215,10 +215,13 @@ lookup, no contention, during a rekey             12      10
 
 The block takes one request each cycle when the shard hash spreads the
 keys. A partition serves one lookup each cycle outside a rekey and one in
-two cycles during it. While updates or mover work wait in a partition, its
-update engine takes at least one cycle in nine, so a stream that sends
-every lookup to one partition gets at most eight lookups in nine cycles
-there, and ``req_ready`` falls when that partition's credits run out.
+two cycles during it. While a partition's update engine has an operation in
+progress, it takes at least one SRAM cycle in nine however many lookups
+wait, so every update and every mover step finishes under any lookup
+stream. A stream that sends every lookup to one partition gets at most
+eight lookups in nine cycles there while the engine works, and one each
+cycle in the cycles between its operations, and ``req_ready`` falls when
+that partition's credits run out.
 
 Seeds and rekey
 ---------------

@@ -112,7 +112,7 @@ module sess_part_queue #(
 
   // The top issues against credits, so a push into a full queue is a fault
   // of the top.
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == COUNT_BITS'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == COUNT_BITS'(DEPTH)))
     else $error("lookup queue overflow");
 
 endmodule
