@@ -67,6 +67,7 @@ module sess_top_request
 
   logic         s1_valid;
   logic         s1_load;
+  logic         seed_gap;
   logic         s1_take;
   logic         s1_clk;
   logic [6:0]   s1_kind;
@@ -198,9 +199,11 @@ module sess_top_request
     .hash ({unused_slot_hash[1], s0_hash1})
   );
 
-  // A seed load leaves S1 empty behind it, so the next request is hashed
-  // with the seed it has just written.
-  assign s1_load = s0_valid & (!s1_valid | (s1_take & !s1_kind[KIND_SEED] & !s1_kind[KIND_SHARD]));
+  // A shard or current-slot seed load leaves S1 empty behind it, so the next
+  // request is hashed with the seed it has just written. A next-slot load
+  // needs no gap, because no lookup reads that slot before a rekey start.
+  assign seed_gap = s1_kind[KIND_SHARD] | (s1_kind[KIND_SEED] & !table_nonempty);
+  assign s1_load = s0_valid & (!s1_valid | (s1_take & !seed_gap));
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -294,8 +297,10 @@ module sess_top_request
   end
 
   assign s1_ready = s1_part ? part_ok : (s1_broadcast ? broadcast_ok : local_ok);
-  assign s1_take = s1_valid & !flip_wanted & s1_ready;
+  // The flip goes in the first cycle with a credit from every partition, and
+  // requests keep issuing while it waits, so it costs the stream one cycle.
   assign flip_now = flip_wanted & broadcast_ok;
+  assign s1_take = s1_valid & !flip_now & s1_ready;
 
   // The slot indices are chosen here, not at hash time, because a rekey
   // start, a seed load or the flip issued one cycle earlier moves them.
