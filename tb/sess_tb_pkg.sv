@@ -201,8 +201,10 @@ package sess_tb_pkg;
       return image_t'(3'h7);
     endfunction
 
+    // A size cast keeps the sign of an int, and 3'(5) would widen with ones
+    // into the bucket bits, so the partition is masked instead.
     static function automatic image_t shard_image(int partition);
-      return image_t'(3'(partition));
+      return image_t'(partition & 7);
     endfunction
 
     // seed 1 is A, 2 is B, 3 is C
@@ -210,8 +212,8 @@ package sess_tb_pkg;
       return image_t'(16'hffff) << (3 + 16 * (seed_index - 1));
     endfunction
 
-    static function automatic image_t bucket_image(int seed_index, int bucket_t0, int bucket_t1);
-      return image_t'({8'(bucket_t1), 8'(bucket_t0)}) << (3 + 16 * (seed_index - 1));
+    static function automatic image_t bucket_image(int seed_index, int index_t0, int index_t1);
+      return image_t'({8'(index_t1), 8'(index_t0)}) << (3 + 16 * (seed_index - 1));
     endfunction
 
   endclass
