@@ -274,7 +274,7 @@ module sess_tb;
   int update_tickets = 0;
   logic [15:0] update_response[int];
   longint update_response_cycle[int];
-  bit update_taken[int];
+  longint update_taken[int];
   int update_responses = 0;
   int slow_reset_edges = 0;
   int core_reset_slow_edges = 0;
@@ -339,7 +339,7 @@ module sess_tb;
     if (upd_valid && upd_ready && slow_rst_n) begin
       update_t item;
       item = update_queue.pop_front();
-      update_taken[item.ticket] = 1;
+      update_taken[item.ticket] = core_cycle;
       outstanding.push_back(item);
     end
 
@@ -747,8 +747,8 @@ module sess_tb;
     return key_hash::solve_key(key_hash::shard_image(partition), key_hash::shard_mask());
   endfunction
 
-  function automatic key_t key_at(int partition, int seed_index, int bucket_t0, int bucket_t1);
-    return key_hash::solve_key(key_hash::shard_image(partition) | key_hash::bucket_image(seed_index, bucket_t0, bucket_t1),
+  function automatic key_t key_at(int partition, int seed_index, int index_t0, int index_t1);
+    return key_hash::solve_key(key_hash::shard_image(partition) | key_hash::bucket_image(seed_index, index_t0, index_t1),
                      key_hash::shard_mask() | key_hash::bucket_mask(seed_index));
   endfunction
 

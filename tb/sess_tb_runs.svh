@@ -397,98 +397,234 @@
     check_all_keys(keys);
   endtask
 
+  // one request per cycle, every lookup into one partition
+  bit stream_on = 0;
+  bit stream_status = 0;
+  key_t stream_keys[$];
+  int stream_lookups[$];
+  int stream_statuses[$];
+
+  task automatic single_stream();
+    int sent = 0;
+    while (stream_on) begin
+      @(posedge core_clk);
+      while (stream_on && request_queue.size() < 4) begin
+        if (stream_status && sent % STATUS_EVERY == 0) begin
+          stream_statuses.push_back(request_push(status_req(4'd8), stream_status_value(), STREAM_STATUS_MASK));
+        end
+        stream_lookups.push_back(lookup_key(stream_keys[$urandom_range(stream_keys.size() - 1)]));
+        sent++;
+      end
+    end
+  endtask
+
+  function automatic int stream_responses(longint first, longint last);
+    int count = 0;
+    foreach (stream_lookups[i]) begin
+      int ticket = stream_lookups[i];
+      if (response_cycle.exists(ticket) && response_cycle[ticket] >= first && response_cycle[ticket] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int stream_lookups_between(int first_ticket, int last_ticket);
+    int count = 0;
+    foreach (stream_lookups[i]) begin
+      count += stream_lookups[i] > first_ticket && stream_lookups[i] < last_ticket;
+    end
+    return count;
+  endfunction
+
   task automatic run_single_flow();
     key_t present[$];
-    key_t absent[$];
     key_t others[$];
+    key_t cluster[$];
     int partition = 5;
-    int status_tickets[$];
+    int t0_buckets[$];
+    int t1_buckets[$];
+    bit used_t0[256];
+    bit used_t1[256];
+    int settle;
+    int idle_taken;
+    int idle_offered;
+    int busy_lookups = 0;
+    int busy_cycles = 0;
     int rekey_ticket;
+    int done_ticket = -1;
+    int before_done = -1;
     int first_over = -1;
-    int pushed = 0;
-    int rekey_taken;
-    int rekey_offered;
-    int tail_taken;
-    int tail_offered;
-    longint over_cycle = 0;
+    int walk_lookups;
+    int walk_cycles;
     logic [31:0] word;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 60000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
-    for (int i = 0; i < 48; i++) begin
-      key_t key = key_in(partition);
-      present.push_back(key);
-      void'(insert_key(key, random_handle()));
-      absent.push_back(key_in(partition));
+
+    // A closed group of 16 T0 and 16 T1 buckets, all 128 ways full. The first
+    // 64 keys fill the T0 ways and the next 64 the T1 ways, and no key of the
+    // group has a bucket outside it, so an insert into it searches a long path.
+    while (t0_buckets.size() < 16) begin
+      int bucket = $urandom_range(255);
+      if (!used_t0[bucket]) begin
+        used_t0[bucket] = 1;
+        t0_buckets.push_back(bucket);
+      end
+    end
+    while (t1_buckets.size() < 16) begin
+      int bucket = $urandom_range(255);
+      if (!used_t1[bucket]) begin
+        used_t1[bucket] = 1;
+        t1_buckets.push_back(bucket);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        key_t key = key_at(partition, 1, t0_buckets[i], t1_buckets[(i + k) % 16]);
+        cluster.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
+    end
+    while (present.size() < 48) begin
+      int bucket_0 = $urandom_range(255);
+      int bucket_1 = $urandom_range(255);
+      if (!used_t0[bucket_0] && !used_t1[bucket_1]) begin
+        key_t key = key_at(partition, 1, bucket_0, bucket_1);
+        present.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
     end
     fill_random(48, others);
     wait_updates();
-    void'(seed_load(0, seeds[2]));
 
-    // a bounded update load: one update per 16 slow cycles, half of them into the partition
-    updates_on = 1;
+    // update latency at rest, for the ends of the engine's busy window
+    settle = 0;
+    for (int i = 0; i < 4; i++) begin
+      key_t key = key_in(partition);
+      int ticket = insert_key(key, random_handle());
+      others.push_back(key);
+      wait (update_response.exists(ticket));
+      if (update_response_cycle[ticket] - update_taken[ticket] > settle) begin
+        settle = int'(update_response_cycle[ticket] - update_taken[ticket]);
+      end
+    end
+    settle += 8;
+
+    stream_keys = present;
+    foreach (cluster[i]) begin
+      stream_keys.push_back(cluster[i]);
+    end
+    for (int i = 0; i < 48; i++) begin
+      stream_keys.push_back(key_in(partition));
+    end
+    stream_on = 1;
     fork
-      update_traffic(partition, 50, 15, 128);
+      single_stream();
     join_none
-    core_wait(20);
 
+    // no engine work: one lookup each cycle
+    core_wait(64);
     offered_edges = 0;
     taken_edges = 0;
+    stalled_edges = 0;
+    measure_from = request_tickets;
     measuring = 1;
-    rekey_ticket = rekey_start();
-    measure_from = rekey_ticket + 1;
-    while (over_cycle == 0 || core_cycle < over_cycle + 2300) begin
-      @(posedge core_clk);
-      while (request_queue.size() < 4) begin
-        if (pushed % STATUS_EVERY == 0) begin
-          status_tickets.push_back(request_push(status_req(4'd8), stream_status_value(), STREAM_STATUS_MASK));
-        end
-        void'(lookup_key(pushed % 2 ? present[$urandom_range(47)] : absent[$urandom_range(47)]));
-        pushed++;
+    core_wait(512);
+    measuring = 0;
+    idle_taken = taken_edges;
+    idle_offered = offered_edges;
+    if (stalled_edges != 0) begin
+      fail($sformatf("%0d of %0d lookups into an idle partition stalled", stalled_edges, offered_edges));
+    end
+
+    // long inserts into the group: the host share of the stash, then full
+    for (int i = 0; i < HOST_STASH + 4; i++) begin
+      key_t key = key_at(partition, 1, t0_buckets[$urandom_range(15)], t1_buckets[$urandom_range(15)]);
+      int ticket;
+      longint first;
+      longint last;
+      int lookups;
+      if (i < HOST_STASH) begin
+        ticket = insert_key(key, random_handle());
+        cluster.push_back(key);
+      end else begin
+        ticket = update_push(update_word(UPD_INSERT, next_tag(), key, random_handle()), 16'(1 << ST_FULL),
+                             partition);
       end
-      if (first_over < 0) begin
-        foreach (status_tickets[i]) begin
-          if (first_over < 0 && response_word.exists(status_tickets[i]) && !response_word[status_tickets[i]][BS_REKEY]) begin
-            first_over = status_tickets[i];
-            over_cycle = core_cycle;
-            rekey_taken = taken_edges;
-            rekey_offered = offered_edges;
+      wait (update_response.exists(ticket));
+      first = update_taken[ticket] + settle;
+      last = update_response_cycle[ticket] - settle;
+      if (last - first < 90) begin
+        fail($sformatf("insert %0d into the full group took only %0d cycles", i,
+                       update_response_cycle[ticket] - update_taken[ticket]));
+        continue;
+      end
+      lookups = stream_responses(first, last);
+      if (9 * lookups > 8 * (last - first + 1) + 9) begin
+        fail($sformatf("%0d lookups in %0d cycles while the engine ran an insert, above 8 in 9", lookups,
+                       last - first + 1));
+      end
+      busy_lookups += lookups;
+      busy_cycles += int'(last - first + 1);
+    end
+
+    // rekey under the stream with a bounded update load, half into the partition
+    void'(seed_load(0, seeds[2]));
+    stream_status = 1;
+    rekey_ticket = rekey_start();
+    updates_on = 1;
+    fork
+      update_traffic(partition, 50, 15, 96);
+    join_none
+    while (first_over < 0) begin
+      @(posedge core_clk);
+      foreach (stream_statuses[i]) begin
+        int ticket = stream_statuses[i];
+        if (ticket > rekey_ticket && response_word.exists(ticket)) begin
+          if (done_ticket < 0 && response_word[ticket][16 + partition]) begin
+            done_ticket = ticket;
+          end
+          if (done_ticket < 0) begin
+            before_done = ticket;
+          end
+          if (first_over < 0 && !response_word[ticket][BS_REKEY]) begin
+            first_over = ticket;
           end
         end
-
-        // after the flip, every update into the partition and more than its engine share can serve
-        if (first_over >= 0) begin
-          updates_on = 1;
-          fork
-            update_traffic(partition, 100);
-          join_none
-        end
-      end
-      if (over_cycle != 0 && core_cycle == over_cycle + 300) begin
-        tail_taken = taken_edges;
-        tail_offered = offered_edges;
       end
     end
-    tail_taken = taken_edges - tail_taken;
-    tail_offered = offered_edges - tail_offered;
-    measuring = 0;
+
+    // the partition of the stream may finish its walk last, seen only at the flip
+    if (done_ticket < 0) begin
+      done_ticket = first_over;
+    end
+
+    // every update answers while the stream still runs
     updates_on = 0;
-    wait_requests();
     wait_updates();
-    check_status_stream(status_tickets, first_over);
+    stream_on = 0;
+    stream_status = 0;
+    wait_requests();
+    check_status_stream(stream_statuses.find(x) with (x > rekey_ticket), first_over);
     block_status(word);
 
-    // with updates waiting the engine keeps one cycle in nine; the bound allows for the window's ends
-    if (tail_taken * 1000 > tail_offered * 900) begin
-      fail($sformatf("%0d lookups in %0d cycles into one partition while its updates waited, above 8 in 9",
-                     tail_taken, tail_offered));
+    // during the walk a partition serves at most one lookup in two cycles
+    walk_cycles = int'(response_cycle[before_done] - response_cycle[rekey_ticket]);
+    walk_lookups = stream_lookups_between(rekey_ticket, before_done);
+    if (2 * walk_lookups > walk_cycles + 2) begin
+      fail($sformatf("%0d lookups in %0d cycles of the walk, above one in two", walk_lookups, walk_cycles));
     end
-    $display("single flow: rekey over after %0d cycles, %0d lookups and status reads taken in %0d cycles",
-             accept_cycle[first_over] - accept_cycle[rekey_ticket], taken_edges, offered_edges);
-    $display("FIGURE single_flow_rekey_req_per_kcycle %0d", (rekey_taken * 1000) / rekey_offered);
-    $display("FIGURE single_flow_req_per_kcycle %0d", (tail_taken * 1000) / tail_offered);
+
+    $display("single flow: %0d long inserts, engine busy %0d cycles; walk of partition %0d over after %0d cycles, rekey after %0d",
+             HOST_STASH + 4, busy_cycles, partition, response_cycle[done_ticket] - response_cycle[rekey_ticket],
+             accept_cycle[first_over] - accept_cycle[rekey_ticket]);
+    $display("FIGURE single_flow_idle_req_per_kcycle %0d", (idle_taken * 1000) / idle_offered);
+    $display("FIGURE single_flow_req_per_kcycle %0d", (busy_lookups * 1000) / busy_cycles);
+    $display("FIGURE single_flow_rekey_req_per_kcycle %0d", (walk_lookups * 1000) / walk_cycles);
     check_all_keys(present);
+    check_all_keys(cluster);
   endtask
 
   task automatic run_credits();
