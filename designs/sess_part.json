@@ -62,7 +62,8 @@
       "+test=refusals",
       "+test=credits",
       "+test=mover",
-      "+test=status"
+      "+test=status",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

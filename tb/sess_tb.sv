@@ -146,6 +146,7 @@ module sess_tb;
   int core_reset_edges = 0;
   longint core_release_cycle = -1;
   bit core_clear_pending = 0;
+  longint core_ready_delay = -1;
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -180,6 +181,7 @@ module sess_tb;
 
     if (core_rst_n && core_clear_pending && req_ready) begin
       core_clear_pending = 0;
+      core_ready_delay = core_cycle - 1 - core_release_cycle;
       if (core_cycle - 1 - core_release_cycle < CLEAR_CYCLES) begin
         fail($sformatf("req_ready rose %0d cycles after the core reset, before the SRAM clear",
                        core_cycle - 1 - core_release_cycle));
@@ -818,6 +820,7 @@ module sess_tb;
       "credits": run_credits();
       "mover": run_mover();
       "status": run_status();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1143,3 +1143,56 @@
     reset_all();
     block_status(word);
   endtask
+
+  // slow edges from the release of a slow reset to upd_ready
+  task automatic slow_reset_pulse(output int delay);
+    @(negedge slow_clk);
+    slow_rst_n = 1'b0;
+    discard_outstanding();
+    repeat (6) @(posedge slow_clk);
+    @(negedge slow_clk);
+    slow_rst_n = 1'b1;
+    delay = 0;
+    do begin
+      @(posedge slow_clk);
+      delay++;
+    end while (!upd_ready && delay < 200);
+  endtask
+
+  // In test mode each reset comes from its pin, without the two release edges
+  // of the synchronizer. Clock gates follow scan_en, which stays low.
+  task automatic run_test_mode();
+    key_t keys[$];
+    int core_delay[2];
+    int slow_delay[2];
+    logic [31:0] word;
+    watchdog_cycles = 8000;
+
+    for (int mode = 0; mode < 2; mode++) begin
+      @(negedge core_clk);
+      test_mode = 1'(mode);
+      reset_all();
+      core_delay[mode] = int'(core_ready_delay);
+      slow_reset_pulse(slow_delay[mode]);
+      load_seeds(seeds[0], seeds[1]);
+      keys.delete();
+      fill_random(24, keys);
+      wait_updates();
+      check_all_keys(keys);
+      block_status(word);
+    end
+
+    $display("release to req_ready %0d core cycles, to upd_ready %0d slow cycles; in test mode %0d and %0d",
+             core_delay[0], slow_delay[0], core_delay[1], slow_delay[1]);
+    if (core_delay[1] != core_delay[0] - 2) begin
+      fail($sformatf("req_ready rose %0d cycles after the core reset pin in test mode and %0d outside it, expected 2 fewer",
+                     core_delay[1], core_delay[0]));
+    end
+    // the handshake crosses both ways, so the two saved slow edges may round by one
+    if (slow_delay[0] - slow_delay[1] < 1 || slow_delay[0] - slow_delay[1] > 3) begin
+      fail($sformatf("upd_ready rose %0d slow cycles after the slow reset pin in test mode and %0d outside it, expected 1 to 3 fewer",
+                     slow_delay[1], slow_delay[0]));
+    end
+    @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
