@@ -63,7 +63,8 @@
       "+test=credits",
       "+test=mover",
       "+test=status",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=paths"
     ]
   },
   "spec": "doc/specification.rst",

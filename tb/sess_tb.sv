@@ -821,6 +821,7 @@ module sess_tb;
       "mover": run_mover();
       "status": run_status();
       "test_mode": run_test_mode();
+      "paths": run_paths();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -218,4 +218,92 @@ package sess_tb_pkg;
 
   endclass
 
+  // The insert of the specification on a copy of a partition's tables under
+  // one seed, for one start value of the victim counter, which the bench
+  // cannot see. Positions are (table << 10) | (bucket << 2) | way.
+  class path_model;
+    seed_t seed;
+    key_t slot[int];
+    int counter;
+    int stash;
+
+    function new(seed_t place_seed, int start);
+      seed = place_seed;
+      counter = start;
+      stash = 0;
+    endfunction
+
+    static function automatic int position(int table_index, int bucket, int way);
+      return (table_index << 10) | (bucket << 2) | way;
+    endfunction
+
+    function automatic int bucket_of(key_t key, int table_index);
+      logic [16:0] hash = key_hash::toeplitz(seed, key);
+      return table_index == 0 ? int'(hash[7:0]) : int'(hash[15:8]);
+    endfunction
+
+    function automatic int free_way(int table_index, int bucket);
+      for (int way = 0; way < 4; way++) begin
+        if (!slot.exists(position(table_index, bucket, way))) begin
+          return way;
+        end
+      end
+      return -1;
+    endfunction
+
+    // 0 placed in a table, 1 put in the stash, 2 full
+    function automatic int insert(key_t key, int host_stash, int depth);
+      int path[$];
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        int bucket = bucket_of(key, table_index);
+        int way = free_way(table_index, bucket);
+        if (way >= 0) begin
+          slot[position(table_index, bucket, way)] = key;
+          return 0;
+        end
+      end
+
+      path.push_back(position(0, bucket_of(key, 0), counter));
+      counter = (counter + 1) % 4;
+      forever begin
+        int table_index = 1 - (path[$] >> 10);
+        int bucket = bucket_of(slot[path[$]], table_index);
+        int way = free_way(table_index, bucket);
+        bit used[4] = '{0, 0, 0, 0};
+        int victim = -1;
+        if (way >= 0) begin
+          int target = position(table_index, bucket, way);
+          for (int i = path.size() - 1; i >= 0; i--) begin
+            slot[target] = slot[path[i]];
+            target = path[i];
+          end
+          slot[target] = key;
+          return 0;
+        end
+        foreach (path[i]) begin
+          if ((path[i] >> 2) == (position(table_index, bucket, 0) >> 2)) begin
+            used[path[i] & 3] = 1;
+          end
+        end
+        for (int k = 3; k >= 0; k--) begin
+          if (!used[(counter + k) % 4]) begin
+            victim = (counter + k) % 4;
+          end
+        end
+        if (victim < 0 || path.size() == depth) begin
+          break;
+        end
+        path.push_back(position(table_index, bucket, victim));
+        counter = (victim + 1) % 4;
+      end
+
+      if (stash < host_stash) begin
+        stash++;
+        return 1;
+      end
+      return 2;
+    endfunction
+
+  endclass
+
 endpackage

@@ -1196,3 +1196,115 @@
     @(negedge core_clk);
     test_mode = 1'b0;
   endtask
+
+  // Cuckoo paths that revisit buckets. A closed group of 8 T0 and 8 T1
+  // buckets is filled, with a few escape keys inside whose other bucket lies
+  // outside the group and is empty. Each new insert into the group searches
+  // until it meets an escape or gives up, and the outcome and the stash
+  // occupancy must match the search of the specification for some start of
+  // the victim counter.
+  task automatic run_paths();
+    key_t group[$];
+    key_t escapes[$];
+    int partition = 3;
+    int t0_buckets[8];
+    int t1_buckets[8];
+    int outside[4];
+    path_model models[$];
+    string latencies = "";
+    string outcomes = "";
+    logic [31:0] word;
+    watchdog_cycles = 20000;
+
+    reset_all();
+    load_seeds(seeds[0], seeds[1]);
+    for (int start = 0; start < 4; start++) begin
+      path_model model = new(seeds[1], start);
+      models.push_back(model);
+    end
+    for (int i = 0; i < 8; i++) begin
+      t0_buckets[i] = 16 * i + $urandom_range(15);
+      t1_buckets[i] = 16 * i + $urandom_range(15);
+    end
+    for (int i = 0; i < 4; i++) begin
+      outside[i] = 128 + 32 * i + $urandom_range(15);
+    end
+
+    // escapes first, each in way 0 of its T0 bucket, then the group ways
+    for (int i = 0; i < 4; i++) begin
+      key_t key = key_at(partition, 1, t0_buckets[2 * i + 1], outside[i]);
+      escapes.push_back(key);
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (k > 0 || i % 2 == 0) begin
+          group.push_back(key_at(partition, 1, t0_buckets[i], t1_buckets[(i + k) % 8]));
+        end
+      end
+    end
+    foreach (escapes[i]) begin
+      void'(insert_key(escapes[i], random_handle()));
+      foreach (models[m]) begin
+        void'(models[m].insert(escapes[i], HOST_STASH, 128));
+      end
+    end
+    foreach (group[i]) begin
+      void'(insert_key(group[i], random_handle()));
+      foreach (models[m]) begin
+        void'(models[m].insert(group[i], HOST_STASH, 128));
+      end
+    end
+    wait_updates();
+
+    traffic_keys = group;
+    foreach (escapes[i]) begin
+      traffic_keys.push_back(escapes[i]);
+    end
+    traffic_on = 1;
+    fork
+      lookup_traffic();
+    join_none
+
+    for (int i = 0; i < 6; i++) begin
+      key_t key = key_at(partition, 1, t0_buckets[$urandom_range(7)], t1_buckets[$urandom_range(7)]);
+      logic [15:0] handle = random_handle();
+      int ticket = update_push(update_word(UPD_INSERT, next_tag(), key, handle),
+                               16'((1 << ST_INSERTED) | (1 << ST_FULL)), partition);
+      int outcome;
+      path_model kept[$];
+      wait (update_response.exists(ticket));
+      latencies = $sformatf("%s %0d", latencies, update_response_cycle[ticket] - update_taken[ticket]);
+      if (update_response[ticket][11:8] == 4'(ST_INSERTED)) begin
+        model_handle[key] = handle;
+        group.push_back(key);
+        traffic_keys.push_back(key);
+      end
+      partition_status(partition, word);
+      outcome = update_response[ticket][11:8] != 4'(ST_INSERTED) ? 2 : part_stash(word) > models[0].stash ? 1 : 0;
+      outcomes = $sformatf("%s %0d", outcomes, outcome);
+      foreach (models[m]) begin
+        if (models[m].insert(key, HOST_STASH, 128) == outcome && models[m].stash == part_stash(word)) begin
+          kept.push_back(models[m]);
+        end
+      end
+      models = kept;
+      if (models.size() == 0) begin
+        fail($sformatf("insert %0d into the group: outcome %0d with %0d stash entries, which no start of the victim counter gives",
+                       i, outcome, part_stash(word)));
+        break;
+      end
+    end
+    traffic_on = 0;
+    $display("paths: insert latencies%s cycles, outcomes%s (0 path, 1 stash, 2 full), %0d counter starts agree",
+             latencies, outcomes, models.size());
+    check_all_keys(group);
+    check_all_keys(escapes);
+
+    // every moved entry is found once: a delete leaves no copy behind
+    for (int i = 0; i < group.size(); i += 3) begin
+      void'(delete_key(group[i]));
+    end
+    wait_updates();
+    check_all_keys(group);
+    check_all_keys(escapes);
+  endtask
