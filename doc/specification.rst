@@ -483,8 +483,12 @@ Each update carries the update path's reset epoch (``up_epoch``, 2 bits).
 The epoch resets with the core reset and advances at each update-path reset
 that the slow reset starts. A partition response whose epoch differs from
 the current one is dropped, so a response of an update started before a
-slow reset never follows the reset. This holds while fewer than four slow
-resets pass during one update.
+slow reset never follows the reset. The core side keeps one flag for each
+partition from the update it sends until its response is taken, with the
+update's epoch. ``core_ack`` stays high while a flagged update or a
+buffered response carries the current epoch, so a hold never ends while the
+epoch has wrapped onto an update that is still running, however many slow
+resets pass during it.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
@@ -492,25 +496,38 @@ Reset handshake
 The two sides exchange these registers, each through a two-flop
 synchronizer on the other side:
 
-==================  =====  ========================================================
+==================  =====  ===============================================================
 Register            Clock  Meaning
-==================  =====  ========================================================
+==================  =====  ===============================================================
 ``core_request``    core   set by the core reset, cleared once ``core_ack`` is high
-``core_ack``        core   the slow hold, as seen by the core side
+``core_ack``        core   the slow hold as seen by the core side, held high while a
+                           partition holds an update of the current epoch; not reset
 ``core_ready``      core   core side running and the SRAM clear finished
-``slow_hold``       slow   slow side held, waiting for ``core_ack``
-``releasing``       slow   slow side held, waiting for ``core_ack`` to fall
-==================  =====  ========================================================
+``slow_hold``       slow   slow side held, waiting for ``core_ack``; not reset
+``releasing``       slow   slow side held, waiting for ``core_ack`` to fall; not reset
+``pending``         slow   a slow reset that has not yet started a hold
+==================  =====  ===============================================================
 
 The synchronized core reset itself also crosses to the slow side. The slow
 side runs the handshake in three states:
 
-1. Run. The slow side enters hold at its own reset, or when it sees the
-   core reset or ``core_request``.
-2. Hold. ``slow_hold`` is high. Once ``core_ack`` is seen, the slow
-   pointers of both queues are cleared and the slow side moves to release.
+1. Run. The slow side wants a hold when it sees the core reset or
+   ``core_request``, or while its own reset is asserted or ``pending``. It
+   enters hold only while it sees ``core_ack`` low.
+2. Hold. ``slow_hold`` is high. Once ``core_ack`` is seen and the slow
+   reset is released, the slow pointers of both queues are cleared and the
+   slow side moves to release.
 3. Release. The slow side waits until ``core_ack`` is seen low, and then
-   runs.
+   holds again if it wants a hold, or runs.
+
+A slow reset that finds the slow side outside hold sets ``pending``, which
+closes the port until the hold starts. Because a hold starts only with
+``core_ack`` seen low, and ``core_ack`` follows nothing but ``slow_hold``,
+every rise of ``core_ack`` that the slow side sees in a hold answers that
+hold, however late each side samples the other. Neither reset forces a
+step of the handshake for the same reason, so the core reset leaves
+``core_ack`` alone and the slow reset leaves the slow state alone. From any
+start state of the unreset registers, the slow reset leads to a hold.
 
 The core side is held while its reset, ``core_request``, ``core_ack`` or
 the synchronized ``slow_hold`` is high. It clears its pointers of both
@@ -523,14 +540,16 @@ sends nothing, answers nothing and drops every partition response it takes.
 
 A reset pulse of either domain that is shorter than a cycle is stretched by
 the handshake. ``reset_sync`` holds its output for at least two edges,
-``core_request`` then stays high until the slow side has acknowledged it
-through its hold, and the slow side stays in hold until the core side has
-acknowledged it. Neither register depends on the other in a loop, so the
-handshake always ends.
+``core_request`` then stays high until ``core_ack`` is high, and
+``pending`` stays high until a hold starts. A ``core_ack`` that is already
+high when the core reset ends belongs to a hold that the core side has been
+in since before the reset, so that hold serves the reset as well. The slow
+side stays in hold until the core side has acknowledged it.
 
 ``upd_ready`` comes from a slow flop that is high only in the run state,
-with ``core_ready`` seen, no core reset or ``core_request`` seen and room in
-the update queue. It is low from the first slow edge of the slow reset, and
+with ``core_ready`` seen, no core reset or ``core_request`` seen, no
+``pending`` and room in the update queue. Update responses leave under the
+same conditions, without ``core_ready``. It is low from the first slow edge of the slow reset, and
 no update is written at an edge where the synchronized slow reset is
 asserted. It rises only after both sides have released and the SRAM clear
 has finished. ``upd_rsp_valid`` also comes from a slow flop. After a core
@@ -562,16 +581,17 @@ Flip
   The top issues the flip only when the results of the rekey start have
   come back from every partition and every ``st_walk_done`` is high. A
   partition that still holds the previous flip in its queue shows the walk
-  done flag of the previous rekey.
+  done flag of the previous rekey. Requests keep issuing while the flip
+  waits for a credit from every partition, and the flip takes the first
+  cycle in which all are there, so it costs a stream of requests one cycle,
+  which the skid buffer absorbs.
 
 Epoch reuse
   The core side of the update path leaves a hold only when no partition
   holds an update, or its response, with the epoch that the release starts,
   and it keeps taking and dropping partition responses while held. Without
   this rule the model found four slow resets inside one update that let its
-  response through as the answer to a new update. This rule removes the
-  limit of fewer than four slow resets during one update stated in Update
-  path and its resets.
+  response through as the answer to a new update.
 
 Queue pointers
   A side clears its pointers of the crossing queues only while the other
@@ -580,19 +600,16 @@ Queue pointers
   was read twice.
 
 Reset handshake
-  The message model checks a handshake in which the core side numbers its
-  holds with a two-bit Gray counter and the slow side echoes the number it
-  has acknowledged. The core side raises a hold in the cycle that its reset
-  is asserted, or when it sees the slow request, which stays high from the
-  slow reset until a hold is acknowledged. The slow side acknowledges a hold
-  by closing its port and clearing its pointers. The core side clears its
-  pointers when it sees the echo of its current hold, and releases by
-  advancing the counter once its reset and the SRAM clear have ended and
-  the request is low. The slow side opens when it sees the number after the
-  one it acknowledged. A level handshake without numbers failed in the
-  model, because a late sample of an earlier hold made the slow side clear
-  its pointers while the core side was running. The handshake in Reset
-  handshake above has not been checked by the model.
+  The message model checks the handshake of Reset handshake above register
+  for register, with every synchronized copy lagging its source by any
+  number of steps. Two forced steps failed in it. A core reset that pulled
+  ``core_ack`` low in mid-handshake let the slow side release, and a late
+  rise of ``core_ack`` after the reset then acknowledged a new hold. A slow
+  reset that entered hold while ``core_ack`` was still seen high from the
+  last hold took that sample as its acknowledge. In both cases the slow side
+  cleared its pointers while the core side was running, and the core side
+  read a queue entry twice. ``core_ack`` is therefore never reset, and a
+  hold starts only with ``core_ack`` seen low.
 
 Updates at a reset
   An update that the core side has taken from the queue before it sees a

@@ -30,9 +30,12 @@ module sess_top_slow
   logic core_ack_seen;
   logic core_ready_seen;
   logic releasing;
+  logic pending;
   logic hold_next;
   logic releasing_next;
+  logic pending_next;
   logic core_quiet;
+  logic hold_wanted;
   logic response_clk;
 
   // core side state, two flops each
@@ -63,30 +66,31 @@ module sess_top_slow
   // handshake: run, hold until the core acknowledges, release until the
   // acknowledge falls
   assign core_quiet = core_reset_seen_n & !core_request_seen;
+  assign hold_wanted = pending | !core_quiet | !slow_reset_n;
 
+  // A hold starts only while core_ack is seen low, so a late sample of the
+  // last acknowledge never acknowledges it. The state has no reset, because
+  // a forced hold would meet that sample, and a slow reset waits as pending.
   always_comb begin
     hold_next = slow_hold;
     releasing_next = releasing;
-    if (!slow_reset_n) begin
-      hold_next = 1'b1;
-      releasing_next = 1'b0;
-    end else if (slow_hold) begin
-      if (core_ack_seen) begin
+    if (slow_hold) begin
+      if (core_ack_seen & slow_reset_n) begin
         hold_next = 1'b0;
         releasing_next = 1'b1;
       end
-    end else if (releasing) begin
-      if (!core_ack_seen) begin
-        releasing_next = 1'b0;
-      end
-    end else if (!core_quiet) begin
-      hold_next = 1'b1;
+    end else if (!core_ack_seen) begin
+      hold_next = hold_wanted;
+      releasing_next = 1'b0;
     end
   end
+
+  assign pending_next = !hold_next & (pending | !slow_reset_n);
 
   always_ff @(posedge slow_clk) begin
     slow_hold <= hold_next;
     releasing <= releasing_next;
+    pending <= pending_next;
   end
 
   // Pointers are cleared only while the core side is known to be held, so
@@ -95,14 +99,14 @@ module sess_top_slow
 
   // update port
   always_ff @(posedge slow_clk) begin
-    upd_ready <= !hold_next & !releasing_next & core_quiet & core_ready_seen & !update_full_next;
+    upd_ready <= !hold_next & !releasing_next & !pending_next & core_quiet & core_ready_seen & !update_full_next;
   end
 
   // no transfer at an edge where the slow reset is asserted
   assign update_write = upd_valid & upd_ready & slow_reset_n;
 
   // responses
-  assign response_pop = response_valid & !slow_hold & !releasing & core_quiet;
+  assign response_pop = response_valid & !slow_hold & !releasing & !pending & core_quiet;
 
   always_ff @(posedge slow_clk) begin
     if (!slow_reset_n) begin

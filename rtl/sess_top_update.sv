@@ -42,6 +42,7 @@ module sess_top_update
   logic         slow_hold_seen;
   logic         hold;
   logic [1:0]   epoch;
+  logic         epoch_in_use;
 
   logic         u1_valid;
   logic         u1_load;
@@ -72,6 +73,10 @@ module sess_top_update
   logic [7:0][3:0] buffer_status;
   logic [7:0][3:0] buffer_tag;
   logic [7:0][1:0] buffer_epoch;
+  logic [7:0]   update_take;
+  logic [7:0]   busy;
+  logic [7:0][1:0] busy_epoch;
+  logic [7:0]   epoch_held;
   logic [8:0]   request;
   logic [8:0]   grant;
   logic [3:0]   last_grant;
@@ -87,17 +92,23 @@ module sess_top_update
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       core_request <= 1'b1;
-      core_ack <= 1'b0;
       epoch <= 2'd0;
     end else begin
       if (core_ack) begin
         core_request <= 1'b0;
       end
-      core_ack <= slow_hold_seen;
       if (slow_hold_seen & !core_ack & !core_request) begin
         epoch <= epoch + 2'd1;
       end
     end
+  end
+
+  // core_ack echoes the slow hold and is not reset with the core, because a
+  // reset that pulled it low let the slow side release in mid-handshake. It
+  // stays high while a partition holds an update of the current epoch, so
+  // the epoch never wraps onto a running update.
+  always_ff @(posedge core_clk) begin
+    core_ack <= slow_hold_seen | (core_ack & epoch_in_use);
   end
 
   assign hold = !core_reset_n | core_request | core_ack | slow_hold_seen;
@@ -239,6 +250,29 @@ module sess_top_update
       end
     end
   end
+
+  // updates in the partitions and their epochs
+  assign update_take = up_valid & up_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      busy <= 8'd0;
+    end else begin
+      busy <= (busy & ~buffer_take) | update_take;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : gen_busy
+    always_ff @(posedge core_clk) begin
+      if (update_take[p]) begin
+        busy_epoch[p] <= up_epoch;
+      end
+    end
+
+    assign epoch_held[p] = (busy[p] & (busy_epoch[p] == epoch)) | (buffer_valid[p] & (buffer_epoch[p] == epoch));
+  end
+
+  assign epoch_in_use = |epoch_held;
 
   // round robin towards the response queue
   assign request = {local_valid & !hold, buffer_valid & ~buffer_drop} & {9{!response_full}};
