@@ -9,7 +9,7 @@ PARTITIONS = 8
 BUCKETS = 256
 WAYS = 4
 STASH_DEPTH = 4
-PATH_DEPTH = 128
+PATH_DEPTH = 32
 PAYLOAD_MASK = (1 << 128) - 1
 
 # lookup pipeline edges, from the accepted request to rsp_data
@@ -191,33 +191,41 @@ class Partition:
     # placement, insert steps 2 to 4
 
     def _search(self, key, exclude):
-        path = []
-        on_path = set()
-        if exclude is not None:
-            on_path.add(exclude)
-        table = 0
-        bucket = self._bucket(self.place(key), 0)
-        for _ in range(self.path_depth):
-            victim = self.victim
-            for _ in range(WAYS):
-                if (table, bucket * WAYS + victim) not in on_path:
-                    break
-                victim = (victim + 1) & 3
-            else:
-                return None
-            self.victim = (victim + 1) & 3
-            slot = bucket * WAYS + victim
-            path.append((table, slot))
-            on_path.add((table, slot))
-
-            other = 1 - table
-            bucket = self._bucket(self.place(self.keys[table][slot]), other)
-            self.reads += 1
-            base = bucket * WAYS
+        # eight walks, one from each way of the two placing buckets; walks 2w and 2w+1
+        # always read opposite sub-tables, so one read serves both
+        value = self.place(key)
+        roots = (self._bucket(value, 0), self._bucket(value, 1))
+        walks = [[(table, roots[table] * WAYS + way)] for way in range(WAYS) for table in (0, 1)]
+        start = self.victim
+        self.reads += WAYS - 1
+        for step in range(1, self.path_depth + 1):
             for way in range(WAYS):
-                if self.handles[other][base + way] == 0:
-                    return path, (other, base + way)
-            table = other
+                if walks[2 * way] is None and walks[2 * way + 1] is None:
+                    continue
+                self.reads += 1
+                # the walk that reads T0 goes first
+                for index in (2 * way + 1, 2 * way) if step % 2 else (2 * way, 2 * way + 1):
+                    walk = walks[index]
+                    if walk is None:
+                        continue
+                    table, slot = walk[-1]
+                    other = 1 - table
+                    bucket = self._bucket(self.place(self.keys[table][slot]), other)
+                    base = bucket * WAYS
+                    for free in range(WAYS):
+                        if self.handles[other][base + free] == 0:
+                            self.victim = (self.victim + 1) & 3
+                            return walk, (other, base + free)
+                    walks[index] = None
+                    if step == self.path_depth:
+                        continue
+                    first = start + way + step
+                    for offset in range(WAYS):
+                        position = (other, base + ((first + offset) & 3))
+                        if position not in walk and position != exclude:
+                            walk.append(position)
+                            walks[index] = walk
+                            break
         return None
 
     def _place(self, key, handle, stash_limit, exclude=None):
@@ -232,10 +240,10 @@ class Partition:
         found = self._search(key, exclude)
         if found is not None:
             path, free = found
-            # only positions are kept, so each moved entry is read again before its write
+            # the last victim is kept from its walk read, the others are read again two at a time
+            self.reads += len(path) // 2
             target = free
             for table, slot in reversed(path):
-                self.reads += 1
                 self._write(target[0], target[1], self.keys[table][slot], self.handles[table][slot])
                 target = (table, slot)
             self._write(target[0], target[1], key, handle)

@@ -10,7 +10,7 @@ from sess_model import (  # noqa: E402
     OP_SEED_LOAD, OP_STATUS_READ, REFUSE_BAD_REQUEST, REFUSE_NO_NEXT_SEED, REFUSE_REKEY_ACTIVE,
     REFUSE_RESERVE_IN_USE, REFUSE_SEED_IN_REKEY, REFUSE_TABLE_NOT_EMPTY, REKEY_LATENCY,
     REPLACED, RSP_DONE, RSP_HIT, RSP_MISS, RSP_REFUSED, SEED_LOOKUP, SEED_SHARD, STASH_DEPTH,
-    SessionCache, request_word, response, update_word,
+    Partition, SessionCache, request_word, response, update_word,
 )
 
 SHARD_SEED = 0x3A9F_61C2_0D5E_B747_9C10_E2A4_56F3_8B1D
@@ -304,6 +304,57 @@ def test_broken_hash_fails():
     except AssertionError:
         return
     raise AssertionError("check passed with a flipped hash bit")
+
+
+def path_errors(partition, key, exclude, found):
+    # a path must chain each victim to the bucket of the next one and end in an empty way
+    path, free = found
+    value = partition.place(key)
+    table, slot = path[0]
+    errors = []
+    if slot // 4 != partition._bucket(value, table):
+        errors.append("first victim outside the placing buckets")
+    if len(set(path)) != len(path) or exclude in path or len(path) > partition.path_depth:
+        errors.append("position repeated, excluded or beyond the depth")
+    for (table, slot), (next_table, next_slot) in zip(path, path[1:] + [free]):
+        if not partition.handles[table][slot]:
+            errors.append("empty victim")
+        alternate = partition._bucket(partition.place(partition.keys[table][slot]), 1 - table)
+        if next_table != 1 - table or next_slot // 4 != alternate:
+            errors.append("victim does not lead to the next position")
+    if partition.handles[free[0]][free[1]]:
+        errors.append("path ends in a full way")
+    return errors
+
+
+def test_walk_paths():
+    rng = random.Random(5)
+    partition = Partition(0)
+    partition.load_seed(SeedHash(rng.getrandbits(128)))
+    search = partition._search
+    lengths = []
+
+    def checked(key, exclude):
+        found = search(key, exclude)
+        if found is not None:
+            assert path_errors(partition, key, exclude, found) == []
+            lengths.append(len(found[0]))
+        return found
+
+    partition._search = checked
+    while partition.entries < 1950:
+        partition.insert(rng.getrandbits(112), rng.randrange(1, 1 << 16))
+    partition.check()
+    assert len(lengths) > 100 and max(lengths) > 2
+
+    # a path with its first victim left out fails the check
+    found = None
+    while found is None or len(found[0]) < 2:
+        key = rng.getrandbits(112)
+        found = search(key, None)
+    path, free = found
+    assert path_errors(partition, key, None, found) == []
+    assert path_errors(partition, key, None, (path[1:], free))
 
 
 def test_status_words():
