@@ -1,6 +1,6 @@
 module sess_part_engine #(
   parameter int STASH_DEPTH = 8,
-  parameter int PATH_DEPTH = 128
+  parameter int PATH_DEPTH = 32
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -52,7 +52,7 @@ module sess_part_engine #(
 
   localparam int STASH_BITS = $clog2(STASH_DEPTH);
   localparam int LENGTH_BITS = $clog2(PATH_DEPTH + 1);
-  localparam int KEPT = 4;
+  localparam int WALKS = 4;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -60,9 +60,7 @@ module sess_part_engine #(
     S_PROBE_CMD,
     S_OLD_CMD,
     S_PROBE_WAIT,
-    S_SEARCH_NEXT,
-    S_SEARCH_CMD,
-    S_SEARCH_WAIT,
+    S_WALK,
     S_EXEC,
     S_CLEAR,
     S_STASH_FREE,
@@ -78,10 +76,11 @@ module sess_part_engine #(
     KIND_RETRY
   } kind_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     READ_PROBE,
     READ_OLD,
     READ_SCAN,
+    READ_WALK,
     READ_PATH
   } read_t;
 
@@ -119,30 +118,39 @@ module sess_part_engine #(
   logic [15:0]            hash_q;
   logic [7:0]             probe_empty;
   logic [7:0]             probe_match;
-  logic [1:0]             probe_way;
-  logic                   probe_way_ok;
   logic [STASH_DEPTH-1:0] stash_hit_q;
   logic                   source_table;
   logic [1:0]             source_way;
 
   // cuckoo path
-  logic [LENGTH_BITS-1:0] path_length;
-  logic                   path_top_table;
-  logic [7:0]             path_top_bucket;
-  logic [1:0]             path_top_way;
-  logic [7:0]             path_second_bucket;
-  logic [1:0]             path_second_way;
-  logic [1:0]             exec_reads;
+  logic                   exec_path;
+  logic [1:0]             exec_walk;
+  logic                   exec_table;
+  logic                   exec_wait;
+  logic                   exec_held;
   logic                   exec_buffer_valid;
   logic [127:0]           exec_buffer;
   logic                   end_table;
   logic [7:0]             end_bucket;
   logic [1:0]             end_way;
-  logic                   search_table;
-  logic [7:0]             search_bucket;
-  logic [1:0]             search_way;
-  logic                   search_way_ok;
   logic [1:0]             victim_counter;
+
+  // walks, two for each way of the placing buckets
+  logic                   walk_generation;
+  logic [1:0]             walk_turn;
+  logic [WALKS-1:0]       walk_rooted;
+  logic [WALKS-1:0]       walk_ready;
+  logic [WALKS-1:0]       walk_wait;
+  logic [WALKS-1:0]       walk_alive0;
+  logic [WALKS-1:0]       walk_alive1;
+  logic [WALKS-1:0]       walk_ok0;
+  logic [WALKS-1:0]       walk_ok1;
+  logic [1:0]             walk_choice0 [WALKS];
+  logic [1:0]             walk_choice1 [WALKS];
+  logic [7:0]             walk_next0 [WALKS];
+  logic [7:0]             walk_next1 [WALKS];
+  logic [127:0]           walk_entry0 [WALKS];
+  logic [127:0]           walk_entry1 [WALKS];
 
   // command register
   logic                   cmd_valid;
@@ -156,12 +164,16 @@ module sess_part_engine #(
   logic [1:0]             cmd_read_way1;
   read_t                  cmd_read_kind;
   logic                   cmd_generation;
+  logic [1:0]             cmd_walk;
+  logic                   cmd_walk_generation;
   logic [127:0]           cmd_entry;
 
   // reads in flight
   logic [2:0]             tag_valid;
   read_t                  tag_kind [3];
   logic [2:0]             tag_generation;
+  logic [1:0]             tag_walk [3];
+  logic [2:0]             tag_walk_generation;
 
   // mover
   logic [1:0]             scan_busy;
@@ -230,6 +242,7 @@ module sess_part_engine #(
   read_t  result_kind;
   logic   probe_result;
   logic   old_result;
+  logic   walk_result;
   logic   path_result;
   logic   scan_result;
 
@@ -237,6 +250,8 @@ module sess_part_engine #(
   assign result_kind = tag_kind[2];
   assign probe_result = result_valid && result_kind == READ_PROBE;
   assign old_result = result_valid && result_kind == READ_OLD;
+  assign walk_result = result_valid && result_kind == READ_WALK && tag_walk_generation[2] == walk_generation
+                       && (state == S_WALK || state == S_PROBE_WAIT);
   assign path_result = result_valid && result_kind == READ_PATH;
   assign scan_result = result_valid && result_kind == READ_SCAN && tag_generation[2] == scan_generation
                        && scan_busy != 2'd0;
@@ -307,13 +322,6 @@ module sess_part_engine #(
     end
   end
 
-  // path read result
-  logic [3:0]   search_empty;
-  logic [127:0] search_entry;
-
-  assign search_empty = search_table ? eng_result_empty[7:4] : eng_result_empty[3:0];
-  assign search_entry = search_table ? eng_result_entry1 : eng_result_entry0;
-
   // mover scan
   logic        source_busy;
   logic [3:0]  source_mask0;
@@ -339,8 +347,7 @@ module sess_part_engine #(
   logic        scan_dirty_now;
 
   assign source_busy = op_kind == KIND_MOVE
-                       && (state == S_PROBE_WAIT || state == S_SEARCH_NEXT || state == S_SEARCH_CMD
-                           || state == S_SEARCH_WAIT || state == S_EXEC || state == S_CLEAR);
+                       && (state == S_PROBE_WAIT || state == S_WALK || state == S_EXEC || state == S_CLEAR);
   assign source_mask0 = (source_busy && !source_table) ? way_mask(source_way) : 4'h0;
   assign source_mask1 = (source_busy && source_table) ? way_mask(source_way) : 4'h0;
 
@@ -403,153 +410,213 @@ module sess_part_engine #(
 
   assign step_result_near = (tag_valid[1] && tag_kind[1] != READ_SCAN) || (tag_valid[2] && tag_kind[2] != READ_SCAN);
 
-  // hash unit
-  logic [111:0] hash_key;
+  // hash units
+  // The low half of a bucket pair and the high half come from separate
+  // units, so a walk read hashes its T0 and its T1 victim in one cycle.
+  logic [111:0] hash_key_high;
+  logic [111:0] hash_key_low;
   logic [127:0] hash_seed;
   // verilator lint_off UNUSEDSIGNAL
-  logic [16:0]  hash_value;
+  logic [16:0]  hash_high;
+  logic [16:0]  hash_low;
   // verilator lint_on UNUSEDSIGNAL
-  logic         hash_capture;
+  logic [15:0]  hash_value;
 
   always_comb begin
-    hash_key = op_entry[127:16];
+    hash_key_high = op_entry[127:16];
+    hash_key_low = op_entry[127:16];
     hash_seed = seed_place;
-    if (probe_result) begin
-      hash_key = eng_result_entry0[127:16];
-    end else if (path_result) begin
-      hash_key = search_entry[127:16];
+    if (probe_result || walk_result) begin
+      hash_key_high = eng_result_entry0[127:16];
+      hash_key_low = eng_result_entry1[127:16];
     end else if (scan_result) begin
-      hash_key = hit0 ? eng_result_entry0[127:16] : eng_result_entry1[127:16];
+      hash_key_high = hit0 ? eng_result_entry0[127:16] : eng_result_entry1[127:16];
+      hash_key_low = hash_key_high;
     end else if (state == S_PROBE_CMD && op_dual) begin
       hash_seed = seed_old;
     end
   end
 
-  assign hash_capture = probe_result || path_result || scan_capture;
+  assign hash_value = {hash_high[15:8], hash_low[7:0]};
 
-  sess_toeplitz u_hash (
-    .key  (hash_key),
+  sess_toeplitz u_hash_high (
+    .key  (hash_key_high),
     .seed (hash_seed),
-    .hash (hash_value)
+    .hash (hash_high)
   );
 
-  // victim choice
-  logic       victim_table;
-  logic [7:0] victim_bucket;
-  logic       victim_source;
-  logic [3:0] path_used;
-  logic [3:0] victim_used;
-  logic [1:0] victim_way;
-  logic       victim_ok;
-
-  always_comb begin
-    victim_table = 1'b0;
-    victim_bucket = place_bucket[7:0];
-    victim_source = 1'b0;
-    if (state == S_MOVE_START) begin
-      victim_bucket = move_place[7:0];
-    end else if (state == S_SEARCH_NEXT) begin
-      victim_table = path_length[0];
-      victim_bucket = path_length[0] ? hash_q[15:8] : hash_q[7:0];
-      victim_source = op_kind == KIND_MOVE;
-    end
-  end
-
-  always_comb begin
-    victim_used = path_used;
-    if (victim_source && source_table == victim_table && cursor == victim_bucket) begin
-      victim_used = victim_used | way_mask(source_way);
-    end
-
-    victim_way = victim_counter;
-    victim_ok = 1'b0;
-    for (int k = 3; k >= 0; k--) begin
-      if (!victim_used[victim_counter + 2'(k)]) begin
-        victim_way = victim_counter + 2'(k);
-        victim_ok = 1'b1;
-      end
-    end
-  end
-
-  // path positions
-  logic       path_clear;
-  logic       path_push;
-  logic       path_push_table;
-  logic [7:0] path_push_bucket;
-  logic [1:0] path_push_way;
-  logic       path_pop;
-
-  sess_part_engine_path #(
-    .DEPTH (PATH_DEPTH)
-  ) u_path (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .clear        (path_clear),
-    .push         (path_push),
-    .push_table   (path_push_table),
-    .push_bucket  (path_push_bucket),
-    .push_way     (path_push_way),
-    .pop          (path_pop),
-    .query_enable (state == S_SEARCH_NEXT),
-    .query_table  (victim_table),
-    .query_bucket (victim_bucket),
-    .query_used   (path_used),
-    .top_table    (path_top_table),
-    .top_bucket   (path_top_bucket),
-    .top_way      (path_top_way),
-    .second_bucket (path_second_bucket),
-    .second_way    (path_second_way),
-    .length       (path_length)
+  sess_toeplitz u_hash_low (
+    .key  (hash_key_low),
+    .seed (hash_seed),
+    .hash (hash_low)
   );
 
-  // Entries of the first victims are kept from the search, so a short path
-  // is carried out without reading its entries again.
-  logic [127:0] kept_entry [KEPT];
-  logic         kept_top;
-  logic [127:0] kept_top_entry;
+  // walk stacks
+  logic                   path_clear;
+  logic                   walk_start;
+  logic                   walk_issue;
+  logic                   root_issue;
+  logic                   root_pending;
+  logic [1:0]             root_walk;
+  logic [1:0]             issue_walk;
+  logic                   walk_skip;
+  logic [WALKS-1:0]       walk_push;
+  logic [WALKS-1:0]       walk_pop;
+  logic [3:0]             walk_used0 [WALKS];
+  logic [3:0]             walk_used1 [WALKS];
+  logic [7:0]             walk_top_bucket0 [WALKS];
+  logic [1:0]             walk_top_way0 [WALKS];
+  logic [7:0]             walk_top_bucket1 [WALKS];
+  logic [1:0]             walk_top_way1 [WALKS];
+  logic [7:0]             walk_second_bucket0 [WALKS];
+  logic [1:0]             walk_second_way0 [WALKS];
+  logic [7:0]             walk_second_bucket1 [WALKS];
+  logic [1:0]             walk_second_way1 [WALKS];
+  logic [LENGTH_BITS-1:0] walk_length [WALKS];
+  logic [1:0]             choice_way0;
+  logic [1:0]             choice_way1;
+  logic                   choice_ok0;
+  logic                   choice_ok1;
+  logic [1:0]             result_walk;
+  logic                   found0;
+  logic                   found1;
+  logic                   walk_found;
+  logic                   walk_depth_end;
+  logic                   walk_dead;
 
-  for (genvar i = 0; i < KEPT; i++) begin : g_kept
-    logic         kept_load;
-    logic         kept_clock;
-    logic [127:0] entry_q;
+  logic [15:0] root_bucket;
 
-    if (i == 0) begin : g_first
-      assign kept_load = probe_result;
-    end else begin : g_later
-      assign kept_load = path_push && path_length == LENGTH_BITS'(i);
-    end
+  assign root_bucket = state == S_MOVE_START ? move_place : place_bucket;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (kept_load),
-      .test_enable (scan_en),
-      .gated_clk   (kept_clock)
+  for (genvar w = 0; w < WALKS; w++) begin : g_walk
+    assign walk_push[w] = walk_start || (walk_result && walk_rooted[w] && result_walk == 2'(w)
+                                         && !walk_found && !walk_depth_end);
+
+    sess_part_engine_path #(
+      .DEPTH (PATH_DEPTH)
+    ) u_path (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .clear          (path_clear || walk_start),
+      .push           (walk_push[w]),
+      .push_bucket0   (walk_start ? root_bucket[7:0] : walk_next0[w]),
+      .push_way0      (walk_start ? 2'(w) : walk_choice0[w]),
+      .push_bucket1   (walk_start ? root_bucket[15:8] : walk_next1[w]),
+      .push_way1      (walk_start ? 2'(w) : walk_choice1[w]),
+      .pop            (walk_pop[w]),
+      .query_bucket0  (walk_next0[w]),
+      .query_bucket1  (walk_next1[w]),
+      .query_used0    (walk_used0[w]),
+      .query_used1    (walk_used1[w]),
+      .top_bucket0    (walk_top_bucket0[w]),
+      .top_way0       (walk_top_way0[w]),
+      .top_bucket1    (walk_top_bucket1[w]),
+      .top_way1       (walk_top_way1[w]),
+      .second_bucket0 (walk_second_bucket0[w]),
+      .second_way0    (walk_second_way0[w]),
+      .second_bucket1 (walk_second_bucket1[w]),
+      .second_way1    (walk_second_way1[w]),
+      .length         (walk_length[w])
     );
-
-    always_ff @(posedge kept_clock) begin
-      entry_q <= i == 0 ? eng_result_entry0 : search_entry;
-    end
-
-    assign kept_entry[i] = entry_q;
   end
 
-  always_comb begin
-    kept_top = 1'b0;
-    kept_top_entry = kept_entry[0];
-    for (int i = 0; i < KEPT; i++) begin
-      if (path_length == LENGTH_BITS'(i + 1)) begin
-        kept_top = 1'b1;
-        kept_top_entry = kept_entry[i];
+  // Every walk pair chooses its next victims in each cycle, and the pair
+  // whose turn it is takes its choice into the command.
+  logic [1:0] walk_way0 [WALKS];
+  logic [1:0] walk_way1 [WALKS];
+  logic [WALKS-1:0] walk_valid0;
+  logic [WALKS-1:0] walk_valid1;
+
+  for (genvar w = 0; w < WALKS; w++) begin : g_choice
+    logic [3:0] used0;
+    logic [3:0] used1;
+    logic [1:0] first;
+
+    always_comb begin
+      used0 = walk_used0[w];
+      used1 = walk_used1[w];
+      if (op_kind == KIND_MOVE && !source_table && walk_next0[w] == cursor) begin
+        used0 = used0 | way_mask(source_way);
+      end
+      if (op_kind == KIND_MOVE && source_table && walk_next1[w] == cursor) begin
+        used1 = used1 | way_mask(source_way);
+      end
+      first = victim_counter + 2'(w) + walk_length[w][1:0];
+
+      walk_way0[w] = first;
+      walk_valid0[w] = 1'b0;
+      walk_way1[w] = first;
+      walk_valid1[w] = 1'b0;
+      for (int k = 3; k >= 0; k--) begin
+        if (!used0[first + 2'(k)]) begin
+          walk_way0[w] = first + 2'(k);
+          walk_valid0[w] = 1'b1;
+        end
+        if (!used1[first + 2'(k)]) begin
+          walk_way1[w] = first + 2'(k);
+          walk_valid1[w] = 1'b1;
+        end
       end
     end
   end
+
+  logic [7:0] turn_next0;
+  logic [7:0] turn_next1;
+
+  // Root reads of the other ways go out whenever the pair whose turn it is
+  // cannot issue. They find no free way, so they leave the order alone.
+  always_comb begin
+    root_pending = 1'b0;
+    root_walk = 2'd0;
+    for (int w = WALKS - 1; w >= 1; w--) begin
+      if (!walk_rooted[w] && !walk_wait[w]) begin
+        root_pending = 1'b1;
+        root_walk = 2'(w);
+      end
+    end
+  end
+
+  assign issue_walk = root_issue ? root_walk : walk_turn;
+  assign turn_next0 = walk_next0[walk_turn];
+  assign turn_next1 = walk_next1[walk_turn];
+  assign choice_way0 = walk_way0[walk_turn];
+  assign choice_way1 = walk_way1[walk_turn];
+  assign choice_ok0 = walk_valid0[walk_turn];
+  assign choice_ok1 = walk_valid1[walk_turn];
+
+  // walk results
+  assign result_walk = tag_walk[2];
+  assign found0 = walk_result && walk_rooted[result_walk] && walk_alive0[result_walk]
+                  && eng_result_empty[3:0] != 4'h0;
+  assign found1 = walk_result && walk_rooted[result_walk] && walk_alive1[result_walk]
+                  && eng_result_empty[7:4] != 4'h0;
+  assign walk_found = found0 || found1;
+  assign walk_depth_end = walk_length[result_walk] == LENGTH_BITS'(PATH_DEPTH);
+  assign walk_dead = state == S_WALK && (walk_alive0 | walk_alive1) == '0;
+
+  // path positions of the winning walk, the top one in exec_table
+  logic [LENGTH_BITS-1:0] exec_length;
+  logic [127:0]           exec_held_entry;
+  logic [7:0]             exec_top_bucket;
+  logic [1:0]             exec_top_way;
+  logic [7:0]             exec_read_bucket0;
+  logic [1:0]             exec_read_way0;
+  logic [7:0]             exec_read_bucket1;
+  logic [1:0]             exec_read_way1;
+
+  assign exec_length = exec_path ? walk_length[exec_walk] : '0;
+  assign exec_held_entry = exec_table ? walk_entry1[exec_walk] : walk_entry0[exec_walk];
+  assign exec_top_bucket = exec_table ? walk_top_bucket1[exec_walk] : walk_top_bucket0[exec_walk];
+  assign exec_top_way = exec_table ? walk_top_way1[exec_walk] : walk_top_way0[exec_walk];
+  assign exec_read_bucket0 = exec_table ? walk_second_bucket0[exec_walk] : walk_top_bucket0[exec_walk];
+  assign exec_read_way0 = exec_table ? walk_second_way0[exec_walk] : walk_top_way0[exec_walk];
+  assign exec_read_bucket1 = exec_table ? walk_top_bucket1[exec_walk] : walk_second_bucket1[exec_walk];
+  assign exec_read_way1 = exec_table ? walk_top_way1[exec_walk] : walk_second_way1[exec_walk];
 
   logic [127:0] op_data;
-  logic [127:0] moved_entry;
 
   assign op_data = op_kind == KIND_DELETE ? 128'h0 : op_entry;
-  assign moved_entry = path_top_table ? eng_result_entry1 : eng_result_entry0;
 
   // retry candidate
   logic                  retry_found;
@@ -584,14 +651,12 @@ module sess_part_engine #(
   logic                 accept;
   logic                 retry_take;
   logic                 consume;
-  logic                 probe_way_load;
   logic                 end_load;
   logic                 end_table_next;
   logic [7:0]           end_bucket_next;
   logic [1:0]           end_way_next;
   logic                 status_load;
   logic [3:0]           status_value;
-  logic                 search_load;
   logic                 done_source;
   logic                 advance;
   logic                 pause;
@@ -603,10 +668,8 @@ module sess_part_engine #(
   logic                 scan_drop;
   logic                 stash_fallback;
   logic                 exec_read;
-  logic                 exec_write;
-  logic                 exec_deep;
-
-  assign exec_deep = exec_reads != 2'd2 && path_length > LENGTH_BITS'(KEPT) + LENGTH_BITS'(exec_reads);
+  logic                 exec_pop;
+  logic                 exec_buffer_load;
 
   always_comb begin
     state_next = state;
@@ -617,7 +680,7 @@ module sess_part_engine #(
     next_index0 = place_bucket[7:0];
     next_index1 = place_bucket[15:8];
     next_way = 2'd0;
-    next_read_way0 = victim_way;
+    next_read_way0 = 2'd0;
     next_read_way1 = 2'd0;
     next_read_kind = READ_PROBE;
     next_entry = op_entry;
@@ -625,20 +688,18 @@ module sess_part_engine #(
     accept = 1'b0;
     retry_take = 1'b0;
     consume = 1'b0;
-    probe_way_load = 1'b0;
     path_clear = state == S_KEY_HASH;
-    path_push = 1'b0;
-    path_push_table = search_table;
-    path_push_bucket = search_bucket;
-    path_push_way = search_way;
-    path_pop = 1'b0;
+    walk_start = 1'b0;
+    walk_issue = 1'b0;
+    root_issue = 1'b0;
+    walk_skip = 1'b0;
+    walk_pop = '0;
     end_load = 1'b0;
     end_table_next = 1'b0;
     end_bucket_next = place_bucket[7:0];
     end_way_next = free_way;
     status_load = 1'b0;
     status_value = UST_INSERTED;
-    search_load = 1'b0;
     done_source = 1'b0;
     advance = 1'b0;
     pause = 1'b0;
@@ -650,7 +711,8 @@ module sess_part_engine #(
     scan_drop = 1'b0;
     stash_fallback = 1'b0;
     exec_read = 1'b0;
-    exec_write = 1'b0;
+    exec_pop = 1'b0;
+    exec_buffer_load = 1'b0;
     stash_write = 1'b0;
     stash_write_index = stash_free_slot;
     stash_free = 1'b0;
@@ -675,7 +737,6 @@ module sess_part_engine #(
       S_PROBE_CMD: begin
         if (cmd_free) begin
           load_cmd = 1'b1;
-          probe_way_load = 1'b1;
           state_next = op_dual ? S_OLD_CMD : S_PROBE_WAIT;
         end
       end
@@ -737,67 +798,75 @@ module sess_part_engine #(
             end
           end else if (op_kind == KIND_RETRY) begin
             state_next = S_RETRY_PICK;
-          end else if (probe_way_ok) begin
-            path_push = 1'b1;
-            path_push_table = 1'b0;
-            path_push_bucket = place_bucket[7:0];
-            path_push_way = probe_way;
-            state_next = S_SEARCH_NEXT;
           end else begin
-            stash_fallback = 1'b1;
+            walk_start = op_kind != KIND_MOVE;
+            state_next = S_WALK;
           end
-        end
-      end
-
-      S_SEARCH_NEXT: begin
-        search_load = 1'b1;
-        next_index0 = victim_bucket;
-        next_index1 = victim_bucket;
-        next_read_way0 = victim_way;
-        next_read_way1 = victim_way;
-        next_read_kind = READ_PATH;
-        if (cmd_free) begin
+        end else if (op_kind == KIND_MOVE && root_pending && cmd_free
+                     && (candidate_valid || scan_busy == 2'd2 || !open_any || host_waiting)) begin
+          // A mover step reads the other ways of its placing buckets while
+          // its probe is out, in case it needs the walks.
+          next_index0 = place_bucket[7:0];
+          next_index1 = place_bucket[15:8];
+          next_read_way0 = root_walk;
+          next_read_way1 = root_walk;
+          next_read_kind = READ_WALK;
           load_cmd = 1'b1;
-          state_next = S_SEARCH_WAIT;
-        end else begin
-          state_next = S_SEARCH_CMD;
+          root_issue = 1'b1;
         end
       end
 
-      S_SEARCH_CMD: begin
-        next_index0 = search_bucket;
-        next_index1 = search_bucket;
-        next_read_way0 = search_way;
-        next_read_way1 = search_way;
-        next_read_kind = READ_PATH;
-        if (cmd_free) begin
-          load_cmd = 1'b1;
-          state_next = S_SEARCH_WAIT;
-        end
-      end
-
-      S_SEARCH_WAIT: begin
-        if (path_result) begin
-          if (search_empty != 4'h0) begin
-            end_load = 1'b1;
-            end_table_next = search_table;
-            end_bucket_next = search_bucket;
-            end_way_next = lowest_way(search_empty);
-            status_load = 1'b1;
-            status_value = UST_INSERTED;
-            state_next = S_EXEC;
-          end else if (!search_way_ok || path_length == LENGTH_BITS'(PATH_DEPTH)) begin
-            stash_fallback = 1'b1;
+      // Walk reads leave in a fixed rotation, so the results of one step
+      // come back in walk order and the first free way found wins.
+      S_WALK: begin
+        next_index0 = turn_next0;
+        next_index1 = turn_next1;
+        next_read_way0 = choice_way0;
+        next_read_way1 = choice_way1;
+        next_read_kind = READ_WALK;
+        if (walk_found) begin
+          next_write = 1'b1;
+          next_table = !found0;
+          next_index0 = found0 ? walk_next0[result_walk] : walk_next1[result_walk];
+          next_index1 = next_index0;
+          next_way = found0 ? lowest_way(eng_result_empty[3:0]) : lowest_way(eng_result_empty[7:4]);
+          next_entry = found0 ? walk_entry1[result_walk] : walk_entry0[result_walk];
+          end_load = 1'b1;
+          if (cmd_free) begin
+            load_cmd = 1'b1;
+            walk_pop[result_walk] = 1'b1;
+            end_table_next = found0;
+            end_bucket_next = found0 ? walk_top_bucket1[result_walk] : walk_top_bucket0[result_walk];
+            end_way_next = found0 ? walk_top_way1[result_walk] : walk_top_way0[result_walk];
           end else begin
-            path_push = 1'b1;
-            state_next = S_SEARCH_NEXT;
+            end_table_next = next_table;
+            end_bucket_next = next_index0;
+            end_way_next = next_way;
           end
+          status_load = 1'b1;
+          status_value = UST_INSERTED;
+          state_next = S_EXEC;
+        end else if (walk_dead) begin
+          stash_fallback = 1'b1;
+        end else if (!walk_alive0[walk_turn] && !walk_alive1[walk_turn]) begin
+          walk_skip = 1'b1;
+        end else if (walk_ready[walk_turn]) begin
+          load_cmd = cmd_free;
+          walk_issue = cmd_free;
+        end else if (root_pending) begin
+          next_index0 = place_bucket[7:0];
+          next_index1 = place_bucket[15:8];
+          next_read_way0 = root_walk;
+          next_read_way1 = root_walk;
+          load_cmd = cmd_free;
+          root_issue = cmd_free;
         end
       end
 
-      // Victims beyond the kept ones are read again from their positions,
-      // up to two reads ahead of the writes. A read result that finds the
-      // command register taken waits in the buffer.
+      // The winning path is written from its free end. The first write
+      // takes the kept entry of the last victim. Each later read returns the
+      // top position's entry, written at once, and the entry below it, which
+      // waits in the buffer for the next write.
       S_EXEC: begin
         next_write = 1'b1;
         next_table = end_table;
@@ -805,44 +874,41 @@ module sess_part_engine #(
         next_index1 = end_bucket;
         next_way = end_way;
         next_entry = op_data;
-        if (path_result || exec_buffer_valid) begin
-          next_entry = exec_buffer_valid ? exec_buffer : moved_entry;
+        if (exec_held || exec_buffer_valid) begin
+          next_entry = exec_held ? exec_held_entry : exec_buffer;
           if (cmd_free) begin
             load_cmd = 1'b1;
-            end_load = 1'b1;
-            end_table_next = path_top_table;
-            end_bucket_next = path_top_bucket;
-            end_way_next = path_top_way;
-            path_pop = 1'b1;
-            exec_write = 1'b1;
+            exec_pop = 1'b1;
           end
-        end else if (exec_deep) begin
+        end else if (path_result) begin
+          // Nothing is issued while the read is out, so the command
+          // register is free for the write.
+          next_entry = exec_table ? eng_result_entry1 : eng_result_entry0;
+          load_cmd = 1'b1;
+          exec_pop = 1'b1;
+          exec_buffer_load = exec_length > LENGTH_BITS'(1);
+        end else if (!exec_wait && exec_length != '0) begin
           next_write = 1'b0;
-          next_index0 = exec_reads[0] ? path_second_bucket : path_top_bucket;
-          next_index1 = next_index0;
-          next_read_way0 = exec_reads[0] ? path_second_way : path_top_way;
-          next_read_way1 = next_read_way0;
+          next_index0 = exec_read_bucket0;
+          next_index1 = exec_read_bucket1;
+          next_read_way0 = exec_read_way0;
+          next_read_way1 = exec_read_way1;
           next_read_kind = READ_PATH;
           if (cmd_free) begin
             load_cmd = 1'b1;
             exec_read = 1'b1;
           end
-        end else if (exec_reads == 2'd0 && kept_top) begin
-          next_entry = kept_top_entry;
-          if (cmd_free) begin
-            load_cmd = 1'b1;
-            end_load = 1'b1;
-            end_table_next = path_top_table;
-            end_bucket_next = path_top_bucket;
-            end_way_next = path_top_way;
-            path_pop = 1'b1;
-          end
-        end else if (exec_reads == 2'd0 && path_length == '0) begin
-          if (cmd_free) begin
-            load_cmd = 1'b1;
-            state_next = op_kind == KIND_MOVE ? S_CLEAR
-                       : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
-          end
+        end else if (!exec_wait && cmd_free) begin
+          load_cmd = 1'b1;
+          state_next = op_kind == KIND_MOVE ? S_CLEAR
+                     : op_kind == KIND_RETRY ? S_STASH_FREE : S_HOST_END;
+        end
+        if (exec_pop) begin
+          end_load = 1'b1;
+          end_table_next = exec_table;
+          end_bucket_next = exec_top_bucket;
+          end_way_next = exec_top_way;
+          walk_pop[exec_walk] = 1'b1;
         end
       end
 
@@ -895,11 +961,11 @@ module sess_part_engine #(
           load_cmd = 1'b1;
           next_index0 = move_place[7:0];
           next_index1 = move_place[15:8];
-          next_read_way0 = victim_way;
+          next_read_way0 = 2'd0;
           next_read_way1 = 2'd0;
           next_read_kind = READ_PROBE;
           next_entry = scan_entry;
-          probe_way_load = 1'b1;
+          walk_start = 1'b1;
           state_next = S_PROBE_WAIT;
         end else if (candidate_valid || scan_busy != 2'd0 || scan_hashed) begin
           if (!candidate_valid && scan_busy != 2'd2 && open_any && !cmd_valid) begin
@@ -908,7 +974,7 @@ module sess_part_engine #(
           end
         end else if (all_done) begin
           advance = 1'b1;
-          state_next = S_IDLE;
+          state_next = host_waiting || cursor == 8'hFF ? S_IDLE : S_MOVE_START;
         end else if (host_waiting) begin
           state_next = S_IDLE;
         end else if (open_any && cmd_free) begin
@@ -957,7 +1023,7 @@ module sess_part_engine #(
     // command register, so their results come at least two cycles apart.
     if (!load_cmd && op_kind == KIND_MOVE && !host_waiting && !step_result_near
         && (scan_busy == 2'd0 ? cmd_free : scan_busy == 2'd1 && !cmd_valid)
-        && (state == S_PROBE_WAIT || state == S_SEARCH_WAIT) && open_any) begin
+        && state == S_PROBE_WAIT && open_any) begin
       load_cmd = 1'b1;
       scan_issue = 1'b1;
       next_index0 = cursor;
@@ -1041,8 +1107,8 @@ module sess_part_engine #(
         op_status <= status_value;
       end
 
-      if (path_push) begin
-        victim_counter <= path_push_way + 2'd1;
+      if (walk_found) begin
+        victim_counter <= victim_counter + 2'd1;
       end
     end
   end
@@ -1064,18 +1130,13 @@ module sess_part_engine #(
       old_bucket <= hash_value[15:0];
     end
 
-    if (hash_capture) begin
-      hash_q <= hash_value[15:0];
+    if (scan_capture) begin
+      hash_q <= hash_value;
     end
 
     if (probe_result) begin
       probe_empty <= eng_result_empty;
       probe_match <= eng_result_match;
-    end
-
-    if (probe_way_load) begin
-      probe_way <= victim_way;
-      probe_way_ok <= victim_ok;
     end
 
     if (consume) begin
@@ -1088,20 +1149,96 @@ module sess_part_engine #(
       end_bucket <= end_bucket_next;
       end_way <= end_way_next;
     end
+  end
 
-    if (search_load) begin
-      search_table <= victim_table;
-      search_bucket <= victim_bucket;
-      search_way <= victim_way;
-      search_way_ok <= victim_ok;
+  // walks
+  logic [1:0] hashed_walk;
+
+  assign hashed_walk = probe_result ? 2'd0 : result_walk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_turn <= 2'd0;
+      walk_rooted <= '0;
+      walk_ready <= '0;
+      walk_wait <= '0;
+      walk_alive0 <= '0;
+      walk_alive1 <= '0;
+      walk_generation <= 1'b0;
+    end else if (walk_start) begin
+      walk_generation <= !walk_generation;
+      walk_turn <= 2'd0;
+      walk_rooted <= WALKS'(1);
+      walk_ready <= WALKS'(1);
+      walk_wait <= '0;
+      walk_alive0 <= '1;
+      walk_alive1 <= '1;
+    end else begin
+      if (walk_issue || walk_skip) begin
+        walk_turn <= walk_turn + 2'd1;
+      end
+
+      if (walk_issue || root_issue) begin
+        walk_wait[issue_walk] <= 1'b1;
+        walk_ready[issue_walk] <= 1'b0;
+      end
+
+      // After a step the walk that read T0 stands in T0 and reads T1 next.
+      if (walk_result) begin
+        walk_wait[result_walk] <= 1'b0;
+        walk_ready[result_walk] <= 1'b1;
+        walk_rooted[result_walk] <= 1'b1;
+        if (walk_rooted[result_walk]) begin
+          walk_alive0[result_walk] <= walk_alive1[result_walk] && walk_ok1[result_walk] && !walk_depth_end;
+          walk_alive1[result_walk] <= walk_alive0[result_walk] && walk_ok0[result_walk] && !walk_depth_end;
+        end
+      end
     end
   end
 
-  // path reads ahead of their writes
-  logic exec_buffer_clock;
-  logic exec_buffer_load;
+  // The entries of each walk's latest read are kept, so the last victim of
+  // the winning walk is written without reading it again.
+  for (genvar w = 0; w < WALKS; w++) begin : g_walk_entry
+    logic entry_load;
+    logic entry_clock;
 
-  assign exec_buffer_load = state == S_EXEC && path_result && (exec_buffer_valid || !cmd_free);
+    assign entry_load = (w == 0 && probe_result) || (walk_result && !walk_found && result_walk == 2'(w));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [127:0] entry0_q;
+    logic [127:0] entry1_q;
+
+    always_ff @(posedge entry_clock) begin
+      entry0_q <= eng_result_entry0;
+      entry1_q <= eng_result_entry1;
+    end
+
+    assign walk_entry0[w] = entry0_q;
+    assign walk_entry1[w] = entry1_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_issue) begin
+      walk_ok0[walk_turn] <= choice_ok0;
+      walk_ok1[walk_turn] <= choice_ok1;
+      walk_choice0[walk_turn] <= choice_way0;
+      walk_choice1[walk_turn] <= choice_way1;
+    end
+
+    if (probe_result || walk_result) begin
+      walk_next0[hashed_walk] <= hash_value[7:0];
+      walk_next1[hashed_walk] <= hash_value[15:8];
+    end
+  end
+
+  // path writes
+  logic exec_buffer_clock;
 
   clock_gate u_exec_buffer_gate (
     .clk         (clk),
@@ -1111,25 +1248,48 @@ module sess_part_engine #(
   );
 
   always_ff @(posedge exec_buffer_clock) begin
-    exec_buffer <= moved_entry;
+    exec_buffer <= exec_table ? eng_result_entry0 : eng_result_entry1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exec_reads <= 2'd0;
+      exec_path <= 1'b0;
+      exec_wait <= 1'b0;
+      exec_held <= 1'b0;
       exec_buffer_valid <= 1'b0;
     end else begin
+      if (path_clear) begin
+        exec_path <= 1'b0;
+      end else if (walk_found) begin
+        exec_path <= 1'b1;
+      end
+
+      if (walk_found) begin
+        exec_held <= !cmd_free;
+      end else if (exec_pop) begin
+        exec_held <= 1'b0;
+      end
+
       if (exec_read) begin
-        exec_reads <= exec_reads + 2'd1;
-      end else if (exec_write) begin
-        exec_reads <= exec_reads - 2'd1;
+        exec_wait <= 1'b1;
+      end else if (path_result) begin
+        exec_wait <= 1'b0;
       end
 
       if (exec_buffer_load) begin
         exec_buffer_valid <= 1'b1;
-      end else if (exec_write) begin
+      end else if (exec_pop && !exec_held) begin
         exec_buffer_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_found) begin
+      exec_walk <= result_walk;
+      exec_table <= found0 ^ cmd_free;
+    end else if (exec_pop) begin
+      exec_table <= !exec_table;
     end
   end
 
@@ -1169,6 +1329,8 @@ module sess_part_engine #(
       cmd_read_way1 <= next_read_way1;
       cmd_read_kind <= next_read_kind;
       cmd_generation <= scan_generation;
+      cmd_walk <= issue_walk;
+      cmd_walk_generation <= walk_generation;
     end
   end
 
@@ -1197,6 +1359,10 @@ module sess_part_engine #(
     tag_kind[1] <= tag_kind[0];
     tag_kind[2] <= tag_kind[1];
     tag_generation <= {tag_generation[1:0], cmd_generation};
+    tag_walk[0] <= cmd_walk;
+    tag_walk[1] <= tag_walk[0];
+    tag_walk[2] <= tag_walk[1];
+    tag_walk_generation <= {tag_walk_generation[1:0], cmd_walk_generation};
   end
 
   // scan candidate

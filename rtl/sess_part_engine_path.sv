@@ -1,5 +1,5 @@
 module sess_part_engine_path #(
-  parameter int DEPTH = 128,
+  parameter int DEPTH = 33,
   localparam int LENGTH_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                   clk,
@@ -7,28 +7,33 @@ module sess_part_engine_path #(
   input  logic                   scan_en,
   input  logic                   clear,
   input  logic                   push,
-  input  logic                   push_table,
-  input  logic [7:0]             push_bucket,
-  input  logic [1:0]             push_way,
+  input  logic [7:0]             push_bucket0,
+  input  logic [1:0]             push_way0,
+  input  logic [7:0]             push_bucket1,
+  input  logic [1:0]             push_way1,
   input  logic                   pop,
-  input  logic                   query_enable,
-  input  logic                   query_table,
-  input  logic [7:0]             query_bucket,
-  output logic [3:0]             query_used,
-  output logic                   top_table,
-  output logic [7:0]             top_bucket,
-  output logic [1:0]             top_way,
-  output logic [7:0]             second_bucket,
-  output logic [1:0]             second_way,
+  input  logic [7:0]             query_bucket0,
+  input  logic [7:0]             query_bucket1,
+  output logic [3:0]             query_used0,
+  output logic [3:0]             query_used1,
+  output logic [7:0]             top_bucket0,
+  output logic [1:0]             top_way0,
+  output logic [7:0]             top_bucket1,
+  output logic [1:0]             top_way1,
+  output logic [7:0]             second_bucket0,
+  output logic [1:0]             second_way0,
+  output logic [7:0]             second_bucket1,
+  output logic [1:0]             second_way1,
   output logic [LENGTH_BITS-1:0] length
 );
 
-  // The newest position sits at index 0, so the path is carried out from
-  // index 0 without a wide read multiplexer.
+  // Each entry holds one step of two walks, the position in T0 and the one
+  // in T1. The newest entry sits at index 0.
   logic [DEPTH-1:0] valid;
-  logic             table_q [DEPTH];
-  logic [7:0]       bucket_q [DEPTH];
-  logic [1:0]       way_q [DEPTH];
+  logic [7:0]       bucket0_q [DEPTH];
+  logic [1:0]       way0_q [DEPTH];
+  logic [7:0]       bucket1_q [DEPTH];
+  logic [1:0]       way1_q [DEPTH];
   logic             stack_clock;
 
   clock_gate u_gate (
@@ -40,27 +45,33 @@ module sess_part_engine_path #(
 
   always_ff @(posedge stack_clock) begin
     if (push) begin
-      table_q[0] <= push_table;
-      bucket_q[0] <= push_bucket;
-      way_q[0] <= push_way;
+      bucket0_q[0] <= push_bucket0;
+      way0_q[0] <= push_way0;
+      bucket1_q[0] <= push_bucket1;
+      way1_q[0] <= push_way1;
       for (int i = 1; i < DEPTH; i++) begin
-        table_q[i] <= table_q[i-1];
-        bucket_q[i] <= bucket_q[i-1];
-        way_q[i] <= way_q[i-1];
+        bucket0_q[i] <= bucket0_q[i-1];
+        way0_q[i] <= way0_q[i-1];
+        bucket1_q[i] <= bucket1_q[i-1];
+        way1_q[i] <= way1_q[i-1];
       end
     end else begin
       for (int i = 0; i < DEPTH - 1; i++) begin
-        table_q[i] <= table_q[i+1];
-        bucket_q[i] <= bucket_q[i+1];
-        way_q[i] <= way_q[i+1];
+        bucket0_q[i] <= bucket0_q[i+1];
+        way0_q[i] <= way0_q[i+1];
+        bucket1_q[i] <= bucket1_q[i+1];
+        way1_q[i] <= way1_q[i+1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       valid <= '0;
       length <= '0;
+    end else if (clear) begin
+      valid <= DEPTH'(push);
+      length <= LENGTH_BITS'(push);
     end else if (push) begin
       valid <= {valid[DEPTH-2:0], 1'b1};
       length <= length + LENGTH_BITS'(1);
@@ -70,18 +81,26 @@ module sess_part_engine_path #(
     end
   end
 
-  assign top_table = table_q[0];
-  assign top_bucket = bucket_q[0];
-  assign top_way = way_q[0];
-  assign second_bucket = bucket_q[1];
-  assign second_way = way_q[1];
+  assign top_bucket0 = bucket0_q[0];
+  assign top_way0 = way0_q[0];
+  assign top_bucket1 = bucket1_q[0];
+  assign top_way1 = way1_q[0];
+  assign second_bucket0 = bucket0_q[1];
+  assign second_way0 = way0_q[1];
+  assign second_bucket1 = bucket1_q[1];
+  assign second_way1 = way1_q[1];
 
-  // ways of the queried bucket already on the path
+  // A walk that is about to enter T0 stood in T0 at the odd entries, and
+  // likewise for T1, so only those entries are compared.
   always_comb begin
-    query_used = 4'h0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (query_enable && valid[i] && table_q[i] == query_table && bucket_q[i] == query_bucket) begin
-        query_used[way_q[i]] = 1'b1;
+    query_used0 = 4'h0;
+    query_used1 = 4'h0;
+    for (int i = 1; i < DEPTH; i += 2) begin
+      if (valid[i] && bucket0_q[i] == query_bucket0) begin
+        query_used0[way0_q[i]] = 1'b1;
+      end
+      if (valid[i] && bucket1_q[i] == query_bucket1) begin
+        query_used1[way1_q[i]] = 1'b1;
       end
     end
   end
