@@ -76,18 +76,26 @@ Delete (K)
   stash retry, and a paused mover tries its entry again.
 
 Cuckoo path search
-  The search starts in the placing bucket of the new key in T0. At each
-  step it reads the current bucket, takes the entry in the victim way as
-  the next entry to move, computes that entry's placing bucket in the other
-  sub-table, and reads it. If that bucket has an empty way, the path ends
-  there. Otherwise that bucket becomes the current bucket. The victim way is
-  taken from a two-bit counter of the partition. The victim is the way that
-  the counter points at or, if that way is already on the path, the next
-  way upwards (modulo 4) that is not, and the counter then points at the
-  way after the victim. The search ends without a path when every way of
-  the current bucket is on the path, or after ``PATH_DEPTH`` (128) moves.
-  It only reads, and it keeps the position of each victim but not its
-  entry. ``PATH_DEPTH`` is set by the capacity run (see Capacity).
+  The search runs eight walks, one from each way of the two placing
+  buckets of the new key. Walk (t, w) takes the entry in way w of the
+  placing bucket in Tt as its first victim. At each step a walk computes
+  the placing bucket of its latest victim in the other sub-table and reads
+  it. If that bucket has an empty way, the walk has found a path, which
+  ends in the lowest empty way. Otherwise the walk's next victim is the
+  first way of that bucket, counting upwards (modulo 4) from way
+  (v + w + s) mod 4, that is neither on the walk's path nor the way of the
+  entry under move. Here v is the partition's two-bit victim counter and s
+  the number of victims that the walk has. A walk stops when no way
+  qualifies, or when its ``PATH_DEPTH`` (32) victims have found no path.
+
+  Walks (0, w) and (1, w) always read opposite sub-tables, so one read
+  serves both. The steps are taken in order of step, then w, and of the
+  two walks of a read the one that reads T0 comes first. The first walk in
+  this order that finds an empty way wins, and the victim counter then
+  advances by one. The search ends without a path when every walk has
+  stopped. It only reads, and it keeps the positions of the victims but
+  not their entries. ``PATH_DEPTH`` is set by the capacity run (see
+  Capacity).
 
 Carrying out a path
   The path is written from its free end back to its start: the last entry
@@ -95,8 +103,8 @@ Carrying out a path
   written over the way that the later one has just left, and at last the
   new entry is written over the first victim's way. So every moved entry's
   new copy is written before its old copy is overwritten, in a later cycle.
-  Each moved entry is read again from its position just before it is
-  written.
+  The last victim's entry is kept from the read that chose it, and the
+  others are read again from their positions before they are written.
 
 Stash retry
   For each stash entry, in index order, the engine reads the entry's
@@ -130,13 +138,16 @@ single set of operation registers. Every SRAM access leaves from one
 command register, which holds its command until the slot arbiter grants
 it, so accesses reach the macros in the order the engine issued them. A
 three-stage tag pipeline, loaded at each granted read, names the purpose
-of the result that arrives three cycles later. One Toeplitz hash unit
-serves every hash of the engine: the probe key under the placing and the
-old seed, each path victim, and each entry that the mover examines. Its
-result is registered before any compare or command uses it. The path
-positions sit in a stack (``sess_part_engine_path``) of ``PATH_DEPTH``
-entries whose newest entry is at a fixed place, and the stash with its key
-compare is ``sess_part_stash``.
+of the result that arrives three cycles later. Two Toeplitz hash units
+give bits 7:0 and 15:8 of a bucket pair. A walk read feeds its T1 victim
+to the first and its T0 victim to the second, and every other hash (the
+probe key under the placing and the old seed, each entry that the mover
+examines) feeds one key to both. Their result is registered before any
+compare or command uses it. The walk positions sit in four stacks
+(``sess_part_engine_path``), one for each pair of walks (0, w) and
+(1, w). An entry holds the T0 and the T1 position of one step, the newest
+entry is at a fixed place, and a stack has ``PATH_DEPTH`` entries. The
+stash with its key compare is ``sess_part_stash``.
 
 ======================  ======================================================
 State                   Action
@@ -149,11 +160,10 @@ State                   Action
                         under the old seed during a rekey
 ``S_OLD_CMD``           issues the read of the old buckets (rekey only)
 ``S_PROBE_WAIT``        decides on the probe result: replace, delete, free way,
-                        path search, stash or full
-``S_SEARCH_NEXT``       chooses the victim way in the next bucket and issues
-                        its read
-``S_SEARCH_CMD``        issues that read once the command register is free
-``S_SEARCH_WAIT``       ends the path at a free way, or pushes the victim
+                        walks, stash or full; a mover step also issues the
+                        walks' first reads
+``S_WALK``              issues the walk reads in turn until a walk finds a
+                        free way or every walk has stopped
 ``S_EXEC``              writes the path from its free end back to its start
 ``S_CLEAR``             clears the old copy of the entry that the mover placed
 ``S_STASH_FREE``        frees a retried stash entry after its table write
@@ -171,18 +181,31 @@ once.
 Operation                                       Cycles
 ==============================================  ================================
 insert or delete, acceptance to ``ur_valid``    8, and 9 during a rekey
-each victim of a path search                    5 more
-writing a path of n victims (n up to 4)         n + 1 writes on successive cycles
-each victim beyond the fourth                   about 2.5 more
+each step of one pair of walks                  5
+walk reads                                      at most 4 in 5 cycles
+writing a path of one victim                    2 writes, the first loaded in the
+                                                cycle that finds the path
+each further two victims                        1 read and 2 writes, about 6
 mover step that finds a free way                6 from one step to the next
 stash retry of one entry                        8 (from its hash to its free)
 ==============================================  ================================
 
-The entries of the first four victims of a path are kept from the search
-reads, so a short path is written without reading its entries again.
-Victims beyond the fourth are read again from their positions, at most two
-reads ahead of the writes, and a result that finds the command register
-taken waits in a one-entry buffer. The written data are the same as with a
+Walk reads leave in a fixed turn of the pairs, so their results return in
+the order of the search and the first result with a free way decides it.
+The probe reads way 0 of both placing buckets and serves as the first read
+of pair 0. The reads of ways 1 to 3 find no free way, so they leave the
+order alone. They go out whenever the pair whose turn it is cannot issue,
+and a mover step issues them while its probe is out, unless the mover
+needs a read of bucket c first. A read that finds no free way has its two
+victims hashed into the registers of its pair, and the pair chooses its
+next victims when its turn comes. Reads still in flight when a path is
+found, or that belong to an earlier walk, are dropped by their tag.
+
+Each pair keeps the two entries of its latest read, so the last victim of
+the winning walk is written in the cycle that finds the path. The earlier
+victims are read again from the stack, two in each read because
+neighbouring victims lie in opposite sub-tables, and the second entry of a
+read waits in a one-entry buffer. The written data are the same as with a
 read before every write, because no other operation runs between the search
 and the writes.
 
@@ -190,10 +213,10 @@ The mover keeps an 8-bit mask of the ways of T0[c] and T1[c] that are empty
 or hold an entry placed under the new seed. A way stays in the mask until
 the cursor moves, because during a rekey every table write either places
 an entry under the new seed, replaces a handle in place, or clears a way.
-While a step runs, the mover reads bucket c for the next steps (at most two
-reads in flight) and hashes one entry of each read. A hashed entry that
-needs a move becomes the next candidate only if every earlier way (T0
-first) is in the mask. Such a read is dropped if a write of bucket index c
+While a step waits for its probe, the mover reads bucket c for the next
+steps (at most two reads in flight) and hashes one entry of each read. A
+hashed entry that needs a move becomes the next candidate only if every
+earlier way (T0 first) is in the mask. Such a read is dropped if a write of bucket index c
 other than the clear of the running step's old copy is granted after it.
 No such read is issued while a host update waits, so a waiting update runs
 after at most one further mover step.
@@ -372,26 +395,26 @@ Capacity
 The capacity of the block is the figure of the reference model, which runs
 the placement, path search, stash and mover described above on random
 keys, with new seeds in every run, ``STASH_DEPTH`` 4 and ``PATH_DEPTH``
-128. Three runs are made. A fill inserts keys into the block until the
+32. Three runs are made. A fill inserts keys into the block until the
 first insert is answered full. A partition run fills one partition alone
 until it holds 1,987 entries (97% of 2,048). A rekey run fills the block
 with 14,746 entries (90%), loads a next seed and runs the rekey to its
 flip. The figures below were made with ``python3 model/capacity.py`` (200
-fills, 400 partition runs and 60 rekey runs in two processes, 83 s).
+fills, 400 partition runs and 60 rekey runs in two processes, 92 s).
 
 ==================================================  ================
 Model figure                                        Value
 ==================================================  ================
-block fill at the first refusal, min, mean, max     89.0, 93.1, 95.5%
-fills refused below 14,746 entries                  4 of 200
-largest partition at the first refusal, mean        96.1%
-partition runs refused before 97%                   321 of 400
+block fill at the first refusal, min, mean, max     89.7, 93.2, 95.6%
+fills refused below 14,746 entries                  2 of 200
+largest partition at the first refusal, mean        96.2%
+partition runs refused before 97%                   342 of 400
 refused inserts in the 90% fills of the rekey runs  0
 partitions with the mover paused                    1 of 480
 rekeys that did not reach the flip                  1 of 60
 largest stash use in a rekey                        4
-engine slots in a partition during a rekey, mean    11,788
-engine slots in a partition during a rekey, max     20,968
+engine slots in a partition during a rekey, mean    12,335
+engine slots in a partition during a rekey, max     18,381
 ==================================================  ================
 
 ``STASH_DEPTH`` is 4, because that brings the partition nearest its planned
@@ -400,26 +423,26 @@ at 16). The depth of the stash changes little in these figures: at 8 the
 mean first refusal was 93.6% and 2 of 200 fills were refused below 14,746
 entries.
 
-At a path depth of 8 (``python3 model/capacity.py --depth 8 --fills 40
---partitions 100 --rekeys 20``, with a stash of 8) every fill was refused
-below 90%, every mover paused and no rekey reached its flip. During a rekey
-the buckets ahead of the cursor still hold their old entries while moved
-entries land in every bucket, so the mover needs longer paths than a host
-insert at the same fill. ``PATH_DEPTH`` is therefore 128, the shortest of
-the depths tried (16, 32, 64 and 128) at which the 90% fill and its rekey
-passed in nearly every run. Even this depth does not hold a partition at
-97% without refusals, so the block's capacity is the model's figure above,
-not 97% of every partition.
+Each walk stops after ``PATH_DEPTH`` victims. During a rekey the buckets
+ahead of the cursor still hold their old entries while moved entries land
+in every bucket, so the mover needs longer paths than a host insert at the
+same fill. In 60 rekey runs the mover paused in 10 partitions at a depth of
+16 and in 3 at 24, against 1 at 32, the count of the single walk of depth
+128 that the eight walks replaced. ``PATH_DEPTH`` is therefore 32. Against
+that single walk, the partition runs refused before 97% rose from 321 to
+342 of 400, while the fills and the rekeys kept their figures. Even this
+depth does not hold a partition at 97% without refusals, so the block's
+capacity is the model's figure above, not 97% of every partition.
 
 An engine slot is one SRAM cycle taken by an engine read or write. During
 a rekey with one lookup per cycle spread by the shard hash, lookups take
 about a quarter of each partition's cycles. The slots of the busiest
-partition divided by 0.75 give about 19,800 cycles for a rekey at 90%
+partition divided by 0.75 give about 19,500 cycles for a rekey at 90%
 (mean over the rekey runs). This estimate leaves out the engine's own wait
-of three cycles between a read and the choice that it feeds, and most path
-steps depend on the read before them, so the rekey takes longer. The free
-ways also gather behind the cursor during the walk, so nearly every move
-needs a path.
+of three cycles between a read and the choice that it feeds, and each walk
+step depends on the read before it, so the rekey takes longer. The free
+ways also gather behind the cursor during the walk, so most moves need a
+path.
 
 Resets
 ------
