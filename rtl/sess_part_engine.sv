@@ -405,10 +405,17 @@ module sess_part_engine #(
   assign scan_dirty_now = granted && cmd_write && !cmd_clear && cmd_index0 == cursor;
 
   // A scan loaded just before a read result of the running step would hold
-  // the command register when that step issues its next read.
+  // the command register when that step issues its next read. This matters
+  // while the probe is out, but a walk loses less to a late read than the
+  // next step would lose without its candidate, so walk cycles take scans.
   logic step_result_near;
+  logic scan_ahead;
 
   assign step_result_near = (tag_valid[1] && tag_kind[1] != READ_SCAN) || (tag_valid[2] && tag_kind[2] != READ_SCAN);
+
+  assign scan_ahead = op_kind == KIND_MOVE && (state == S_PROBE_WAIT && !step_result_near || state == S_WALK)
+                      && !host_waiting && open_any
+                      && (scan_busy == 2'd0 ? cmd_free : scan_busy == 2'd1 && !cmd_valid);
 
   // hash units
   // The low half of a bucket pair and the high half come from separate
@@ -802,8 +809,7 @@ module sess_part_engine #(
             walk_start = op_kind != KIND_MOVE;
             state_next = S_WALK;
           end
-        end else if (op_kind == KIND_MOVE && root_pending && cmd_free
-                     && (candidate_valid || scan_busy == 2'd2 || !open_any || host_waiting)) begin
+        end else if (op_kind == KIND_MOVE && root_pending && cmd_free && (candidate_valid || !scan_ahead)) begin
           // A mover step reads the other ways of its placing buckets while
           // its probe is out, in case it needs the walks.
           next_index0 = place_bucket[7:0];
@@ -1021,9 +1027,7 @@ module sess_part_engine #(
     // is dropped if a write of this step lands in bucket c before its use.
     // Two scans may be in flight; the second is loaded only into an empty
     // command register, so their results come at least two cycles apart.
-    if (!load_cmd && op_kind == KIND_MOVE && !host_waiting && !step_result_near
-        && (scan_busy == 2'd0 ? cmd_free : scan_busy == 2'd1 && !cmd_valid)
-        && state == S_PROBE_WAIT && open_any) begin
+    if (!load_cmd && !scan_drop && scan_ahead) begin
       load_cmd = 1'b1;
       scan_issue = 1'b1;
       next_index0 = cursor;
