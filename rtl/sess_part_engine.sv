@@ -981,6 +981,15 @@ module sess_part_engine #(
         end else if (all_done) begin
           advance = 1'b1;
           state_next = host_waiting || cursor == 8'hFF ? S_IDLE : S_MOVE_START;
+          // first scan of the next bucket
+          if (!host_waiting && cursor != 8'hFF && cmd_free) begin
+            next_index0 = cursor + 8'h01;
+            next_index1 = cursor + 8'h01;
+            next_read_way0 = 2'd0;
+            next_read_way1 = 2'd0;
+            load_cmd = 1'b1;
+            scan_issue = 1'b1;
+          end
         end else if (host_waiting) begin
           state_next = S_IDLE;
         end else if (open_any && cmd_free) begin
@@ -1442,15 +1451,15 @@ module sess_part_engine #(
     end
     if (scan_issue) begin
       if (scan_busy == 2'd0 || (scan_busy == 2'd1 && scan_result)) begin
-        scan_way0[0] <= lowest_way(open0);
-        scan_way1[0] <= lowest_way(open1);
-        scan_way0_ok[0] <= open0 != 4'h0;
-        scan_way1_ok[0] <= open1 != 4'h0;
+        scan_way0[0] <= next_read_way0;
+        scan_way1[0] <= next_read_way1;
+        scan_way0_ok[0] <= advance || open0 != 4'h0;
+        scan_way1_ok[0] <= advance || open1 != 4'h0;
       end else begin
-        scan_way0[1] <= lowest_way(open0);
-        scan_way1[1] <= lowest_way(open1);
-        scan_way0_ok[1] <= open0 != 4'h0;
-        scan_way1_ok[1] <= open1 != 4'h0;
+        scan_way0[1] <= next_read_way0;
+        scan_way1[1] <= next_read_way1;
+        scan_way0_ok[1] <= advance || open0 != 4'h0;
+        scan_way1_ok[1] <= advance || open1 != 4'h0;
       end
     end
 
