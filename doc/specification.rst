@@ -195,8 +195,8 @@ the order of the search and the first result with a free way decides it.
 The probe reads way 0 of both placing buckets and serves as the first read
 of pair 0. The reads of ways 1 to 3 find no free way, so they leave the
 order alone. They go out whenever the pair whose turn it is cannot issue,
-and a mover step issues them while its probe is out, unless the mover
-needs a read of bucket c first. A read that finds no free way has its two
+and a mover step issues them while its probe is out in every cycle that a
+read of bucket c cannot take. A read that finds no free way has its two
 victims hashed into the registers of its pair, and the pair chooses its
 next victims when its turn comes. Reads still in flight when a path is
 found, or that belong to an earlier walk, are dropped by their tag.
@@ -211,15 +211,20 @@ and the writes.
 
 The mover keeps an 8-bit mask of the ways of T0[c] and T1[c] that are empty
 or hold an entry placed under the new seed. A way stays in the mask until
-the cursor moves, because during a rekey every table write either places
-an entry under the new seed, replaces a handle in place, or clears a way.
-While a step waits for its probe, the mover reads bucket c for the next
-steps (at most two reads in flight) and hashes one entry of each read. A
-hashed entry that needs a move becomes the next candidate only if every
-earlier way (T0 first) is in the mask. Such a read is dropped if a write of bucket index c
-other than the clear of the running step's old copy is granted after it.
-No such read is issued while a host update waits, so a waiting update runs
-after at most one further mover step.
+the cursor moves, because during a rekey every table write either places an
+entry under the new seed, replaces a handle in place, or clears a way. While
+a step waits for its probe or runs its walks, the mover reads bucket c for
+the next steps (at most two reads in flight) and hashes one entry of each
+read. While the probe is out, such a read is held back when a read of the
+step returns within two cycles, so that the step's next read finds the
+command register free. During the walks it takes any cycle that no walk read
+takes. The cycle that moves the cursor issues the first read of the new
+bucket c, for way 0 of both sub-tables. A hashed entry that needs a move
+becomes the next candidate only if every earlier way (T0 first) is in the
+mask. Such a read is dropped if a write of bucket index c other than the
+clear of the running step's old copy is granted after it. No such read is
+issued while a host update waits, so a waiting update runs after at most one
+further mover step.
 
 A stash entry that moves to a table is freed on the third clock edge after
 its table write is granted. A host update is taken only while the engine is
