@@ -4,9 +4,9 @@ const
   ORDER_DEPTH: 2;
   SEQS: 3;
   VERSIONS: 2;
-  EPOCHS: 4;
+  EPOCHS: 2;
   IDS: 2;
-  BUDGET: 7;
+  BUDGET: 6;
 
 type
   part_t: 0..PARTS-1;
@@ -24,7 +24,6 @@ type
   target_kind: enum { ONE, ALL, LOCAL, INTERNAL };
   effect_kind: enum { NO_EFFECT, CURRENT_LOAD, REKEY_START };
   core_state_t: enum { CORE_RESET, CORE_CLEAR, CORE_RUN };
-  position_t: 0..3;
   walk_t: enum { IDLE, WALKING, MOVED, DONE };
 
   bus_op: record
@@ -111,16 +110,19 @@ var
 
   part: array[part_t] of partition_t;
 
-  -- update path
+  -- update path, the registers of the reset handshake and their synchronized copies
   slow_pin_low: boolean;
-  position: position_t;
-  cleared: boolean;
-  slow_open: boolean;
+  core_request: boolean;
+  core_ack: boolean;
+  core_ready: boolean;
+  slow_hold: boolean;
+  releasing: boolean;
   slow_pending: boolean;
-  acknowledged: position_t;
-  slow_sees_position: position_t;
-  core_sees_acknowledged: position_t;
-  core_sees_request: boolean;
+  core_sees_hold: boolean;
+  slow_sees_reset: boolean;
+  slow_sees_request: boolean;
+  slow_sees_ack: boolean;
+  slow_sees_ready: boolean;
   epoch: epoch_t;
   forward: fifo_t;
   backward: fifo_t;
@@ -159,7 +161,22 @@ end;
 
 function core_open(): boolean;
 begin
-  return position % 2 = 0;
+  return !core_pin_low & !core_request & !core_ack & !core_sees_hold;
+end;
+
+function slow_quiet(): boolean;
+begin
+  return !slow_sees_reset & !slow_sees_request;
+end;
+
+function slow_running(): boolean;
+begin
+  return !slow_hold & !releasing & !slow_pending & slow_quiet();
+end;
+
+function port_open(): boolean;
+begin
+  return slow_running() & slow_sees_ready & !slow_pin_low;
 end;
 
 function placing_slot(p: part_t): slot_t;
@@ -202,7 +219,7 @@ end;
 function drained(): boolean;
 begin
   return core = CORE_RUN & !core_pin_low & !slow_pin_low
-       & slow_open & core_open()
+       & port_open() & core_open() & core_ready
        & order_used = 0 & !rekey & !dispatch_valid
        & forward.write = forward.read & backward.write = backward.read
        & (forall p: part_t do
@@ -371,18 +388,8 @@ begin
   endfor;
 end;
 
-function request(): boolean;
+procedure drop_update();
 begin
-  return slow_pin_low | slow_pending;
-end;
-
-procedure core_hold();
-begin
-  if core_open() then
-    position := (position + 1) % 4;
-    epoch := (epoch + 1) % EPOCHS;
-  endif;
-  cleared := false;
   dispatch_valid := false;
   undefine dispatch;
 end;
@@ -395,7 +402,18 @@ begin
   endfor;
 end;
 
--- each side clears its queue pointers only while the other side is known to be closed, so neither side ever sees a pointer move backwards.
+-- A side's copies of the other side's pointers are taken as cleared with its own pointers. The hardware holds
+-- each side for at least two of its edges after the other side's clear, which the model does not time.
+function core_pointers_clear(): boolean;
+begin
+  return forward.read = 0 & forward.write_seen = 0 & backward.write = 0 & backward.read_seen = 0;
+end;
+
+function slow_pointers_clear(): boolean;
+begin
+  return forward.write = 0 & forward.read_seen = 0 & backward.read = 0 & backward.write_seen = 0;
+end;
+
 procedure clear_core_pointers();
 begin
   forward.read := 0;
@@ -430,15 +448,18 @@ begin
   clear_core_pointers();
   clear_slow_pointers();
   epoch := 0;
-  position := 1;
-  cleared := true;
-  acknowledged := 1;
-  slow_open := false;
-  slow_pending := false;
+  core_request := true;
+  core_ack := false;
+  core_ready := false;
+  slow_hold := true;
+  releasing := false;
   close_slow_port();
-  slow_sees_position := 1;
-  core_sees_acknowledged := 1;
-  core_sees_request := true;
+  core_sees_hold := true;
+  slow_sees_reset := true;
+  slow_sees_request := true;
+  slow_sees_ack := false;
+  slow_sees_ready := false;
+  slow_pending := true;
   dispatch_valid := false;
 end;
 
@@ -548,7 +569,7 @@ end;
 
 ruleset p: part_t do
   rule "insert offered"
-    offer() & slow_open & forward.write = forward.read_seen
+    offer() & port_open() & forward.write = forward.read_seen
     & (exists i: update_id do !in_list(i) & !in_system(i) end)
   ==>
   var chosen: update_id;
@@ -584,7 +605,10 @@ begin
   budget := budget - 1;
   core_pin_low := true;
   reset_core();
-  core_hold();
+  core_request := true;
+  core_ready := false;
+  epoch := 0;
+  drop_update();
 end;
 
 rule "core reset released"
@@ -608,8 +632,9 @@ rule "slow reset asserted"
 begin
   budget := budget - 1;
   slow_pin_low := true;
-  slow_open := false;
-  slow_pending := true;
+  if !slow_hold then
+    slow_pending := true;
+  endif;
   close_slow_port();
 end;
 
@@ -623,68 +648,98 @@ end;
 
 -- update path handshake
 
-rule "slow side samples position"
-  slow_sees_position != position
+rule "slow side samples core reset"
+  slow_sees_reset != core_pin_low
 ==>
 begin
-  slow_sees_position := position;
+  slow_sees_reset := core_pin_low;
 end;
 
-rule "core side samples acknowledge"
-  core_sees_acknowledged != acknowledged
+rule "slow side samples request"
+  slow_sees_request != core_request
 ==>
 begin
-  core_sees_acknowledged := acknowledged;
+  slow_sees_request := core_request;
 end;
 
-rule "core side samples request"
-  core_sees_request != request()
+rule "slow side samples acknowledge"
+  slow_sees_ack != core_ack
 ==>
 begin
-  core_sees_request := request();
+  slow_sees_ack := core_ack;
 end;
 
-rule "core side holds"
-  core_open() & core_sees_request
+rule "slow side samples core ready"
+  slow_sees_ready != core_ready
 ==>
 begin
-  core_hold();
+  slow_sees_ready := core_ready;
+end;
+
+rule "core side samples slow hold"
+  core_sees_hold != slow_hold
+==>
+begin
+  core_sees_hold := slow_hold;
+  if slow_hold then
+    drop_update();
+  endif;
+end;
+
+-- One core edge. The acknowledge echoes the slow hold, also through a core reset, and stays high while a
+-- partition holds an update of the current epoch. The pointers clear while it is high, and the request clears
+-- once it is high outside the reset.
+rule "core side handshake"
+  (core_ack & ((core_request & !core_pin_low) | !core_pointers_clear()))
+  | core_ack != (core_sees_hold | (core_ack & old_update_in_partition()))
+==>
+begin
+  if core_ack then
+    clear_core_pointers();
+    if !core_pin_low then
+      core_request := false;
+    endif;
+  endif;
+  if core_sees_hold & !core_ack & !core_request & !core_pin_low then
+    epoch := (epoch + 1) % EPOCHS;
+  endif;
+  core_ack := core_sees_hold | (core_ack & old_update_in_partition());
+end;
+
+rule "core ready"
+  core_ready != (core_open() & core = CORE_RUN)
+==>
+begin
+  core_ready := core_open() & core = CORE_RUN;
 end;
 
 rule "slow side acknowledges"
-  slow_sees_position % 2 = 1 & (slow_sees_position != acknowledged | slow_pending)
+  slow_hold & slow_sees_ack & (!slow_pin_low | !slow_pointers_clear())
 ==>
 begin
-  acknowledged := slow_sees_position;
-  slow_open := false;
+  clear_slow_pointers();
+  if !slow_pin_low then
+    slow_hold := false;
+    releasing := true;
+  endif;
+end;
+
+rule "slow side runs"
+  releasing & !slow_sees_ack & !slow_pending & slow_quiet() & !slow_pin_low
+==>
+begin
+  releasing := false;
+end;
+
+-- a hold starts only while the acknowledge of the last one is seen low, so a late sample cannot acknowledge it
+rule "slow side holds"
+  !slow_hold & !slow_sees_ack & (slow_pending | !slow_quiet() | slow_pin_low)
+==>
+begin
+  slow_hold := true;
+  releasing := false;
   slow_pending := false;
   close_slow_port();
-  clear_slow_pointers();
-end;
-
-rule "core side clears"
-  !core_open() & !cleared & core_sees_acknowledged = position
-==>
-begin
-  cleared := true;
-  clear_core_pointers();
-end;
-
--- a response of an older epoch that is still in a partition would carry the epoch that this release starts, after four resets inside one long update.
-rule "core side releases"
-  !core_open() & cleared & core = CORE_RUN & !core_sees_request
-  & !old_update_in_partition()
-==>
-begin
-  position := (position + 1) % 4;
-end;
-
-rule "slow side opens"
-  !slow_open & !slow_pin_low & !slow_pending
-  & slow_sees_position = (acknowledged + 1) % 4
-==>
-begin
-  slow_open := true;
 end;
 
 
@@ -698,14 +753,14 @@ begin
 end;
 
 rule "slow side samples update read pointer"
-  slow_open & forward.read_seen != forward.read
+  !slow_hold & !releasing & forward.read_seen != forward.read
 ==>
 begin
   forward.read_seen := forward.read;
 end;
 
 rule "slow side samples response write pointer"
-  slow_open & backward.write_seen != backward.write
+  !slow_hold & !releasing & backward.write_seen != backward.write
 ==>
 begin
   backward.write_seen := backward.write;
@@ -722,7 +777,7 @@ end;
 -- core side of the update path
 
 rule "update taken from the crossing queue"
-  core = CORE_RUN & core_open() & !dispatch_valid & forward.read != forward.write_seen
+  core_open() & !dispatch_valid & forward.read != forward.write_seen
 ==>
 begin
   assert !isundefined(forward.data.id) "update read from an empty queue entry";
@@ -733,7 +788,7 @@ begin
 end;
 
 rule "update refused for missing seeds"
-  core = CORE_RUN & core_open() & dispatch_valid
+  core_open() & dispatch_valid
   & (!shard_loaded | !current_loaded)
   & backward.write = backward.read_seen
 ==>
@@ -779,7 +834,7 @@ end;
 -- slow side response port
 
 rule "update response sent"
-  slow_open & backward.read != backward.write_seen
+  slow_running() & backward.read != backward.write_seen
 ==>
 begin
   assert !isundefined(backward.data.id) "response read from an empty queue entry";
