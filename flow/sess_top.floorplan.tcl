@@ -67,8 +67,17 @@ set north_pitch [expr {floor($half_span / ([lsearch $north core_clk] + 1) / 0.06
 set south_pitch [expr {floor($half_span / ([lsearch $south slow_clk] + 1) / 0.064) * 0.064}]
 place_row $north $vertical_pin_layer north $centre $north_pitch $width $height
 place_row $south $vertical_pin_layer south $centre $south_pitch $width $height
-set west [concat [bits scan_en] [bits test_mode] [bits scan_in*]]
-set east [bits scan_out*]
+# Each partition's chains enter and leave on the edge nearest its column, so no chain end crosses the die.
+set west [concat [bits scan_en] [bits test_mode]]
+foreach bit $west_scan_bits {
+  lappend west "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend west {scan_in[16]} {scan_in[17]}
+set east {}
+foreach bit $east_scan_bits {
+  lappend east "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend east {scan_out[16]} {scan_out[17]}
 set side_pitch 4.032
 set spine_track [expr {round($spine_y / 0.064) * 0.064 + 0.016}]
 set index 0

@@ -19,6 +19,9 @@ set partition_places {
   u_part0 {0 north} u_part1 {1 north} u_part2 {2 north} u_part3 {3 north}
   u_part4 {0 south} u_part5 {1 south} u_part6 {2 south} u_part7 {3 south}
 }
+# scan bits of the west columns (u_part0, 1, 4, 5) and the east columns (u_part2, 3, 6, 7)
+set west_scan_bits {0 1 2 3 8 9 10 11}
+set east_scan_bits {4 5 6 7 12 13 14 15}
 set vertical_pin_layer M7
 set horizontal_pin_layer M6
 
@@ -27,7 +30,10 @@ set utilization_range_min 0.0
 set utilization_range_max 1.0
 set pin_layers {M6 M7}
 set pin_sides {req_* north rsp_* north core_clk north core_rst_n north upd_* south slow_clk south slow_rst_n south
-  scan_in* west scan_en west test_mode west scan_out* east}
+  {scan_in\[[0-3]\]} west {scan_out\[[0-3]\]} west {scan_in\[[89]\]} west {scan_out\[[89]\]} west
+  {scan_in\[1[01]\]} west {scan_out\[1[01]\]} west {scan_in\[1[67]\]} west
+  {scan_in\[[4-7]\]} east {scan_out\[[4-7]\]} east {scan_in\[1[2-5]\]} east {scan_out\[1[2-5]\]} east
+  {scan_out\[1[67]\]} east scan_en west test_mode west}
 set centred_pins {core_clk slow_clk}
 set limit_top_layer M7
 
