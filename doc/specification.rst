@@ -272,6 +272,10 @@ takes one cycle in nine, stopped ``req_ready`` for two cycles in the
 workload run. Seed loads into a slot, the rekey start and
 the flip go to all eight partitions and need a credit from each. The merge
 takes the result at the head of the order queue as soon as it is there.
+Requests keep issuing while the flip waits for its credits, and the flip
+then takes exactly one issue cycle, which the two-entry skid buffer absorbs.
+A shard seed load or a current-slot seed load leaves the hash stage empty
+for one cycle, so the next request is hashed with the new seed.
 
 Partition datapath
 ------------------
