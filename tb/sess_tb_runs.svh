@@ -742,6 +742,18 @@
       end
       check_all_keys(colliders);
 
+      // a handle replaced in a later stash entry leaves the freed one free
+      foreach (colliders[i]) begin
+        void'(insert_key(colliders[i], random_handle()));
+      end
+      wait_updates();
+      partition_status(target, word);
+      if (part_stash(word) != HOST_STASH - 1) begin
+        fail($sformatf("partition %0d status %h: stash holds %0d after handle replacements, expected %0d",
+                       target, word, part_stash(word), HOST_STASH - 1));
+      end
+      check_all_keys(colliders);
+
       foreach (colliders[i]) begin
         void'(delete_key(colliders[i]));
       end
@@ -759,8 +771,9 @@
     wait_response(ticket);
 
     // Keys spread under A that share one bucket pair under B: the mover fills
-    // the pair and puts the rest in the stash, one past the host's share.
-    for (int i = 0; i < 2 * 4 + HOST_STASH + 1; i++) begin
+    // the pair and the whole stash, and the last entry finds no place, so the
+    // mover pauses until a delete.
+    for (int i = 0; i < 2 * 4 + STASH_DEPTH + 1; i++) begin
       key_t key = key_at(partition, 2, bucket_1, bucket_0);
       movers.push_back(key);
       void'(insert_key(key, random_handle()));
@@ -770,11 +783,28 @@
     ticket = rekey_start();
     wait_response(ticket);
     reserve_expected = -1;
+    word = '0;
+    for (int poll = 0; poll < 400 && !word[8 + partition]; poll++) begin
+      core_wait(16);
+      block_status(word);
+    end
+    if (!word[8 + partition] || !rekey_running) begin
+      fail($sformatf("block status %h: the mover of partition %0d did not pause with no place left", word, partition));
+    end
+    partition_status(partition, word);
+    if (!word[27] || part_stash(word) != STASH_DEPTH) begin
+      fail($sformatf("partition status %h while paused: expected the pause bit and a full stash", word));
+    end
+    check_all_keys(movers);
+
+    // a delete lets the paused entry go on, and the rekey ends
+    void'(delete_key(movers.pop_front()));
+    wait_updates();
     wait_rekey_over();
     partition_status(partition, word);
-    if (part_stash(word) != HOST_STASH + 1 || !word[26]) begin
-      fail($sformatf("partition status %h after the rekey: expected %0d stash entries and the reserve in use",
-                     word, HOST_STASH + 1));
+    if (part_stash(word) != STASH_DEPTH || !word[26] || word[27]) begin
+      fail($sformatf("partition status %h after the rekey: expected %0d stash entries, the reserve in use and no pause",
+                     word, STASH_DEPTH));
     end
     reserve_expected = 1;
     block_status(word);
@@ -786,13 +816,15 @@
     wait_response(ticket);
     block_status(word);
 
-    // a delete frees a way or a stash entry, and the retry brings the stash back to the host's share
-    void'(delete_key(movers.pop_front()));
+    // each delete frees a way or a stash entry, and the retry brings the stash back to the host's share
+    for (int i = 0; i < STASH_DEPTH - HOST_STASH; i++) begin
+      void'(delete_key(movers.pop_front()));
+    end
     wait_updates();
     core_wait(16);
     partition_status(partition, word);
     if (part_stash(word) != HOST_STASH || word[26]) begin
-      fail($sformatf("partition status %h after a delete: expected %0d stash entries, reserve free",
+      fail($sformatf("partition status %h after the deletes: expected %0d stash entries, reserve free",
                      word, HOST_STASH));
     end
     reserve_expected = 0;
