@@ -25,10 +25,13 @@ define equivalence
 	rm -rf build/$(1)/equivalence
 	mkdir -p build/$(1)/equivalence/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(shell cat $(KIT)/lib_ss.list),--lib $(lib)) --ignore-assertions \
-	  --remove-port scan_out -o build/$(1)/equivalence/in/reference.v $$(cat $(2)) > build/$(1)/equivalence/ref.log 2>&1
+	  --remove-port scan_out --findings build/$(1)/equivalence/findings.txt \
+	  -o build/$(1)/equivalence/in/reference.v $$(cat $(2)) > build/$(1)/equivalence/ref.log 2>&1 \
+	  || { tail -5 build/$(1)/equivalence/ref.log; exit 1; }
+	grep -h SV-276 build/$(1)/equivalence/ref.log || true
 	cp $(3) build/$(1)/equivalence/in/netlist.v
 	cp -r $(4) build/$(1)/equivalence/in/stages
-	tools/equivalence_job.sh $(1) "$(5)" > build/$(1)/equivalence/job.yaml
-	cd $$(realpath build/$(1)/equivalence) && $(EQUIV) --config job.yaml > check.log 2>&1; \
-	  status=$$?; grep Verdict check.log; exit $$status
+	tools/equivalence_job.sh $(1) "$(5)" build/$(1)/equivalence/findings.txt > build/$(1)/equivalence/job.yaml
+	cd $$(realpath build/$(1)/equivalence) && status=0 && { $(EQUIV) --config job.yaml > check.log 2>&1 || status=$$?; }; \
+	  grep Verdict check.log || true; exit $$status
 endef
