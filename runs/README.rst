@@ -7,12 +7,14 @@ clocks, 5% OCV, 10% on the memories and 28 ps of setup uncertainty. Hold is
 the worst hold slack at SS with ideal clocks. Overflow is that of global
 placement. Area is the core area.
 
-=======  =========  ======================  ========  ========  ========  ========  ==========  ============
-Run      Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC         Area (um2)
-=======  =========  ======================  ========  ========  ========  ========  ==========  ============
-part_01  sess_part  detailed placement      +46.3     0         +25.9     0.0995    not routed  28,048
-top_01   sess_top   detailed placement      -181.6    -189.7    +16.4     0.0993    not routed  277,018
-=======  =========  ======================  ========  ========  ========  ========  ==========  ============
+==========  =========  ======================  ========  ========  =========  ========  ==========  ============
+Run         Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)
+==========  =========  ======================  ========  ========  =========  ========  ==========  ============
+part_01     sess_part  detailed placement      +46.3     0         +25.9      0.0995    not routed  28,048
+top_01      sess_top   detailed placement      -181.6    -189.7    +16.4      0.0993    not routed  277,018
+part_eq_01  sess_part  equivalence, stitched
+==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
-placed level.
+placed level. ``part_eq_01.rst`` records the equivalence check of the
+stitched partition, which has no figures in this table.
