@@ -38,7 +38,10 @@ source $platform/openRoad/make_tracks.tcl
 # and neighbouring pairs abut back to back. T1 sits on the pin edge, T0 on the far edge.
 set left_edge [expr {($width - $row_width) / 2}]
 set row_y(t1) $pin_edge_space
-set row_y(t0) [expr {floor(($height - $far_edge_space - $macro_height) / $row_height) * $row_height}]
+# Both rows stand on a multiple of 2.16 um, where site rows (0.27 um) and M4 tracks (0.048 um) meet,
+# because the router reaches the memory pins on M4 only from their tracks.
+set macro_grid 2.16
+set row_y(t0) [expr {floor(($height - $far_edge_space - $macro_height) / $macro_grid) * $macro_grid}]
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {u_t([01])_w([0-3])\.u_(high|low)\.} $name -> table way half]} {
