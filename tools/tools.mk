@@ -35,3 +35,6 @@ define equivalence
 	cd $$(realpath build/$(1)/equivalence) && status=0 && { $(EQUIV) --config job.yaml > check.log 2>&1 || status=$$?; }; \
 	  grep Verdict check.log || true; exit $$status
 endef
+
+# laypnr's own options, which the layout scripts source through flow/setup.tcl
+export LAYOUT_HOOKS := tools/layout_hooks.tcl

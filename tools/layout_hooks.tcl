@@ -1,0 +1,15 @@
+# options and checks of laypnr that OpenROAD lacks; the layout scripts run without them elsewhere
+
+# The tree builder spends skew on timing unless a limit bounds it.
+if {[info exists clock_max_skew]} {
+  lappend clock_tree_options -max_skew $clock_max_skew
+}
+
+# Hold repair pads every end near the margin, over a thousand buffers in this partition, unless told
+# to mend only the ends that miss it.
+lappend hold_repair_options -hold_missed_only
+
+proc check_routing {drc_report} {
+  detailed_route -check_only -output_drc $drc_report
+  check_wiring
+}
