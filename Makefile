@@ -2,8 +2,9 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 8
+THREADS ?= 6
 KIT := build/kit
+PYTHON_EXE ?= python3
 
 export KIT THREADS PLATFORM
 
@@ -12,7 +13,7 @@ include model/murphi/model.mk
 
 .PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
-	timing-top picture-top views-part FORCE
+	timing-top picture-top views-part cts-part route-part gds-part check-clock check-slvt check-utilization FORCE
 
 all: part top
 
@@ -95,6 +96,23 @@ build/%/scan_stitch.odb: build/%/global_place.odb $(call src,flow/scan_stitch.tc
 build/%/detail_place.odb: build/%/scan_stitch.odb $(call src,flow/detail_place.tcl)
 	$(call layout_stage,$*,flow/detail_place.tcl)
 
+build/%/cts.odb: build/%/detail_place.odb $(call src,flow/cts.tcl)
+	$(call layout_stage,$*,flow/cts.tcl)
+
+build/%/global_route.odb: build/%/cts.odb $(call src,flow/global_route.tcl)
+	$(call layout_stage,$*,flow/global_route.tcl)
+	head -3 build/$*/global_route.timing.rpt
+
+build/%/detail_route.odb: build/%/global_route.odb $(call src,flow/detail_route.tcl)
+	$(call layout_stage,$*,flow/detail_route.tcl)
+
+build/%/final.odb: build/%/detail_route.odb $(call src,flow/finish.tcl)
+	$(call layout_stage,$*,flow/finish.tcl)
+	head -4 build/$*/final.timing.rpt
+
+build/%/final.gds: build/%/final.odb $(call src,flow/gds.py) $(KIT)/gds.list
+	$(PYTHON_EXE) flow/gds.py $* > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
+
 build/%/detail_place.timing.rpt: build/%/detail_place.odb $(call src,flow/timing.tcl)
 	STAGE=detail_place $(call layout_stage,$*,flow/timing.tcl)
 	head -4 $@
@@ -107,11 +125,17 @@ build/%/scan_stitch.compare.v: build/%/scan_stitch.odb $(call src,flow/equivalen
 	STAGE=scan_stitch $(call layout_stage,$*,flow/equivalence_netlist.tcl)
 
 build/%/detail_place.png: build/%/detail_place.odb $(call src,flow/picture.tcl)
-	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
+	LEVEL=$* STAGE=detail_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
+
+build/%/final.png: build/%/final.odb $(call src,flow/picture.tcl)
+	LEVEL=$* STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
 
 place-part: $(PART)/detail_place.odb
 timing-part: $(PART)/detail_place.timing.rpt
 picture-part: $(PART)/detail_place.png
+cts-part: $(PART)/cts.odb
+route-part: $(PART)/final.odb
+gds-part: $(PART)/final.gds $(PART)/final.png
 
 equivalence-part: $(PART)/scan_stitch.compare.v
 	$(call equivalence,sess_part,$(PART)/files.list,$<,$(PART)/synth/stages,'core_clk')
@@ -135,6 +159,17 @@ check-withdrawn: $(PART)/synth/netlist.v $(PART)/scan_stitch.odb
 check-floorplan: $(PART)/scan_stitch.odb
 	LEVEL=sess_part DEF=$(PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
+check-utilization: $(PART)/scan_stitch.odb
+	LEVEL=sess_part NETLIST=$(PART)/synth/netlist.v DEF=$(PART)/scan_stitch.def openroad -no_splash -exit \
+	  scripts/check_utilization.tcl | grep -E '^(utilization|FAIL)'
+
+check-clock: $(PART)/final.odb
+	LEVEL=sess_part DEF=$(PART)/final.def SPEF=$(PART)/final.spef openroad -no_splash -exit \
+	  scripts/check_clock.tcl | grep -E 'sinks|^clock check|^FAIL'
+
+check-slvt: $(PART)/final.odb
+	LEVEL=sess_part DEF=$(PART)/final.def tclsh scripts/check_slvt.tcl
+
 # early sign-off of constraints and taps
 early-part: $(PART)/scan_stitch.odb
 	signoff run signoff/sess_part.toml --early $(PART)/scan_stitch.def --out build/early/sess_part
@@ -144,11 +179,11 @@ early-top: build/sess_top/synth/netlist.v
 
 early: early-part early-top
 
-# views of the placed partition for the top
+# views of the routed partition for the top
 $(PART)/views.sdc: $(call src,constraints/sess_part.func.sdc)
 	grep -v set_driving_cell constraints/sess_part.func.sdc > $@
 
-$(PART)/views/sess_part_%.lib: $(PART)/detail_place.odb $(PART)/views.sdc $(call src,flow/views.tcl)
+$(PART)/views/sess_part_%.lib: $(PART)/final.odb $(PART)/views.sdc $(call src,flow/views.tcl)
 	CORNER=$* $(call layout_stage,sess_part,flow/views.tcl)
 
 views-part: $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib

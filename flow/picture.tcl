@@ -1,5 +1,6 @@
 set level $::env(LEVEL)
 set out build/$level
+set stage $::env(STAGE)
 
 proc read_list {path} {
   set channel [open $path]
@@ -17,8 +18,8 @@ foreach lef [read_list $::env(KIT)/lef.list] {
 foreach lef $extra_lefs {
   read_lef $lef
 }
-read_def $out/detail_place.def
+read_def $out/$stage.def
 
 # layout picture without supplies
 save_image -resolution $picture_resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  $out/detail_place.png
+  $out/$stage.png

@@ -18,6 +18,7 @@ set tap_distance 25
 set pin_layer M5
 
 # floorplan targets
+set utilization_tolerance 0.005
 set utilization_range_min 0.50
 set utilization_range_max 0.60
 set pin_layers {M5}
@@ -36,7 +37,29 @@ set strap_pitch {10.8 10.8}
 set min_routing_layer M2
 set max_routing_layer M6
 set placement_density 0.62
-set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
+set min_clock_layer M4
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# clock gates stay LVT or SLVT when repair sizes them
+set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L ICG*_ASAP7_75t_R}
+
+# clock tree
+# LVT cells are barred from the logic, so the tree frees its own buffers for its run only.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+# kohm and fF per um of M5, as the platform's RC table gives them
+set clock_wire_rc {0.0193 0.172}
+set clock_max_skew 40
+set memory_row_buffer BUFx16f_ASAP7_75t_L
+set memory_tap_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_lead 40
+set hold_margin 6
+
+# clock and Vt targets
+set insertion_budget 300
+set skew_budget 100
+set slvt_share_limit 28
 
 # scan
 set scan_chains {{core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out[1]}}
