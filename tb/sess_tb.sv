@@ -7,6 +7,7 @@ module sess_tb;
   // the partition's default; the bench cannot read it from the design
   localparam int STASH_DEPTH = 4;
   localparam int HOST_STASH = STASH_DEPTH - 2;
+  localparam int PATH_DEPTH = 32;
   localparam int CLEAR_CYCLES = 256;
   localparam int LATENCY_LIMIT = 11;
   localparam int REKEY_LATENCY_LIMIT = 12;

@@ -253,7 +253,8 @@ package sess_tb_pkg;
 
     // 0 placed in a table, 1 put in the stash, 2 full
     function automatic int insert(key_t key, int host_stash, int depth);
-      int path[$];
+      int walks[8][$];
+      bit alive[8];
       for (int table_index = 0; table_index < 2; table_index++) begin
         int bucket = bucket_of(key, table_index);
         int way = free_way(table_index, bucket);
@@ -263,38 +264,61 @@ package sess_tb_pkg;
         end
       end
 
-      path.push_back(position(0, bucket_of(key, 0), counter));
-      counter = (counter + 1) % 4;
-      forever begin
-        int table_index = 1 - (path[$] >> 10);
-        int bucket = bucket_of(slot[path[$]], table_index);
-        int way = free_way(table_index, bucket);
-        bit used[4] = '{0, 0, 0, 0};
-        int victim = -1;
-        if (way >= 0) begin
-          int target = position(table_index, bucket, way);
-          for (int i = path.size() - 1; i >= 0; i--) begin
-            slot[target] = slot[path[i]];
-            target = path[i];
+      // eight walks (t, w), whose first victim is way w of the placing bucket in Tt
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        for (int way = 0; way < 4; way++) begin
+          walks[4 * table_index + way].push_back(position(table_index, bucket_of(key, table_index), way));
+          alive[4 * table_index + way] = 1;
+        end
+      end
+
+      // in order of step, then w, and of a pair the walk that reads T0 first
+      for (int step = 1; step <= depth; step++) begin
+        for (int way = 0; way < 4; way++) begin
+          for (int turn = 0; turn < 2; turn++) begin
+            int walk = 4 * (step % 2 == 1 ? 1 - turn : turn) + way;
+            int table_index;
+            int bucket;
+            int free;
+            bit used[4] = '{0, 0, 0, 0};
+            int victim = -1;
+            if (!alive[walk]) begin
+              continue;
+            end
+            table_index = 1 - (walks[walk][$] >> 10);
+            bucket = bucket_of(slot[walks[walk][$]], table_index);
+            free = free_way(table_index, bucket);
+            if (free >= 0) begin
+              int target = position(table_index, bucket, free);
+              for (int i = walks[walk].size() - 1; i >= 0; i--) begin
+                slot[target] = slot[walks[walk][i]];
+                target = walks[walk][i];
+              end
+              slot[target] = key;
+              counter = (counter + 1) % 4;
+              return 0;
+            end
+            if (walks[walk].size() == depth) begin
+              alive[walk] = 0;
+              continue;
+            end
+            foreach (walks[walk][i]) begin
+              if ((walks[walk][i] >> 2) == (position(table_index, bucket, 0) >> 2)) begin
+                used[walks[walk][i] & 3] = 1;
+              end
+            end
+            for (int k = 3; k >= 0; k--) begin
+              if (!used[(counter + way + walks[walk].size() + k) % 4]) begin
+                victim = (counter + way + walks[walk].size() + k) % 4;
+              end
+            end
+            if (victim < 0) begin
+              alive[walk] = 0;
+            end else begin
+              walks[walk].push_back(position(table_index, bucket, victim));
+            end
           end
-          slot[target] = key;
-          return 0;
         end
-        foreach (path[i]) begin
-          if ((path[i] >> 2) == (position(table_index, bucket, 0) >> 2)) begin
-            used[path[i] & 3] = 1;
-          end
-        end
-        for (int k = 3; k >= 0; k--) begin
-          if (!used[(counter + k) % 4]) begin
-            victim = (counter + k) % 4;
-          end
-        end
-        if (victim < 0 || path.size() == depth) begin
-          break;
-        end
-        path.push_back(position(table_index, bucket, victim));
-        counter = (victim + 1) % 4;
       end
 
       if (stash < host_stash) begin

@@ -1232,9 +1232,9 @@
   // Cuckoo paths that revisit buckets. A closed group of 8 T0 and 8 T1
   // buckets is filled, with a few escape keys inside whose other bucket lies
   // outside the group and is empty. Each new insert into the group searches
-  // until it meets an escape or gives up, and the outcome and the stash
-  // occupancy must match the search of the specification for some start of
-  // the victim counter.
+  // until a walk meets an escape or every walk gives up, and the outcome and
+  // the stash occupancy must match the search of the specification for some
+  // start of the victim counter.
   task automatic run_paths();
     key_t group[$];
     key_t escapes[$];
@@ -1277,13 +1277,13 @@
     foreach (escapes[i]) begin
       void'(insert_key(escapes[i], random_handle()));
       foreach (models[m]) begin
-        void'(models[m].insert(escapes[i], HOST_STASH, 128));
+        void'(models[m].insert(escapes[i], HOST_STASH, PATH_DEPTH));
       end
     end
     foreach (group[i]) begin
       void'(insert_key(group[i], random_handle()));
       foreach (models[m]) begin
-        void'(models[m].insert(group[i], HOST_STASH, 128));
+        void'(models[m].insert(group[i], HOST_STASH, PATH_DEPTH));
       end
     end
     wait_updates();
@@ -1315,7 +1315,7 @@
       outcome = update_response[ticket][11:8] != 4'(ST_INSERTED) ? 2 : part_stash(word) > models[0].stash ? 1 : 0;
       outcomes = $sformatf("%s %0d", outcomes, outcome);
       foreach (models[m]) begin
-        if (models[m].insert(key, HOST_STASH, 128) == outcome && models[m].stash == part_stash(word)) begin
+        if (models[m].insert(key, HOST_STASH, PATH_DEPTH) == outcome && models[m].stash == part_stash(word)) begin
           kept.push_back(models[m]);
         end
       end
