@@ -730,6 +730,13 @@
         ticket = lookup_key(key);
       end
       check_all_keys(colliders);
+
+      // handles are replaced in place, in the ways and in both stash entries
+      foreach (colliders[i]) begin
+        void'(insert_key(colliders[i], random_handle()));
+      end
+      wait_updates();
+      check_all_keys(colliders);
       partition_status(target, word);
 
       void'(delete_key(colliders.pop_front()));
@@ -1238,7 +1245,7 @@
   task automatic run_paths();
     key_t group[$];
     key_t escapes[$];
-    int partition = 3;
+    int partition = 0;
     int t0_buckets[8];
     int t1_buckets[8];
     int outside[4];
