@@ -1118,7 +1118,13 @@
     void'(seed_load(0, seeds[2]));
     block_status(word);
     ticket = rekey_start();
-    wait_response(ticket);
+
+    // a status read right behind the rekey start sees the walk as the start leaves it
+    partition_status(0, word, 0);
+    if (word[27:25] != 0 || part_cursor(word) != 0) begin
+      fail($sformatf("partition 0 status %h right behind the rekey start: expected cursor 0, no pause, walk not done",
+                     word));
+    end
     for (int p = 0; p < 8; p++) begin
       cursors[p] = 0;
       walk_done[p] = 0;
