@@ -17,9 +17,13 @@ read_lef [read_list $kit/lef.list]
 
 # hardened blocks by their views
 set blocks [expr {[info exists env(SYNTH_BLOCKS)] ? $env(SYNTH_BLOCKS) : {}}]
+set views [expr {[info exists env(SYNTH_VIEWS)] ? $env(SYNTH_VIEWS) : {}}]
 foreach block $blocks {
-  read_liberty $env(SYNTH_VIEWS)/${block}_ss.lib
-  read_lef $env(SYNTH_VIEWS)/$block.lef
+  if {$views eq {}} {
+    continue
+  }
+  read_liberty $views/${block}_ss.lib
+  read_lef $views/$block.lef
 }
 
 # cells kept out of the netlist
