@@ -174,7 +174,8 @@ check-slvt: $(PART)/final.odb
 early-part: $(PART)/scan_stitch.odb
 	signoff run signoff/sess_part.toml --early $(PART)/scan_stitch.def --out build/early/sess_part
 
-early-top: build/sess_top/synth/netlist.v
+# The early run of the top takes the partition as a box with its RTL ports, so CI needs no routed partition.
+early-top: build/sess_top/synth_box/netlist.v
 	signoff run signoff/sess_top.toml --early $< --out build/early/sess_top
 
 early: early-part early-top
@@ -202,6 +203,10 @@ $(TOP)/files.list: $(TOP_RTL) FORCE
 $(TOP)/synth/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/sess_top.func.sdc tools/synth.tcl) $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib
 	rm -rf $(@D)
 	$(call synthesize,sess_top,$<,constraints/sess_top.func.sdc,$(@D),RVT,sess_part,$(PART)/views)
+
+$(TOP)/synth_box/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/sess_top.func.sdc tools/synth.tcl) $(KIT)/lib_ss.list $(KIT)/lef.list
+	rm -rf $(@D)
+	$(call synthesize,sess_top,$<,constraints/sess_top.func.sdc,$(@D),RVT,sess_part,)
 
 synth-top: $(TOP)/synth/netlist.v
 place-top: $(TOP)/detail_place.odb
