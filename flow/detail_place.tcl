@@ -7,6 +7,17 @@ set_dont_use $dont_use
 # repair on placement wires
 estimate_parasitics -placement
 buffer_ports
+
+# Port buffers are held through the repairs, which would otherwise fold some of them into the logic
+# behind and leave a port with no cell of its own.
+foreach port [[ord::get_db_block] getBTerms] {
+  set terms [[$port getNet] getITerms]
+  if {[llength $terms] != 1} continue
+  set buffer [[lindex $terms 0] getInst]
+  if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement
