@@ -17,7 +17,6 @@ foreach inst [$block getInsts] {
     error "memory [$inst getName] is not one of the way macros"
   }
   set pin [$inst findITerm clk]
-  set clock_net [$pin getNet]
   $pin disconnect
   dict lappend pairs t${table}_w$way $pin
 }
@@ -36,19 +35,11 @@ proc mid_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
-proc flop_mean {clock_pins} {
-  set sum 0.0
-  foreach pin $clock_pins {
-    set sum [expr {$sum + [mid_arrival $pin]}]
-  }
-  expr {$sum / [llength $clock_pins]}
-}
-
 set flop_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
 set flop_pins [lmap pin $flop_pins { if {[get_property [get_property $pin instance] is_macro]} continue; set pin }]
-puts "register clock pins [llength $flop_pins]"
-set target [expr {[flop_mean $flop_pins] - $memory_clock_lead}]
-puts [format "register tree: mean arrival %.1f ps, memory target %.1f ps" [expr {$target + $memory_clock_lead}] $target]
+set mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins { mid_arrival $pin }]] / [llength $flop_pins]}]
+set target [expr {$mean - $memory_clock_lead}]
+puts [format "register tree: %d clock pins, mean arrival %.1f ps" [llength $flop_pins] $mean]
 
 # candidate taps
 lassign $clock_wire_rc wire_resistance wire_capacitance
@@ -63,18 +54,17 @@ foreach inst [$block getInsts] {
 
 # memory clock branches
 # Each row of macros gets a driver among its channels, which feeds one buffer between the two clock
-# pins of every way. The driver's source net is picked by its arrival and the input wire, and later
-# passes correct the delay of driver and buffers by the arrival that the SRAM pins show.
+# pins of every way. A start buffer beside the source net takes the long wire to the driver, so the
+# tree itself sees one small pin and keeps its own arrivals.
 set tap_master [[ord::get_db] findMaster $memory_tap_buffer]
 set driver_master [[ord::get_db] findMaster $memory_row_buffer]
+set start_master [[ord::get_db] findMaster $memory_start_buffer]
 set rows {}
 dict for {pair pins} $pairs {
   set xs [lmap pin $pins { expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2} }]
   set ys [lmap pin $pins { expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2} }]
-  set tap_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
-  set tap_y [expr {[lindex $ys 0] - $dbu}]
   set buffer [odb::dbInst_create $block $tap_master clock_tap_$pair]
-  $buffer setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+  $buffer setLocation [expr {round(([lindex $xs 0] + [lindex $xs 1]) / 2)}] [expr {round([lindex $ys 0] - $dbu)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_tap_net_$pair]
   $net setSigType CLOCK
@@ -85,6 +75,7 @@ dict for {pair pins} $pairs {
   dict lappend rows [string range $pair 0 1] $buffer
 }
 set drivers {}
+set starts {}
 dict for {row buffers} $rows {
   set locations [lsort -integer -index 0 [lmap buffer $buffers { $buffer getLocation }]]
   lassign [lindex $locations [expr {[llength $locations] / 2}]] x y
@@ -97,69 +88,80 @@ dict for {row buffers} $rows {
   foreach buffer $buffers {
     [$buffer findITerm A] connect $net
   }
+  set start [odb::dbInst_create $block $start_master clock_tap_start_$row]
+  set net [odb::dbNet_create $block clock_tap_start_net_$row]
+  $net setSigType CLOCK
+  [$start findITerm Y] connect $net
+  [$driver findITerm A] connect $net
   dict set drivers $row $driver
+  dict set starts $row $start
 }
-global_connect
-detailed_placement
 
-# The first pass guesses the wire and branch delays, and later passes scale them by those measured.
-set branch_delay {}
-set wire_scale {}
+# The branch delay is first guessed and then taken as measured, less the wire from start buffer to
+# driver, which follows the source picked. The registers' mean is measured anew in every pass.
+set branch_base {}
 set kept {}
 foreach pass {1 2 3 4} {
   dict for {row driver} $drivers {
     lassign [$driver getLocation] driver_x driver_y
-    set delay [expr {[dict exists $branch_delay $row] ? [dict get $branch_delay $row] : 60.0}]
-    set scale [expr {[dict exists $wire_scale $row] ? [dict get $wire_scale $row] : 1.0}]
+    set base [expr {[dict exists $branch_base $row] ? [dict get $branch_base $row] : 100.0}]
     set best ""
     foreach tap $taps {
       lassign $tap net x y arrival
       set length [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
-      set wire [expr {$scale * $wire_resistance * $length * ($wire_capacitance * $length / 2 + 1.0)}]
-      set cost [expr {abs($arrival + $wire + $delay - $target)}]
+      set wire [expr {$wire_resistance * $length * ($wire_capacitance * $length / 2 + 1.0)}]
+      set cost [expr {abs($arrival + $wire + $base - $target)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $arrival [expr {$wire / $scale}]]
+        set best [list $cost $net $x $y $wire]
       }
     }
-    lassign $best cost source source_arrival wire
-    dict set sources $row [list $source_arrival $wire]
-    set input [$driver findITerm A]
+    lassign $best cost source x y wire
+    set start [dict get $starts $row]
+    set input [$start findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $source
+    $start setLocation $x $y
+    $start setPlacementStatus PLACED
+    dict set wires $row $wire
   }
+  detailed_placement
   estimate_parasitics -placement
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins { mid_arrival $pin }]] / [llength $flop_pins]}]
+  set target [expr {$mean - $memory_clock_lead}]
   dict for {row driver} $drivers {
-    set input [mid_arrival [get_pins [$driver getName]/A]]
-    lassign [dict get $sources $row] source_arrival wire
-    dict set wire_scale $row [expr {max(1.0, ($input - $source_arrival) / max($wire, 1.0))}]
+    set start [dict get $starts $row]
+    set input [mid_arrival [get_pins [$start getName]/A]]
     set arrivals {}
     foreach buffer [dict get $rows $row] {
       foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
         lappend arrivals [mid_arrival $pin]
       }
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    dict set branch_delay $row [expr {$mean - $input}]
-    set error [expr {abs($mean - $target)}]
+    set row_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set branch_base $row [expr {$row_mean - $input - [dict get $wires $row]}]
+    set error [expr {abs($row_mean - $target)}]
     if {![dict exists $kept $row] || $error < [lindex [dict get $kept $row] 0]} {
-      dict set kept $row [list $error [[$driver findITerm A] getNet]]
+      dict set kept $row [list $error [[$start findITerm A] getNet] [$start getLocation]]
     }
-    puts [format "pass %d row %s: driver on %s, SRAM clock %.1f to %.1f ps, mean %.1f ps ahead of the registers" $pass $row \
-      [[[$driver findITerm A] getNet] getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [expr {$target + $memory_clock_lead - $mean}]]
+    puts [format "pass %d row %s: start on %s, registers at %.1f ps, SRAM clock %.1f to %.1f ps, mean %.1f ps ahead" \
+      $pass $row [[[$start findITerm A] getNet] getName] $mean [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] [expr {$mean - $row_mean}]]
   }
 }
 
 # best source of each row
-dict for {row driver} $drivers {
-  set input [$driver findITerm A]
+dict for {row start} $starts {
+  lassign [dict get $kept $row] error source location
+  set input [$start findITerm A]
   $input disconnect
-  $input connect [lindex [dict get $kept $row] 1]
+  $input connect $source
+  $start setLocation {*}$location
 }
+detailed_placement
 estimate_parasitics -placement
-set tap_buffers [concat [dict values $drivers] {*}[dict values $rows]]
+set tap_buffers [concat [dict values $drivers] [dict values $starts] {*}[dict values $rows]]
 foreach buffer $tap_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }

@@ -51,6 +51,7 @@ set clock_wire_layer M5
 # kohm and fF per um of M5, as the platform's RC table gives them
 set clock_wire_rc {0.0193 0.172}
 set clock_max_skew 40
+set memory_start_buffer BUFx12f_ASAP7_75t_L
 set memory_row_buffer BUFx16f_ASAP7_75t_L
 set memory_tap_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_lead 40
