@@ -15,6 +15,7 @@ global_route -congestion_report_file $out/global_route.congestion.rpt
 # repair on routed wires
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
@@ -36,5 +37,6 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 1 >> $report
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 
 write_db $out/global_route.odb

@@ -39,6 +39,8 @@ set max_routing_layer M6
 set placement_density 0.62
 set min_clock_layer M4
 set routing_adjustment 0.25
+# percent of the slew and load limits kept for detailed routing
+set slew_margin 10
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 # clock gates stay LVT or SLVT when repair sizes them
 set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L ICG*_ASAP7_75t_R}
