@@ -81,7 +81,7 @@ $(PART)/synth/netlist.v: $(PART)/files.list $(call src,$(PART_RTL) constraints/s
 synth-part: $(PART)/synth/netlist.v
 
 # layout stages, each from the checkpoint of the one before
-build/%/floorplan.odb: build/%/synth/netlist.v build/stamps/flow/%.floorplan.tcl.sha build/stamps/flow/%.settings.tcl.sha $(call src,flow/setup.tcl)
+build/%/floorplan.odb: build/%/synth/netlist.v $(KIT)/lib_ss.list $(KIT)/lib_tt.list $(KIT)/lib_ff.list $(KIT)/lef.list $(KIT)/gds.list build/stamps/flow/%.floorplan.tcl.sha build/stamps/flow/%.settings.tcl.sha $(call src,flow/setup.tcl)
 	$(call layout_stage,$*,flow/$*.floorplan.tcl)
 
 build/%/scan_swap.odb: build/%/floorplan.odb $(call src,flow/scan_swap.tcl)
