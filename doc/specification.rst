@@ -660,6 +660,35 @@ Engine slots during a rekey
   lookup could start with the engine one cycle short of its limit. The rule
   in Slot arbiter, which holds such a lookup back, passes.
 
+Size
+----
+
+The plan estimated 25,000 cells for a partition and 17,000 for the top's
+own logic, 217,000 for the block. Synthesis of the RTL at the end of the
+first trial (``make synth-part`` and ``make synth-top`` at commit 777db5e,
+slow corner, RVT first) gives the figures below.
+
+==============================  ========  ==========  ==========
+Level                           Estimate  Synthesis   Registers
+==============================  ========  ==========  ==========
+``sess_part``                   25,000    30,676      9,377
+``sess_top`` (own logic)        17,000    23,740      6,678
+block (8 partitions and top)    217,000   269,148
+==============================  ========  ==========  ==========
+
+``STASH_DEPTH`` is the sizing parameter, and its lowest value (4) brings the
+partition nearest its estimate. The partition is still 23% over it, for two
+reasons that the estimate did not foresee. The cuckoo path search keeps
+eight walks of up to 32 victims (2,560 flops of positions and 1,024 of kept
+entries), which the capacity at 90% and the rekey bound of 30,000 cycles
+need (Capacity). The lookup queue holds twelve operations instead of eight,
+which keeps the request port at one request per cycle during a rekey. The
+top is 40% over its estimate, mostly in the per-partition result queues of
+twelve entries, the order queue and the three Toeplitz units of the hash
+stage. The planned sizes are therefore 31,000 cells for a partition and
+24,000 for the top, 272,000 for the block, within the limits of the
+specification (50,000 and 34,000 planned cells for sign-off).
+
 Floorplan and budgets
 ---------------------
 
