@@ -15,7 +15,13 @@ global_route -congestion_report_file $out/global_route.congestion.rpt
 # repair on routed wires
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# slew and load, the scan enable tree included
+# Both modes hold scan_en constant by case analysis, which hides its tree from the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_sdc $sdc_func
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
@@ -37,6 +43,7 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 1 >> $report
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators >> $report
 
 write_db $out/global_route.odb
