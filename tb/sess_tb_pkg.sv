@@ -226,11 +226,22 @@ package sess_tb_pkg;
     key_t slot[int];
     int counter;
     int stash;
+    int last_walk;
+    int last_length;
+    bit [3:0] long_pairs;
 
     function new(seed_t place_seed, int start);
       seed = place_seed;
       counter = start;
       stash = 0;
+    endfunction
+
+    function automatic path_model copy();
+      path_model twin = new(seed, counter);
+      twin.slot = slot;
+      twin.stash = stash;
+      twin.long_pairs = long_pairs;
+      return twin;
     endfunction
 
     static function automatic int position(int table_index, int bucket, int way);
@@ -255,6 +266,8 @@ package sess_tb_pkg;
     function automatic int insert(key_t key, int host_stash, int depth);
       int walks[8][$];
       bit alive[8];
+      last_walk = -1;
+      last_length = 0;
       for (int table_index = 0; table_index < 2; table_index++) begin
         int bucket = bucket_of(key, table_index);
         int way = free_way(table_index, bucket);
@@ -295,6 +308,8 @@ package sess_tb_pkg;
                 target = walks[walk][i];
               end
               slot[target] = key;
+              last_walk = walk;
+              last_length = walks[walk].size();
               counter = (counter + 1) % 4;
               return 0;
             end

@@ -186,7 +186,7 @@
     int worst_rekey = 0;
     int during = 0;
     logic [31:0] word;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 60000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
@@ -238,6 +238,53 @@
       fail($sformatf("lookup latency during a rekey %0d above the limit of %0d", worst_rekey, REKEY_LATENCY_LIMIT));
     end
     $display("%0d lookups measured during the rekey", during);
+
+    // isolated inserts into a crowded partition, at rest and during a rekey
+    begin
+      key_t crowd[$];
+      int rest_worst = 0;
+      int rekey_worst = 0;
+      int inserts = 0;
+      for (int i = 0; i < 768; i++) begin
+        key_t key = key_in(0);
+        crowd.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
+      wait_updates();
+      for (int i = 0; i < 8; i++) begin
+        ticket = insert_key(key_in(0), random_handle());
+        wait (update_response.exists(ticket));
+        latency = int'(update_response_cycle[ticket] - update_taken[ticket]);
+        rest_worst = latency > rest_worst ? latency : rest_worst;
+        core_wait(1 + $urandom_range(5));
+      end
+      void'(seed_load(0, seeds[3]));
+      ticket = rekey_start();
+      wait_response(ticket);
+      while (rekey_running) begin
+        ticket = insert_key(key_in(0), random_handle());
+        wait (update_response.exists(ticket));
+        latency = int'(update_response_cycle[ticket] - update_taken[ticket]);
+        block_status(word);
+        if (rekey_running) begin
+          rekey_worst = latency > rekey_worst ? latency : rekey_worst;
+          inserts++;
+        end
+        core_wait(1 + $urandom_range(7));
+      end
+      $display("update latency at rest %0d, during the rekey %0d over %0d inserts", rest_worst, rekey_worst, inserts);
+      if (inserts < 16) begin
+        fail($sformatf("only %0d inserts fell inside the rekey", inserts));
+      end
+
+      // A waiting update runs after the mover step in progress and at most one
+      // more. Each step is allowed the 10 cycles of an insert during a rekey
+      // with its clear, and each crossing one slow cycle (2 core cycles).
+      if (rekey_worst > rest_worst + 1 + 2 * 10 + 4) begin
+        fail($sformatf("update latency during a rekey %0d, more than two mover steps above the %0d at rest",
+                       rekey_worst, rest_worst));
+      end
+    end
     $display("FIGURE lookup_latency %0d", worst);
     $display("FIGURE rekey_lookup_latency %0d", worst_rekey);
   endtask
@@ -1242,6 +1289,121 @@
     test_mode = 1'b0;
   endtask
 
+  // Long paths. Each of four closed groups of full buckets holds a single
+  // escape, and the new key is picked so that, for every start of the victim
+  // counter, the winning walk has at least three victims. Only such a path
+  // is read back from the stacks, two victims at a time.
+  task automatic run_long_paths(ref path_model models[$]);
+    int partition = 0;
+    key_t members[4][$];
+    key_t added[$];
+    string lengths = "";
+
+    for (int g = 0; g < 4; g++) begin
+      int t0_buckets[16];
+      int t1_buckets[16];
+      int escape = $urandom_range(15);
+      key_t key;
+      for (int i = 0; i < 16; i++) begin
+        t0_buckets[i] = 32 * g + 2 * i + $urandom_range(1);
+        t1_buckets[i] = 32 * g + 2 * i + $urandom_range(1);
+      end
+      key = key_at(partition, 1, t0_buckets[escape], 128 + 32 * g + $urandom_range(31));
+      members[g].push_back(key);
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (k > 0 || i != escape) begin
+            members[g].push_back(key_at(partition, 1, t0_buckets[i], t1_buckets[(i + k) % 16]));
+          end
+        end
+      end
+      foreach (members[g][i]) begin
+        void'(insert_key(members[g][i], random_handle()));
+        foreach (models[m]) begin
+          void'(models[m].insert(members[g][i], HOST_STASH, PATH_DEPTH));
+        end
+      end
+      wait_updates();
+
+      // the new key whose long paths win in the most new pairs, then the longest
+      key = '0;
+      begin
+        int best = 2;
+        for (int a = 0; a < 16; a++) begin
+          for (int b = 0; b < 16; b++) begin
+            key_t candidate = key_at(partition, 1, t0_buckets[a], t1_buckets[b]);
+            int shortest = PATH_DEPTH + 1;
+            int score;
+            int fresh = 0;
+            if (candidate inside {members[g]}) begin
+              continue;
+            end
+            foreach (models[m]) begin
+              path_model trial = models[m].copy();
+              if (trial.insert(candidate, HOST_STASH, PATH_DEPTH) != 0) begin
+                shortest = 0;
+              end else begin
+                shortest = trial.last_length < shortest ? trial.last_length : shortest;
+                fresh += !models[m].long_pairs[trial.last_walk % 4];
+              end
+            end
+            score = shortest < 3 ? 0 : 8 * fresh + shortest;
+            if (score > best) begin
+              best = score;
+              key = candidate;
+            end
+          end
+        end
+      end
+      if (key == '0) begin
+        fail($sformatf("long paths: group %0d offers no insert with a path of three victims", g));
+        return;
+      end
+
+      begin
+        logic [15:0] handle = random_handle();
+        int ticket = update_push(update_word(UPD_INSERT, next_tag(), key, handle),
+                                 16'(1 << ST_INSERTED), partition);
+        logic [31:0] word;
+        path_model kept[$];
+        string walks = "";
+        wait (update_response.exists(ticket));
+        model_handle[key] = handle;
+        members[g].push_back(key);
+        partition_status(partition, word);
+        foreach (models[m]) begin
+          if (models[m].insert(key, HOST_STASH, PATH_DEPTH) == 0 && models[m].stash == part_stash(word)) begin
+            walks = $sformatf("%s %0d/%0d", walks, models[m].last_walk, models[m].last_length);
+            models[m].long_pairs[models[m].last_walk % 4] = 1;
+            kept.push_back(models[m]);
+          end
+        end
+        models = kept;
+        lengths = $sformatf("%s [%s ]", lengths, walks);
+        if (models.size() == 0) begin
+          fail($sformatf("long paths: group %0d insert leaves %0d stash entries", g, part_stash(word)));
+          return;
+        end
+      end
+      check_all_keys(members[g]);
+    end
+    $display("long paths: walk/victims per counter start%s", lengths);
+
+    // a moved entry left behind in its old way shows after the deletes
+    for (int g = 0; g < 4; g++) begin
+      check_all_keys(members[g]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      foreach (members[g][i]) begin
+        void'(delete_key(members[g][i]));
+      end
+    end
+    wait_updates();
+    for (int g = 0; g < 4; g++) begin
+      check_all_keys(members[g]);
+    end
+  endtask
+
   // Cuckoo paths that revisit buckets. A closed group of 8 T0 and 8 T1
   // buckets is filled, with a few escape keys inside whose other bucket lies
   // outside the group and is empty. Each new insert into the group searches
@@ -1352,4 +1514,13 @@
     wait_updates();
     check_all_keys(group);
     check_all_keys(escapes);
+
+    reset_all();
+    load_seeds(seeds[0], seeds[1]);
+    models.delete();
+    for (int start = 0; start < 4; start++) begin
+      path_model model = new(seeds[1], start);
+      models.push_back(model);
+    end
+    run_long_paths(models);
   endtask
