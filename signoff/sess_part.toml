@@ -17,6 +17,12 @@ sdc = ["constraints/sess_part.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops and stitches the chains after synthesis"
+
 # port budgets against the column bank, derived in the specification (Floorplan and budgets)
 [[timing.port]]
 name = "*"
