@@ -5,7 +5,10 @@ Each row is one run of the flow that decided something. Slacks are at the
 slow corner (SS) in functional mode, after detailed placement with ideal
 clocks, 5% OCV, 10% on the memories and 28 ps of setup uncertainty. Hold is
 the worst hold slack at SS with ideal clocks. Overflow is that of global
-placement. Area is the core area.
+placement. Area is the core area. For a routed row the slacks are those of
+sign-off, on extracted wires with propagated clocks, and hold is the worst
+over all corners and both modes. DRC counts the markers of the kit's deck
+in the GDS.
 
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 Run         Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)
@@ -13,8 +16,12 @@ Run         Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Ov
 part_01     sess_part  detailed placement      +46.3     0         +25.9      0.0995    not routed  28,048
 top_01      sess_top   detailed placement      -181.6    -189.7    +16.4      0.0993    not routed  277,018
 part_eq_01  sess_part  equivalence, stitched
+part_02     sess_part  GDS, sign-off           +65.8     0         -3.2       not kept  GDS broken  30,556
+part_03     sess_part  GDS, sign-off           +86.3     0         +4.1       0.0986    0           30,556
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
 placed level. ``part_eq_01.rst`` records the equivalence check of the
-stitched partition, which has no figures in this table.
+stitched partition, which has no figures in this table. ``part_02.rst`` and
+``part_03.rst`` record the first routed layouts and their whole sign-off
+runs, and ``part_03_routed.png`` is the layout of ``part_03``.
