@@ -707,12 +707,16 @@ face each other across a 9.0 um channel, the high half mirrored (``MY``) on
 the left and the low half (``R0``) on the right, so that both pin edges open
 into the channel. Neighbouring pairs abut back to back. A row is therefore
 8 x 16.72 + 4 x 9.0 = 169.76 um long, and with 1.1 um at each end the
-partition is 171.99 um wide. The first synthesis of the partition gave
-3,347 um2 of cells beside 11,236 um2 of macros, so the height is
-(3,347 + 11,236) / 0.52 / 171.99 = 163.08 um, and the outline is
-171.99 x 163.08 um. The T1 row stands 4.32 um above the south edge,
+partition is 171.99 um wide. The first synthesis of the trial RTL gave
+3,347 um2 of cells beside 11,236 um2 of macros and an outline of
+171.99 x 163.08 um. The RTL then grew (Size), and the outline was derived
+again from the synthesis at commit 777db5e, 4,642 um2 of cells counted by
+the utilization check with the macros, so the height is 30,556 / 171.99 =
+177.66 um and the outline 171.99 x 177.66 um (51.96% at start). Both
+macro rows stand on multiples of 2.16 um, so that the macros' M4 pins lie
+on their routing tracks. The T1 row stands 4.32 um above the south edge,
 which leaves 16 rows under it for the port buffers, and the T0 row ends
-1.08 um below the north edge. The band between the rows holds the lookup
+1.62 um below the north edge. The band between the rows holds the lookup
 queue, hit select, stash, update engine and seeds.
 
 Rows within 0.5 um of a macro are cut, and every row piece gets a tap cell
@@ -734,8 +738,8 @@ The eight partitions stand in two rows of four with 12 um channels between
 columns, the south row mirrored (``MX``) so that both rows turn their pin
 edges to a 32 um spine between them. With 10 um beside the outer columns the
 top is 4 x 171.99 + 3 x 12 + 2 x 10 = 744.01 um wide, and with 7 um above and
-below the rows it is 2 x 163.08 + 32 + 2 x 7 = 372.33 um high, a ratio of
-2:1. Column c holds ``u_part<c>`` in the north row and ``u_part<c+4>`` in
+below the rows it is 2 x 177.66 + 32 + 2 x 7 = 401.49 um high, a ratio of
+1.85 to 1 (2:1 with the first outline of the partition). Column c holds ``u_part<c>`` in the north row and ``u_part<c+4>`` in
 the south row, as the column banks serve them. Each
 column's repeater bank sits in the spine at the column centre, 10 to 30 um
 from the pin edges of both its partitions.

@@ -18,10 +18,12 @@ top_01      sess_top   detailed placement      -181.6    -189.7    +16.4      0.
 part_eq_01  sess_part  equivalence, stitched
 part_02     sess_part  GDS, sign-off           +65.8     0         -3.2       not kept  GDS broken  30,556
 part_03     sess_part  GDS, sign-off           +86.3     0         +4.1       0.0986    0           30,556
+top_02      sess_top   detailed placement      +52.3     0         +23.0      0.0993    not routed  298,716
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
 placed level. ``part_eq_01.rst`` records the equivalence check of the
 stitched partition, which has no figures in this table. ``part_02.rst`` and
 ``part_03.rst`` record the first routed layouts and their whole sign-off
-runs, and ``part_03_routed.png`` is the layout of ``part_03``.
+runs, and ``part_03_routed.png`` is the layout of ``part_03``. ``top_02.rst``
+records the top placed on the views of the routed partition.
