@@ -31,15 +31,14 @@ lookups keep finding every present session.
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF checked | `scripts/check_withdrawn.sh` in `make ci` |
 | Static IR drop | 1% in a partition, 2% in the top | partition VSS 19.2%, VDD 1.34%; top not measured | sign-off of the partition ([runs/part_03](runs/part_03.rst)) |
 | Flat insertion delay and skew, block | 590 ps, 100 ps | not measured yet (top has no clock tree) | |
-| Mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `signoff run signoff/sess_top.toml --only mutants` |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 25 of 30 (one short), 15 of 20; listed in `signoff/pending` | `signoff run signoff/sess_part.toml --only mutants` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `make ci` (step mutants-top) at b2a4ff3 |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `make ci` (step mutants-part) at b2a4ff3 |
 | Line and branch coverage | 90% | top 99.1% and 99.2%, partition 98.8% and 98.9% before the last engine change; the last sign-off run of the partition failed, its coverage build of the latency run stopping at the watchdog | `signoff run ... --only coverage`, [runs/part_03](runs/part_03.rst) |
 
 The block is not signed off. Both levels are placed at full size, and the
 partition is routed to a GDS with no DRC violations. Its last whole sign-off
-run failed on static IR drop, structure, gate-level simulation and coverage.
-Each stands in `signoff/pending` with its figure, as does the partition's
-mutant score. The top's clock tree, routing and sign-off are
+run failed on static IR drop, structure, gate-level simulation and coverage,
+and each stands in `signoff/pending` with its figure. The top's clock tree, routing and sign-off are
 the next work. RTL is not frozen yet.
 
 ## Documents
