@@ -62,7 +62,18 @@ module sess_part_queue #(
 
   // bypass when empty
   assign stored = count != '0;
-  assign head = stored ? entries[read_pointer] : input_operation;
+  // The read stays inside the array, since a depth other than a power of two leaves pointer values unused.
+  always_comb begin
+    head = input_operation;
+    if (stored) begin
+      head = entries[0];
+      for (int i = 1; i < DEPTH; i++) begin
+        if (read_pointer == POINTER_BITS'(i)) begin
+          head = entries[i];
+        end
+      end
+    end
+  end
   assign head_valid = stored || input_valid;
   assign push = input_valid && (stored || !pop);
   assign take = pop && stored;

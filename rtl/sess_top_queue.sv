@@ -52,6 +52,14 @@ module sess_top_queue #(
     assign storage[entry] = entry_data;
   end
 
-  assign head = storage[read_index];
+  // The read stays inside the array, since a depth other than a power of two leaves pointer values unused.
+  always_comb begin
+    head = storage[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_index == ADDR_BITS'(entry)) begin
+        head = storage[entry];
+      end
+    end
+  end
 
 endmodule
