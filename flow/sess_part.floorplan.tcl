@@ -28,9 +28,10 @@ set macro_width 16.72
 set macro_height 42.0
 set row_width [expr {8 * $macro_width + 4 * $macro_channel}]
 set width [expr {ceil(($row_width + 2 * $macro_edge_space) / $site_width) * $site_width}]
-set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row_height) * $row_height}]
-puts "outline: cells $cell_area um2, macros $macro_area um2, $width x $height um"
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row_height) * $row_height}]
+set height [expr {$core_height + $pin_row_space}]
+puts "outline: cells $cell_area um2, macros $macro_area um2, die $width x $height um, core from y = $pin_row_space um"
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $pin_row_space $width $height" -site $site
 source $platform/openRoad/make_tracks.tcl
 
 # memory rows

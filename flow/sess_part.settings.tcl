@@ -16,6 +16,9 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer M5
+# The rows start two rows above the pin edge, because the M5 straps stop short of the pins and would
+# leave the lowest VSS rail fed only beyond the last pin.
+set pin_row_space 0.54
 
 # floorplan targets
 set utilization_tolerance 0.005
@@ -31,7 +34,8 @@ set rail_width 0.018
 set strap_layers {M5 M6}
 set strap_width {0.12 0.288}
 set strap_spacing {0.072 0.096}
-set strap_pitch {10.8 10.8}
+# M5 straps at half the M6 pitch pick up each SRAM's M4 supply bars at three places or more.
+set strap_pitch {5.4 10.8}
 
 # placement and routing
 set min_routing_layer M2

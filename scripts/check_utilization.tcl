@@ -17,15 +17,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core of the placed outline, which equals the die
+# core from the rows of the placed outline
+set row_height 0.270
 set channel [open $::env(DEF)]
-set head [read $channel 4000]
+set units ""
+set core_box {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units]} continue
+  if {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> x y columns rows step_x step_y]} {
+    set x1 [expr {$x + $columns * $step_x}]
+    set y1 [expr {$y + round($row_height * $units)}]
+    if {$core_box eq ""} {
+      set core_box [list $x $y $x1 $y1]
+    } else {
+      lassign $core_box cx0 cy0 cx1 cy1
+      set core_box [list [expr {min($cx0, $x)}] [expr {min($cy0, $y)}] [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
+    }
+  }
+  if {[string match COMPONENTS* $line]} break
+}
 close $channel
-if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $head -> units] ||
-    ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $head -> x0 y0 x1 y1]} {
-  puts "FAIL $::env(DEF) has no die area"
+if {$units eq "" || $core_box eq ""} {
+  puts "FAIL $::env(DEF) has no units or no rows"
   exit 1
 }
+lassign $core_box x0 y0 x1 y1
 set core [expr {double($x1 - $x0) * ($y1 - $y0) / $units / $units}]
 set start [expr {$area / $core}]
 puts [format "utilization at start %.2f%% (%.0f um2 of cells and macros in %.0f um2)" [expr {100 * $start}] $area $core]
