@@ -44,3 +44,13 @@ load_ff = 10
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["lk_data[127]"]
+reason = "seed bit 127 enters only hash bit 16, which the top uses to pick the partition and the partition never needs"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives synchronized from the top, whose reset synchronizers take test_mode; the port keeps the partition's test interface the same as the top's"
