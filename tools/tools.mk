@@ -38,3 +38,10 @@ endef
 
 # laypnr's own options, which the layout scripts source through flow/setup.tcl
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# scan shift simulation: the command takes a build folder and the sources, builds the bench
+# scan_shift_tb there and runs it
+export SCAN_SIM = scan_sim() { folder=$$1; shift; mkdir -p "$$folder" && \
+  $(SIM) verilate --binary --timing -j $(THREADS) --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style --Mdir "$$folder" --top-module scan_shift_tb "$$@" > "$$folder.build.log" 2>&1 \
+  || { tail -20 "$$folder.build.log"; return 1; }; "$$folder/Vscan_shift_tb" +verilator+rand+reset+2; }; scan_sim
