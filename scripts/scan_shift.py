@@ -85,7 +85,7 @@ def parse_expression(stream, position, module):
         base = {"b": 2, "h": 16, "d": 10}[match.group(2).lower()]
         digits = match.group(3).replace("_", "")
         if re.search(r"[xXzZ]", digits):
-            return [f"const:x"] * width, position + 1
+            return ["const:x"] * width, position + 1
         number = int(digits, base)
         return [f"const:{(number >> index) & 1}" for index in range(width - 1, -1, -1)], position + 1
     name = value
@@ -130,8 +130,9 @@ def parse_module(stream, position):
             continue
         if value == "assign":
             left, position = parse_expression(stream, position + 1, module)
-            position += 1
-            right, position = parse_expression(stream, position, module)
+            expect(stream, position, "=", module)
+            right, position = parse_expression(stream, position + 1, module)
+            expect(stream, position, ";", module)
             module.aliases.extend(zip(left, right))
             position += 1
             continue
@@ -166,10 +167,16 @@ def parse_module(stream, position):
                 else:
                     pins[pin], position = parse_expression(stream, position, module)
                 position += 1
+            expect(stream, position + 1, ";", module)
             module.instances.append((master, name, pins))
             position += 2
             continue
-        position += 1
+        raise SystemExit(f"{module.name}: unread text at '{value}'")
+
+
+def expect(stream, position, symbol, module):
+    if stream[position][1] != symbol:
+        raise SystemExit(f"{module.name}: '{symbol}' expected before '{stream[position][1]}'")
 
 
 def cell_outputs(paths):

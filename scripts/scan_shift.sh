@@ -22,8 +22,9 @@ rm -rf "$work"
 mkdir -p "$work"
 netlists=()
 for file in "${@:2}"; do
-  cp "$file" "$work/$(basename "$file" .v).$(( ${#netlists[@]} )).v"
-  netlists+=("$work/$(basename "$file" .v).$(( ${#netlists[@]} )).v")
+  copy=$work/netlist${#netlists[@]}.v
+  cp "$file" "$copy"
+  netlists+=("$copy")
 done
 mapfile -t macros < <(grep '\.v$' "$kit/macros.list")
 for file in "${macros[@]}"; do
@@ -33,8 +34,8 @@ done
 # cell models from the slow Liberty, shared between levels
 models=build/scan/cells.v
 if [[ ! -s $models || $models -ot scripts/scan_shift_models.py || $models -ot $kit/lib_ss.list ]]; then
-  python3 scripts/scan_shift_models.py "$kit/lib_ss.list" "$kit/lef.list" "$models.tmp" || fail "cell models not written"
-  mv "$models.tmp" "$models"
+  python3 scripts/scan_shift_models.py "$kit/lib_ss.list" "$kit/lef.list" "$models.$$" || fail "cell models not written"
+  mv "$models.$$" "$models"
 fi
 
 # chains from the netlist

@@ -12,7 +12,7 @@ def read_text(path):
 
 def liberty_cells(text):
     # Only the groups and attributes that carry logic are kept. Tables are skipped line by line,
-    # which holds because no table line of the kit opens or closes a group.
+    # which holds because no table line of the kit opens a group.
     cells = {}
     stack = []
     cell = None
@@ -31,9 +31,8 @@ def liberty_cells(text):
                 cell[kind] = {"states": [part.strip() for part in name.split(",")]}
             elif cell is not None and kind == "pin" and len(stack) == 3:
                 cell["pins"].append(name)
-            close = line.count("}")
-            for _ in range(close):
-                kind, name = stack.pop()
+            for _ in range(line.count("}")):
+                stack.pop()
             continue
         # the statetable of a clock gate closes on its last table line
         if "}" in line:
