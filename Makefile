@@ -13,7 +13,7 @@ include model/murphi/model.mk
 
 .PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
-	timing-top picture-top views-part cts-part route-part gds-part check-clock check-slvt check-utilization FORCE
+	timing-top picture-top cts-top route-top gds-top views-part cts-part route-part gds-part check-clock check-slvt check-utilization FORCE
 
 all: part top
 
@@ -208,10 +208,25 @@ $(TOP)/synth_box/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/
 	rm -rf $(@D)
 	$(call synthesize,sess_top,$<,constraints/sess_top.func.sdc,$(@D),RVT,sess_part,)
 
+# The top's tree starts with a trunk of its own to the partitions' clock pins.
+$(TOP)/cts.odb: $(TOP)/detail_place.odb $(call src,flow/sess_top.cts.tcl)
+	$(call layout_stage,sess_top,flow/sess_top.cts.tcl)
+
+# The top's layout takes each partition from the partition's own GDS.
+$(TOP)/final.gds: $(TOP)/final.odb $(call src,flow/gds.py) $(KIT)/gds.list $(PART)/final.gds $(PART)/views/sess_part.lef
+	$(PYTHON_EXE) flow/gds.py sess_top $(PART)/views/sess_part.lef $(PART)/final.gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# supply feed points of the top's sign-off, at the bump pads over the routed die
+signoff/sess_top.bumps.toml: $(TOP)/final.def $(call src,scripts/bumps.py flow/sess_top.settings.tcl)
+	$(PYTHON_EXE) scripts/bumps.py flow/sess_top.settings.tcl $< $@
+
 synth-top: $(TOP)/synth/netlist.v
 place-top: $(TOP)/detail_place.odb
 timing-top: $(TOP)/detail_place.timing.rpt
 picture-top: $(TOP)/detail_place.png
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds $(TOP)/final.png signoff/sess_top.bumps.toml
 
 top: timing-top picture-top
 

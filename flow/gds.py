@@ -4,6 +4,9 @@ import sys
 import klayout.db as db
 
 level = sys.argv[1]
+# The reader takes relative paths from the folder of the DEF, so block views go in as absolute paths.
+block_lefs = [os.path.abspath(path) for path in sys.argv[2:] if path.endswith(".lef")]
+block_layouts = [os.path.abspath(path) for path in sys.argv[2:] if path.endswith(".gds")]
 kit = os.environ["KIT"]
 platform = os.environ["PLATFORM"]
 out = f"build/{level}"
@@ -19,8 +22,8 @@ def read_list(path):
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
-options.lefdef_config.lef_files = read_list(f"{kit}/lef.list")
-options.lefdef_config.macro_layout_files = read_list(f"{kit}/gds.list")
+options.lefdef_config.lef_files = read_list(f"{kit}/lef.list") + block_lefs
+options.lefdef_config.macro_layout_files = read_list(f"{kit}/gds.list") + block_layouts
 options.lefdef_config.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(f"{out}/final.def", options)

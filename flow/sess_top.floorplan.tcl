@@ -12,7 +12,11 @@ set part_width [expr {[$partition getWidth] / double($dbu)}]
 set part_height [expr {[$partition getHeight] / double($dbu)}]
 set site_width 0.054
 set row_height 0.270
-set width [expr {ceil((4 * $part_width + 3 * $column_channel + 2 * $edge_space_x) / $site_width) * $site_width}]
+# Columns stand on a 0.432 um grid, where the sites (0.054 um) and the M5 tracks (0.048 um) of the
+# partitions' pins meet the top's own.
+set column_grid 0.432
+set column_pitch [expr {ceil(($part_width + $column_channel) / $column_grid) * $column_grid}]
+set width [expr {ceil((3 * $column_pitch + $part_width + 2 * $edge_space_x) / $site_width) * $site_width}]
 set height [expr {ceil((2 * $part_height + $spine + 2 * $edge_space_y) / $row_height) * $row_height}]
 puts "outline: $width x $height um"
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
@@ -22,10 +26,10 @@ source $platform/openRoad/make_tracks.tcl
 # The south row is mirrored about x, so both rows turn their pin edge to the spine.
 set south_y [expr {round($edge_space_y / $row_height) * $row_height}]
 set north_y [expr {$south_y + $part_height + $spine}]
-set left_x [expr {($width - 4 * $part_width - 3 * $column_channel) / 2}]
+set left_x [expr {round(($width - 3 * $column_pitch - $part_width) / 2 / $column_grid) * $column_grid}]
 foreach {name place} $partition_places {
   lassign $place column row
-  set x [expr {$left_x + $column * ($part_width + $column_channel)}]
+  set x [expr {$left_x + $column * $column_pitch}]
   if {$row eq "north"} {
     place_macro -macro_name $name -location "$x $north_y" -orientation R0 -exact
   } else {
@@ -103,9 +107,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m7_strap strap_width strap_spacing strap_pitch
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
-lassign $mesh_strap mesh_width mesh_spacing mesh_pitch
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+set mesh_offset [expr {$bump_origin - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}

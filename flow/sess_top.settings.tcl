@@ -40,13 +40,45 @@ set limit_top_layer M7
 # power grid
 set rail_width 0.018
 set m7_strap {0.544 0.544 10.8}
-set mesh_strap {1.6 1.6 40.0}
+# The M8 and M9 mesh lies under the chip's bump array, each rail's bumps 40 um apart with the other
+# rail's halfway between them, so every bump sits on a strap of its own net.
+set bump_pitch 40.0
+set bump_origin 20.0
+set bump_pad 16.0
+set mesh_width 1.6
 
 # placement and routing
 set min_routing_layer M2
 set max_routing_layer M7
 set placement_density 0.5
-set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L}
+set min_clock_layer M4
+set routing_adjustment 0.25
+# percent of the slew and load limits kept for detailed routing
+set slew_margin 10
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set dont_use {DFFHQx4_* DFFLQ* DHLx* DLLx* *_ASAP7_75t_L ICG*_ASAP7_75t_R}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_edge_space 3.0
+set trunk_repeat_distance 200.0
+set trunk_start_offset 4.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 20.0
+set delay_line_limit 24
+# mean register arrival inside a partition at SS from its clock pin, as its sign-off measured it
+set partition_register_arrival 232.0
+set hold_margin 6
+
+# clock and Vt targets
+set trunk_budget 240
+set insertion_budget 590
+set skew_budget 100
+set slvt_share_limit 28
 
 # scan
 set scan_exclude {\.stage\\?\[[0-9]+\\?\]}
