@@ -1,4 +1,4 @@
-include = "signoff/sess_top.limits.toml"
+include = ["signoff/sess_top.limits.toml", "signoff/sess_top.bumps.toml"]
 design = "designs/sess_top.json"
 
 [files]
