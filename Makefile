@@ -232,3 +232,13 @@ top: timing-top picture-top
 
 check-floorplan-top: $(TOP)/scan_stitch.odb
 	LEVEL=sess_top DEF=$(TOP)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# scan shift through every chain of the routed netlists
+SCAN_KIT := $(KIT)/lib_ss.list $(KIT)/lef.list $(KIT)/macros.list
+.PHONY: scan-part scan-top
+
+scan-part: $(PART)/final.odb $(SCAN_KIT)
+	scripts/scan_shift.sh sess_part $(PART)/final.v
+
+scan-top: $(TOP)/final.odb $(PART)/final.odb $(SCAN_KIT)
+	scripts/scan_shift.sh sess_top $(TOP)/final.v $(PART)/final.v
