@@ -45,3 +45,15 @@ export SCAN_SIM = scan_sim() { folder=$$1; shift; mkdir -p "$$folder" && \
   $(SIM) verilate --binary --timing -j $(THREADS) --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style --Mdir "$$folder" --top-module scan_shift_tb "$$@" > "$$folder.build.log" 2>&1 \
   || { tail -20 "$$folder.build.log"; return 1; }; "$$folder/Vscan_shift_tb" +verilator+rand+reset+2; }; scan_sim
+
+# four-state reset run of one level: $(1) level, $(2) bench top. The bench ends on a line
+# "RESET level: PASS" or "RESET level: FAIL", and a run that stops without it fails.
+RESET_X_DEFINES ?=
+define reset_x
+	mkdir -p build/reset_x
+	status=0; $(SIM) sim -f tb/reset_x/$(1).f --top $(2) --seed 1 --threads 3 --build-threads 3 \
+	  --timescale 1ns/1ps $(RESET_X_DEFINES) > build/reset_x/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(RESET|ERROR)' build/reset_x/$(1).log || true; \
+	if ! grep -q '^RESET $(1): PASS$$' build/reset_x/$(1).log; then tail -3 build/reset_x/$(1).log; exit 1; fi; \
+	exit $$status
+endef
