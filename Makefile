@@ -242,3 +242,13 @@ scan-part: $(PART)/final.odb $(SCAN_KIT)
 
 scan-top: $(TOP)/final.odb $(PART)/final.odb $(SCAN_KIT)
 	scripts/scan_shift.sh sess_top $(TOP)/final.v $(PART)/final.v
+
+# four-state reset simulation of both levels, in which no control output may stay unknown
+.PHONY: reset-x reset-x-part reset-x-top
+reset-x: reset-x-part reset-x-top
+
+reset-x-part:
+	$(call reset_x,sess_part,reset_x_part)
+
+reset-x-top:
+	$(call reset_x,sess_top,reset_x_top)
