@@ -43,8 +43,8 @@ module sess_tb;
   end
 
   // design
-  logic core_rst_n = 1'b0;
-  logic slow_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic slow_rst_n = 1'b1;
   logic req_valid = 1'b0;
   logic req_ready;
   logic [135:0] req_data = '0;
@@ -59,6 +59,15 @@ module sess_tb;
   logic test_mode = 1'b0;
   logic [17:0] scan_in = '0;
   logic [17:0] scan_out;
+
+  // The reset pins fall before the first clock edge rather than start low,
+  // because a pin that starts low gives the synchronizers no falling edge, so
+  // their asynchronous assertion would wait for a clock edge.
+  initial begin
+    #(0.1);
+    core_rst_n = 1'b0;
+    slow_rst_n = 1'b0;
+  end
 
   sess_top dut (
     .core_clk      (core_clk),
@@ -164,6 +173,7 @@ module sess_tb;
       core_reset_edges = 0;
     end
 
+    // the first edge still shows the start state, which no reset has cleared
     if (core_reset_edges >= 2) begin
       if (req_ready) begin
         fail("req_ready high while core_rst_n is low");
@@ -171,7 +181,7 @@ module sess_tb;
       if (rsp_valid) begin
         fail($sformatf("response %h while core_rst_n is low", rsp_data));
       end
-    end else if (rsp_valid) begin
+    end else if (rsp_valid && core_cycle > 1) begin
       check_response();
     end
 
@@ -327,7 +337,7 @@ module sess_tb;
       if (upd_rsp_valid) begin
         fail($sformatf("update response %h while slow_rst_n is low", upd_rsp_data));
       end
-    end else if (upd_rsp_valid) begin
+    end else if (upd_rsp_valid && slow_cycle > 1) begin
       check_update_response();
     end
 
