@@ -974,7 +974,7 @@ module sess_part_engine #(
           walk_start = 1'b1;
           state_next = S_PROBE_WAIT;
         end else if (candidate_valid || scan_busy != 2'd0 || scan_hashed) begin
-          if (!candidate_valid && scan_busy != 2'd2 && open_any && !cmd_valid) begin
+          if (!candidate_valid && scan_busy != 2'd2 && open_any && !cmd_valid && !host_waiting) begin
             load_cmd = 1'b1;
             scan_issue = 1'b1;
           end
