@@ -13,3 +13,7 @@ proc check_routing {drc_report} {
   detailed_route -check_only -output_drc $drc_report
   check_wiring
 }
+
+# Setup repair in shift mode, where every functional path has ten times its period, would otherwise size
+# cells down for area across the whole die, so it changes only the cells of the paths that fail.
+lappend shift_setup_options -few_cells
