@@ -25,8 +25,10 @@ read_sdc $sdc_func
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
-# hold in shift mode, where the scan inputs may change right after the edge
+# shift mode, where the scan inputs may change right after the edge and the reset pins bypass their
+# synchronizers within one core period
 read_sdc $sdc_shift
+repair_timing -setup -setup_margin 0 {*}$shift_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 read_sdc $sdc_func
 detailed_placement

@@ -37,6 +37,13 @@ if {[dict size $partition_pins] != 8} {
   error "[dict size $partition_pins] partition clock pins found"
 }
 
+# trees of the top's registers
+# The stock tree balances the clock gates' branches against the free ones. It is built before the trunk
+# exists, so it neither sees the partitions nor buffers the trunk again.
+unset_dont_use $clock_buffers
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
+set_dont_use $clock_buffers
+
 # trunk
 # The pin drives one buffer down the centre channel to the spine. From the spine centre the trunk splits
 # twice, to a point between each pair of columns and then to each column, whose driver feeds the
@@ -96,28 +103,27 @@ foreach net $trunk_nets {
 }
 
 # top registers
-# The top's own registers hang on a tree of their own under a start buffer beside the spine centre.
-# A delay line between the trunk and that buffer later brings them to the partitions' registers.
+# The top's tree moves under a start buffer at the spine centre, and a delay line later goes between the
+# trunk and that buffer. Sharing the trunk's wires, which slow down less at the fast corner than the
+# buffers do, keeps the top's registers in step with the partitions' at both corners.
 set start [new_buffer clock_top_start $trunk_buffer [expr {$clock_x + $trunk_start_offset}] $spine_y]
-[$start findITerm A] connect $centre_net
 set top_net [new_clock_net clock_top_net]
-[$start findITerm Y] connect $top_net
 foreach term [$core_net getITerms] {
   if {[$term getInst] eq $pin_buffer} continue
   $term disconnect
   $term connect $top_net
 }
-detailed_placement
+[$start findITerm A] connect $centre_net
+[$start findITerm Y] connect $top_net
+assign_ndr -ndr clock_trunk -net [$top_net getName]
 
-# trees of the top's registers
-# Only listed nets get a tree, so the gated clocks below the top's clock gates are listed too.
-set tree_nets [list [$top_net getName] [[[$block findBTerm slow_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+# The tree's root buffer was placed beside the clock pin, and goes beside the start buffer instead.
+foreach term [$top_net getITerms] {
+  set root [$term getInst]
+  if {$root eq $start} continue
+  $root setLocation [expr {round(($clock_x + 2 * $trunk_start_offset) * $dbu)}] [expr {round($spine_y * $dbu)}]
 }
-unset_dont_use $clock_buffers
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets {*}$clock_tree_options
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -150,7 +156,7 @@ while 1 {
     $line_count $partition_arrival $target $top_mean]
   if {$top_mean >= $target - $delay_step / 2 || $line_count >= $delay_line_limit} break
   incr line_count
-  set buffer [new_buffer clock_top_delay$line_count $delay_buffer [expr {$clock_x + $trunk_start_offset - $line_count * 1.0}] \
+  set buffer [new_buffer clock_top_delay$line_count $delay_buffer [expr {$clock_x + $trunk_start_offset + $line_count * 1.0}] \
     [expr {$spine_y + 1.0}]]
   set net [new_clock_net clock_top_delay${line_count}_net]
   [$start findITerm A] disconnect
@@ -169,7 +175,6 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-set_dont_use $clock_buffers
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -181,8 +186,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
-# hold in shift mode, where the scan inputs may change right after the edge
+# shift mode, where the scan inputs may change right after the edge and the reset pins bypass their
+# synchronizers within one core period
 read_sdc $sdc_shift
+repair_timing -setup -setup_margin 0 {*}$shift_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 read_sdc $sdc_func
 detailed_placement

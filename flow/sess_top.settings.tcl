@@ -72,7 +72,8 @@ set delay_step 20.0
 set delay_line_limit 24
 # mean register arrival inside a partition at SS from its clock pin, as its sign-off measured it
 set partition_register_arrival 232.0
-set hold_margin 6
+# Sign-off read hold at the update queue's inputs 6 ps below the flow's own figure.
+set hold_margin 12
 
 # clock and Vt targets
 set trunk_budget 240

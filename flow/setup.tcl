@@ -8,6 +8,7 @@ source flow/$level.settings.tcl
 # options that the layout tool adds to its commands
 set clock_tree_options {}
 set hold_repair_options {}
+set shift_setup_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
