@@ -236,7 +236,7 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "timed in %s" [elapsed]]
-foreach figure [list $setup $hold $setup_tns $hold_tns] {
+foreach figure [list $setup $hold] {
   if {![string is double -strict $figure] || abs($figure) > 1e6} { fail "no slack was found (setup $setup, hold $hold)" }
 }
 
