@@ -309,13 +309,17 @@ Either reset discards the updates and update responses queued in the update
 path, without a response. An update that a partition has started always
 finishes, so a table never holds half a relocation, but its response is
 dropped. ``upd_ready`` and ``upd_rsp_valid`` are low from the first slow
-edge of a slow reset, and fall within three slow edges after ``core_rst_n``
-falls. An update taken in that window
+edge of a slow reset, also at power-on when every register starts unknown,
+and fall within three slow edges after ``core_rst_n`` falls. An update taken in that window
 is discarded without a response. An update response can still leave in
 that window, and none leaves after it until the next update is taken. After either reset both sides of the update
 path release together, and ``upd_ready`` rises only after that and after the
 SRAM clear. The first update taken after ``upd_ready`` rises is served
 normally.
+
+At power-on both resets must be asserted together for at least four slow
+cycles, so that the reset handshake of the update path starts from values
+that its synchronizers have taken from their sources.
 
 Partition ports
 ---------------

@@ -558,8 +558,23 @@ closes the port until the hold starts. Because a hold starts only with
 every rise of ``core_ack`` that the slow side sees in a hold answers that
 hold, however late each side samples the other. Neither reset forces a
 step of the handshake for the same reason, so the core reset leaves
-``core_ack`` alone and the slow reset leaves the slow state alone. From any
-start state of the unreset registers, the slow reset leads to a hold.
+``core_ack`` alone and the slow reset leaves the slow state alone.
+
+At power-on both resets must be asserted together for at least four slow
+cycles. Every synchronizer of the handshake then holds a value of its
+source, and ``core_ack`` follows the synchronized ``slow_hold``, before
+either reset ends. From any start state of the unreset registers, the slow
+reset then leads to a hold. With a shorter power-on reset, a synchronizer
+value left from before the power-on can acknowledge the first hold.
+
+The slow side tests the synchronized ``core_ack`` before its own state.
+The order changes no step of the handshake, but in four-state simulation
+an unknown acknowledge takes the branch of a low one, which under the slow
+reset is the hold. ``slow_hold``, ``releasing`` and ``pending`` are
+therefore known from the first slow edge of the power-on reset, and
+``core_ack`` from its first core edge after the synchronized ``slow_hold``
+is known. A simulator mode that merges both branches of an unknown
+condition still shows them as unknown.
 
 The core side is held while its reset, ``core_request``, ``core_ack`` or
 the synchronized ``slow_hold`` is high. It clears its pointers of both
@@ -581,7 +596,9 @@ side stays in hold until the core side has acknowledged it.
 ``upd_ready`` comes from a slow flop that is high only in the run state,
 with ``core_ready`` seen, no core reset or ``core_request`` seen, no
 ``pending`` and room in the update queue. Update responses leave under the
-same conditions, without ``core_ready``. It is low from the first slow edge of the slow reset, and
+same conditions, without ``core_ready``. The synchronized slow reset also
+enters the ``upd_ready`` flop directly, so ``upd_ready`` is low from the
+first slow edge of the slow reset whatever the state of the handshake, and
 no update is written at an edge where the synchronized slow reset is
 asserted. It rises only after both sides have released and the SRAM clear
 has finished. ``upd_rsp_valid`` also comes from a slow flop. After a core
@@ -634,14 +651,21 @@ Queue pointers
 Reset handshake
   The message model checks the handshake of Reset handshake above register
   for register, with every synchronized copy lagging its source by any
-  number of steps. Two forced steps failed in it. A core reset that pulled
-  ``core_ack`` low in mid-handshake let the slow side release, and a late
-  rise of ``core_ack`` after the reset then acknowledged a new hold. A slow
-  reset that entered hold while ``core_ack`` was still seen high from the
-  last hold took that sample as its acknowledge. In both cases the slow side
-  cleared its pointers while the core side was running, and the core side
-  read a queue entry twice. ``core_ack`` is therefore never reset, and a
-  hold starts only with ``core_ack`` seen low.
+  number of steps. It starts under both reset pins from every value of
+  ``slow_hold``, ``releasing``, ``pending`` and ``core_ack`` and of the
+  five synchronizer copies (512 start states), and holds both pins until
+  every copy holds its source. Three forced steps failed in it. A core reset
+  that pulled ``core_ack`` low in mid-handshake let the slow side release,
+  and a late rise of ``core_ack`` after the reset then acknowledged a new
+  hold. A slow reset that forced a hold while ``core_ack`` was still seen
+  high from the last hold took that sample as its acknowledge. A slow reset
+  that forced the slow side into release ended a hold that the core side
+  had already acknowledged, and the core side ran on its cleared pointers
+  while the slow pointers were not. In each case the core side read a queue
+  entry that was never written or read one twice. ``core_ack`` is therefore
+  never reset, and a hold starts only with ``core_ack`` seen low. Released
+  at once from a start state, the pins let a synchronizer value from before
+  the power-on acknowledge the first hold, which gives the power-on rule.
 
 Updates at a reset
   An update that the core side has taken from the queue before it sees a

@@ -71,16 +71,21 @@ module sess_top_slow
   // A hold starts only while core_ack is seen low, so a late sample of the
   // last acknowledge never acknowledges it. The state has no reset, because
   // a forced hold would meet that sample, and a slow reset waits as pending.
+  // The acknowledge is tested first so that an unknown sample in four-state
+  // simulation takes the hold branch, which the slow reset always wants.
   always_comb begin
     hold_next = slow_hold;
     releasing_next = releasing;
-    if (slow_hold) begin
-      if (core_ack_seen & slow_reset_n) begin
+    if (core_ack_seen) begin
+      if (slow_hold & slow_reset_n) begin
         hold_next = 1'b0;
         releasing_next = 1'b1;
       end
-    end else if (!core_ack_seen) begin
-      hold_next = hold_wanted;
+    end else if (slow_hold | hold_wanted) begin
+      hold_next = 1'b1;
+      releasing_next = 1'b0;
+    end else begin
+      hold_next = 1'b0;
       releasing_next = 1'b0;
     end
   end
@@ -99,7 +104,7 @@ module sess_top_slow
 
   // update port
   always_ff @(posedge slow_clk) begin
-    upd_ready <= !hold_next & !releasing_next & !pending_next & core_quiet & core_ready_seen & !update_full_next;
+    upd_ready <= slow_reset_n & !hold_next & !releasing_next & !pending_next & core_quiet & core_ready_seen & !update_full_next;
   end
 
   // no transfer at an edge where the slow reset is asserted

@@ -88,6 +88,7 @@ type
 
 var
   budget: 0..BUDGET;
+  powering_on: boolean;
 
   -- request side of the block
   core_pin_low: boolean;
@@ -431,36 +432,42 @@ begin
 end;
 
 
-startstate "power on"
-begin
-  budget := BUDGET;
-  next_seq := 0;
-  seed_counter := 0;
-  reset_core();
-  core_pin_low := true;
-  slow_pin_low := true;
-  undefine forward;
-  undefine backward;
-  forward.write := 0;
-  forward.read := 0;
-  backward.write := 0;
-  backward.read := 0;
-  clear_core_pointers();
-  clear_slow_pointers();
-  epoch := 0;
-  core_request := true;
-  core_ack := false;
-  core_ready := false;
-  slow_hold := true;
-  releasing := false;
-  close_slow_port();
-  core_sees_hold := true;
-  slow_sees_reset := true;
-  slow_sees_request := true;
-  slow_sees_ack := false;
-  slow_sees_ready := false;
-  slow_pending := true;
-  dispatch_valid := false;
+-- The handshake registers and their synchronizers start at any value under both reset pins. The queue
+-- pointers are cleared in the first handshake.
+ruleset hold: boolean; release: boolean; pending: boolean; ack: boolean; hold_seen: boolean;
+        reset_seen: boolean; request_seen: boolean; ack_seen: boolean; ready_seen: boolean do
+  startstate "power on"
+  begin
+    budget := BUDGET;
+    powering_on := true;
+    next_seq := 0;
+    seed_counter := 0;
+    reset_core();
+    core_pin_low := true;
+    slow_pin_low := true;
+    undefine forward;
+    undefine backward;
+    forward.write := 0;
+    forward.read := 0;
+    backward.write := 0;
+    backward.read := 0;
+    clear_core_pointers();
+    clear_slow_pointers();
+    epoch := 0;
+    core_request := true;
+    core_ack := ack;
+    core_ready := false;
+    slow_hold := hold;
+    releasing := release;
+    slow_pending := pending;
+    close_slow_port();
+    core_sees_hold := hold_seen;
+    slow_sees_reset := reset_seen;
+    slow_sees_request := request_seen;
+    slow_sees_ack := ack_seen;
+    slow_sees_ready := ready_seen;
+    dispatch_valid := false;
+  end;
 end;
 
 
@@ -598,6 +605,18 @@ end;
 
 -- reset pins
 
+-- At power-on both pins stay asserted until every synchronized copy of the handshake holds its source and
+-- core_ack follows the copy of the slow hold, which four slow cycles of both resets give. Each pin is free after.
+rule "power-on reset long enough"
+  powering_on
+  & core_ack = core_sees_hold & core_sees_hold = slow_hold
+  & slow_sees_ack = core_ack & slow_sees_reset = core_pin_low
+  & slow_sees_request = core_request & slow_sees_ready = core_ready
+==>
+begin
+  powering_on := false;
+end;
+
 rule "core reset asserted"
   offer() & !core_pin_low
 ==>
@@ -612,7 +631,7 @@ begin
 end;
 
 rule "core reset released"
-  core_pin_low
+  core_pin_low & !powering_on
 ==>
 begin
   core_pin_low := false;
@@ -639,7 +658,7 @@ begin
 end;
 
 rule "slow reset released"
-  slow_pin_low
+  slow_pin_low & !powering_on
 ==>
 begin
   slow_pin_low := false;
@@ -733,13 +752,21 @@ end;
 
 -- a hold starts only while the acknowledge of the last one is seen low, so a late sample cannot acknowledge it
 rule "slow side holds"
-  !slow_hold & !slow_sees_ack & (slow_pending | !slow_quiet() | slow_pin_low)
+  (!slow_hold | releasing) & !slow_sees_ack & (slow_hold | slow_pending | !slow_quiet() | slow_pin_low)
 ==>
 begin
   slow_hold := true;
   releasing := false;
   slow_pending := false;
   close_slow_port();
+end;
+
+
+rule "pending cleared in hold"
+  slow_hold & slow_pending
+==>
+begin
+  slow_pending := false;
 end;
 
 
