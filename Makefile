@@ -11,7 +11,7 @@ export KIT THREADS PLATFORM
 include tools/tools.mk
 include model/murphi/model.mk
 
-.PHONY: all kit ci ci-part part top synth-part place-part timing-part picture-part equivalence-part \
+.PHONY: all kit ci signoff ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
 	timing-top picture-top cts-top route-top gds-top views-part cts-part route-part gds-part check-clock check-slvt check-utilization FORCE
 
@@ -148,6 +148,10 @@ ci-part: $(PART)/checks.ok equivalence-part check-withdrawn check-floorplan
 ci:
 	scripts/ci.sh
 
+# every level from its sources to GDS, the sign-off of each level and the project's own checks
+signoff:
+	scripts/signoff.sh
+
 FORCE:
 
 .SECONDARY:
@@ -252,3 +256,30 @@ reset-x-part:
 
 reset-x-top:
 	$(call reset_x,sess_top,reset_x_top)
+
+# flat timing of the whole block, each mode and corner in a timer session of its own (about 6 GB)
+FLAT := build/flat
+FLAT_INPUTS := $(PART)/final.odb $(TOP)/final.odb $(KIT)/lib_ss.list $(KIT)/lib_ff.list \
+	$(call src,scripts/flat_timing.tcl constraints/sess_top.func.sdc constraints/sess_top.shift.sdc)
+.PHONY: flat-timing flat-clock check-slvt-block
+
+$(FLAT)/timing/%/timing.log: $(FLAT_INPUTS)
+	mkdir -p $(@D)
+	MODE=$(*D) CORNER=$(*F) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $@.new 2>&1 \
+	  || { grep -E '^(WARNING|FAIL|flat)' $@.new; exit 1; }
+	mv $@.new $@
+	grep '^flat timing' $@
+
+$(FLAT)/clock/func/ss/clock.log: $(FLAT_INPUTS)
+	mkdir -p $(@D)
+	CHECK=clock sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $@.new 2>&1 \
+	  || { grep -E '^(WARNING|FAIL|flat|level|u_part|top )' $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(level|u_part|top |flat clock)' $@
+
+flat-timing: $(foreach mode,func shift,$(foreach corner,ss ff,$(FLAT)/timing/$(mode)/$(corner)/timing.log))
+flat-clock: $(FLAT)/clock/func/ss/clock.log
+
+# SLVT share of each level and of the whole block
+check-slvt-block: $(TOP)/final.odb $(PART)/final.odb
+	TOP_DEF=$(TOP)/final.def PART_DEF=$(PART)/final.def tclsh scripts/check_slvt_block.tcl
