@@ -69,6 +69,22 @@ module sess_tb;
     slow_rst_n = 1'b0;
   end
 
+  // power-on reset length
+  realtime both_low_since = -1;
+  bit power_on_over = 0;
+
+  always @(core_rst_n or slow_rst_n) begin
+    if (core_rst_n === 1'b0 && slow_rst_n === 1'b0 && both_low_since < 0) begin
+      both_low_since = $realtime;
+    end else if (both_low_since >= 0 && !power_on_over && (core_rst_n !== 1'b0 || slow_rst_n !== 1'b0)) begin
+      power_on_over = 1;
+      if ($realtime - both_low_since < 4 * slow_period_ns) begin
+        fail($sformatf("power-on resets held together for %.3f ns, under four slow cycles",
+                       $realtime - both_low_since));
+      end
+    end
+  end
+
   sess_top dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -746,7 +762,13 @@ module sess_tb;
     model_core_reset();
     request_queue.delete();
     update_queue.delete();
-    core_wait(8);
+
+    // Both pins stay low for four whole slow cycles, whatever the core period, so
+    // that every synchronizer of the update path's handshake holds its source.
+    fork
+      core_wait(8);
+      repeat (5) @(posedge slow_clk);
+    join
     @(negedge slow_clk);
     slow_rst_n = 1'b1;
     release_core_reset();
@@ -779,12 +801,13 @@ module sess_tb;
 
   // background lookups of keys that no update touches
   bit traffic_on = 0;
+  bit traffic_held = 0;
   key_t traffic_keys[$];
 
   task automatic lookup_traffic();
     while (traffic_on) begin
       @(posedge core_clk);
-      if (traffic_on && request_queue.size() < 2 && traffic_keys.size() > 0) begin
+      if (traffic_on && !traffic_held && request_queue.size() < 2 && traffic_keys.size() > 0) begin
         void'(lookup_key(traffic_keys[$urandom_range(traffic_keys.size() - 1)]));
       end
     end

@@ -394,6 +394,8 @@
       key_t reuse_key = key_in(partition);
       int long_ticket;
       int reuse_ticket;
+      int first_lookup;
+      longint release_cycle;
 
       for (int i = 0; i < 2 * 4; i++) begin
         key_t key = key_at(partition, 1, bucket_0, bucket_1);
@@ -419,13 +421,25 @@
       slow_rst_n = 1'b0;
       reuse_ticket = insert_key(reuse_key, random_handle(), 7);
       repeat (6) @(posedge slow_clk);
-      @(negedge slow_clk);
+
+      // The lookup stream pauses for the release, so the lookup pushed with it
+      // heads the port at the first core edge after the release.
+      traffic_held = 1;
+      wait (request_queue.size() == 0);
+      @(posedge core_clk);
+      #(0.1);
       slow_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      first_lookup = lookup_key(keys[$urandom_range(keys.size() - 1)]);
+      traffic_held = 0;
 
       wait_updates();
       repeat (40) @(posedge slow_clk);
       if (!update_response.exists(reuse_ticket)) begin
         fail("tag 7 insert after the slow reset got no response");
+      end
+      if (!accept_cycle.exists(first_lookup) || accept_cycle[first_lookup] != release_cycle + 1) begin
+        fail("lookup offered at the first core edge after the slow reset not taken at that edge");
       end
       resolve_unsure();
       if (model_handle.exists(long_key)) begin

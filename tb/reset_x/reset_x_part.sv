@@ -230,7 +230,9 @@ module reset_x_part;
     // power-on
     repeat (3) @(posedge core_clk);
     log.start("power-on");
-    part_reset(4);
+
+    // the top holds its power-on reset for four slow cycles, about eight core edges
+    part_reset(8);
     wait_ready();
 `ifdef RESET_X_FORCE
     // bad input: an unknown held on one register for two edges

@@ -158,39 +158,68 @@ module reset_x_top;
     end
   endtask
 
-  // reset pulses, arming the outputs that the reset defines at its first edge
-  task automatic core_reset(int edges, bit arm);
+  // reset pulses in traffic
+  task automatic core_reset(int edges);
     @(posedge core_clk);
     #(0.2);
     core_rst_n = 1'b0;
     core_edges = 0;
     @(posedge core_clk);
-    if (arm) begin
-      w_req_ready.armed = 1;
-      w_rsp_valid.armed = 1;
-      w_rsp_data.armed = 1;
-    end
     repeat (edges - 1) @(posedge core_clk);
     #(0.2);
     core_rst_n = 1'b1;
   endtask
 
-  task automatic slow_reset(int edges, bit arm);
+  task automatic slow_reset(int edges);
     @(posedge slow_clk);
     #(0.2);
     slow_rst_n = 1'b0;
     slow_edges = 0;
     @(posedge slow_clk);
-    if (arm) begin
-      w_upd_ready.armed = 1;
-      w_upd_rsp_valid.armed = 1;
-      w_upd_rsp_data.armed = 1;
-    end
 `ifndef RESET_X_HOLD_SLOW
     repeat (edges - 1) @(posedge slow_clk);
     #(0.2);
     slow_rst_n = 1'b1;
 `endif
+  endtask
+
+  // Both pins fall together and stay low for four whole slow cycles, so that
+  // every synchronizer of the update path's handshake holds its source.
+  task automatic power_on_reset();
+    realtime both_low_since;
+    @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1'b0;
+    slow_rst_n = 1'b0;
+    both_low_since = $realtime;
+    core_edges = 0;
+    slow_edges = 0;
+    fork
+      begin
+        @(posedge core_clk);
+        w_req_ready.armed = 1;
+        w_rsp_valid.armed = 1;
+        w_rsp_data.armed = 1;
+      end
+      begin
+        @(posedge slow_clk);
+        w_upd_ready.armed = 1;
+        w_upd_rsp_valid.armed = 1;
+        w_upd_rsp_data.armed = 1;
+      end
+    join
+    repeat (4) @(posedge slow_clk);
+    #(0.2);
+    if ($realtime - both_low_since < 4 * slow_period_ns) begin
+      log.problem($sformatf("power-on resets held together for %.3f ns, under four slow cycles",
+                            $realtime - both_low_since));
+    end
+`ifndef RESET_X_HOLD_SLOW
+    slow_rst_n = 1'b1;
+`endif
+    @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1'b1;
   endtask
 
   task automatic wait_ready();
@@ -249,10 +278,7 @@ module reset_x_top;
     repeat (3) @(posedge core_clk);
     log.start("both");
     w_scan_out.armed = 1;
-    fork
-      core_reset(4, 1);
-      slow_reset(3, 1);
-    join
+    power_on_reset();
     wait_ready();
 `ifdef RESET_X_FORCE
     // bad input: an unknown held on one register for two edges
@@ -271,7 +297,7 @@ module reset_x_top;
     repeat (4) @(posedge core_clk);
     log.start("core");
     traffic_note("core");
-    core_reset(3, 0);
+    core_reset(3);
     wait_ready();
     log.report();
 
@@ -283,7 +309,7 @@ module reset_x_top;
     repeat (2) @(posedge slow_clk);
     log.start("slow");
     traffic_note("slow");
-    slow_reset(3, 0);
+    slow_reset(3);
     wait_ready();
     log.report();
 
