@@ -188,8 +188,11 @@ early: early-part early-top
 $(PART)/views.sdc: $(call src,constraints/sess_part.func.sdc)
 	grep -v set_driving_cell constraints/sess_part.func.sdc > $@
 
+# OpenROAD writes the views from the routed DEF and its extraction, since the router's own views gave
+# the partition's outputs about 280 ps less delay than flat timing finds.
 $(PART)/views/sess_part_%.lib: $(PART)/final.odb $(PART)/views.sdc $(call src,flow/views.tcl)
-	CORNER=$* $(call layout_stage,sess_part,flow/views.tcl)
+	CORNER=$* LEVEL=sess_part openroad -no_splash -threads $(THREADS) -exit flow/views.tcl > $(PART)/views_$*.log 2>&1 \
+	  || { tail -20 $(PART)/views_$*.log; exit 1; }
 
 views-part: $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib
 

@@ -1,14 +1,13 @@
 source flow/setup.tcl
-read_db $out/final.odb
+read_def $out/final.def
 
 # The Liberty view of one corner is written in a session of its own, from constraints without driving
 # cells, because a driver on the clock port would count into every arc and several corners loaded at
 # once give every view the slow clock to output.
 set ::clock_tree_built 1
 read_sdc $out/views.sdc
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $out/final.spef
 file mkdir $out/views
 write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib
 if {$corner eq "ss"} {
