@@ -103,26 +103,19 @@ foreach net $trunk_nets {
 }
 
 # top registers
-# The top's tree moves under a start buffer at the spine centre, and a delay line later goes between the
-# trunk and that buffer. Sharing the trunk's wires, which slow down less at the fast corner than the
-# buffers do, keeps the top's registers in step with the partitions' at both corners.
-set start [new_buffer clock_top_start $trunk_buffer [expr {$clock_x + $trunk_start_offset}] $spine_y]
+# The top's tree moves under a start buffer beside the trunk's first buffer, and a delay line later goes
+# between the trunk and that buffer.
+set start [new_buffer clock_top_start $trunk_buffer [expr {$clock_x + $trunk_start_offset}] $top_y]
 set top_net [new_clock_net clock_top_net]
 foreach term [$core_net getITerms] {
   if {[$term getInst] eq $pin_buffer} continue
   $term disconnect
   $term connect $top_net
 }
-[$start findITerm A] connect $centre_net
+[$start findITerm A] connect $pin_net
 [$start findITerm Y] connect $top_net
 assign_ndr -ndr clock_trunk -net [$top_net getName]
 
-# The tree's root buffer was placed beside the clock pin, and goes beside the start buffer instead.
-foreach term [$top_net getITerms] {
-  set root [$term getInst]
-  if {$root eq $start} continue
-  $root setLocation [expr {round(($clock_x + 2 * $trunk_start_offset) * $dbu)}] [expr {round($spine_y * $dbu)}]
-}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -148,7 +141,7 @@ set top_pins [lmap pin [all_registers -rise_clock core_clk -edge_triggered -cloc
 }]
 set partition_arrival [mean [lmap {name place} $partition_pins { mid_arrival [get_pins $name/core_clk] }]]
 set target [expr {$partition_arrival + $partition_register_arrival}]
-set line_input $centre_net
+set line_input $pin_net
 set line_count 0
 while 1 {
   set top_mean [mean [lmap pin $top_pins { mid_arrival $pin }]]
@@ -157,7 +150,7 @@ while 1 {
   if {$top_mean >= $target - $delay_step / 2 || $line_count >= $delay_line_limit} break
   incr line_count
   set buffer [new_buffer clock_top_delay$line_count $delay_buffer [expr {$clock_x + $trunk_start_offset + $line_count * 1.0}] \
-    [expr {$spine_y + 1.0}]]
+    [expr {$top_y - 1.0}]]
   set net [new_clock_net clock_top_delay${line_count}_net]
   [$start findITerm A] disconnect
   [$buffer findITerm A] connect $line_input

@@ -70,8 +70,9 @@ set trunk_start_offset 4.0
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 20.0
 set delay_line_limit 24
-# mean register arrival inside a partition at SS from its clock pin, as its sign-off measured it
-set partition_register_arrival 232.0
+# mean register arrival inside a partition at SS from its clock pin, as the flat clock check measured it
+# in the top (a partition's own sign-off reads 232 ps behind the slower driver of its constraints)
+set partition_register_arrival 190.0
 # Sign-off read hold at the update queue's inputs 6 ps below the flow's own figure.
 set hold_margin 12
 
