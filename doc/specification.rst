@@ -720,10 +720,13 @@ Partition
 ~~~~~~~~~
 
 The partition is a rectangle whose width is set by its two macro rows and
-whose height is set by a starting utilization of 52%, counted as
-standard-cell and macro area over core area at the first synthesis. The die
-and the core coincide, and both sides are whole multiples of the placement
-site (0.054 um by 0.270 um).
+whose core height is set by a starting utilization of 52%, counted as
+standard-cell and macro area over core area at the first synthesis. The core
+starts two rows (0.54 um) above the south edge and ends at the north edge,
+and both sides of the core are whole multiples of the placement site
+(0.054 um by 0.270 um). The strip under the core keeps the lowest supply
+rail clear of the pins, since the M5 straps stop short of the pin shapes and
+would otherwise feed that rail only beyond the last pin.
 
 Each row holds the eight macros of one sub-table, T1 along the south edge,
 which carries the pins, and T0 along the north edge. The two macros of a way
@@ -735,8 +738,10 @@ partition is 171.99 um wide. The first synthesis of the trial RTL gave
 3,347 um2 of cells beside 11,236 um2 of macros and an outline of
 171.99 x 163.08 um. The RTL then grew (Size), and the outline was derived
 again from the synthesis at commit 777db5e, 4,642 um2 of cells counted by
-the utilization check with the macros, so the height is 30,556 / 171.99 =
-177.66 um and the outline 171.99 x 177.66 um (51.96% at start). Both
+the utilization check with the macros, so the core height was 30,556 /
+171.99 = 177.66 um. With the queue reads kept inside their arrays the
+synthesis gives 4,709 um2 of cells, the core is 171.99 x 178.47 um (51.94%
+at start) and the die 171.99 x 179.01 um. Both
 macro rows stand on multiples of 2.16 um, so that the macros' M4 pins lie
 on their routing tracks. The T1 row stands 4.32 um above the south edge,
 which leaves 16 rows under it for the port buffers, and the T0 row ends
@@ -745,9 +750,11 @@ queue, hit select, stash, update engine and seeds.
 
 Rows within 0.5 um of a macro are cut, and every row piece gets a tap cell
 at both ends, so the short rows of the channels (8 um) are tapped like the
-others. The supply has M1 and M2 rails on every row, M5 and M6 straps at a
-10.8 um pitch and its pins on M6. The macros take their supply from M4 bars,
-which the M5 straps above them join. Signals route on M2 to M6.
+others. The supply has M1 and M2 rails on every row, M5 straps at a 5.4 um
+pitch, M6 straps at a 10.8 um pitch and its pins on M6. The macros take
+their supply from M4 bars, which the M5 straps above them join at three
+places or more on each macro (at the 10.8 um pitch of the first layout the
+static drop on VDD was 1.34%). Signals route on M2 to M6.
 
 Every signal pin and the clock pin lie on the south edge on M5, evenly
 spaced, in interface order: the lookup bus left of the clock, which stands
@@ -758,12 +765,15 @@ block M1 to M4 only.
 Top
 ~~~
 
-The eight partitions stand in two rows of four with 12 um channels between
-columns, the south row mirrored (``MX``) so that both rows turn their pin
-edges to a 32 um spine between them. With 10 um beside the outer columns the
-top is 4 x 171.99 + 3 x 12 + 2 x 10 = 744.01 um wide, and with 7 um above and
-below the rows it is 2 x 177.66 + 32 + 2 x 7 = 401.49 um high, a ratio of
-1.85 to 1 (2:1 with the first outline of the partition). Column c holds ``u_part<c>`` in the north row and ``u_part<c+4>`` in
+The eight partitions stand in two rows of four with channels of about
+12 um between columns, the south row mirrored (``MX``) so that both rows
+turn their pin edges to a spine of about 32 um between them. The columns
+stand on a 0.432 um grid, where the site width and the M5 track pitch of the
+partitions' pins meet, so the column pitch is 184.032 um (a 12.042 um
+channel) and the partitions' M5 pins lie on the top's tracks. With 10 um
+beside the outer columns the top is 744.12 um wide, and with 7 um above and
+below the rows it is 2 x 179.01 + 32 + 2 x 7 = 404.73 um high after
+rounding to rows, a ratio of 1.84 to 1. Die and core coincide. Column c holds ``u_part<c>`` in the north row and ``u_part<c+4>`` in
 the south row, as the column banks serve them. Each
 column's repeater bank sits in the spine at the column centre, 10 to 30 um
 from the pin edges of both its partitions.
@@ -795,3 +805,46 @@ output of a bank flop is well above it) and 0 ps on outputs. In shift mode
 the scan ports have 4 ns and the other ports keep their functional budgets.
 The driver of every input is ``BUFx2_ASAP7_75t_R`` and the load of every
 output 10 fF.
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition has its own LVT tree from its clock pin, built by the stock
+tree builder with a skew bound of 40 ps. The SRAM clock pins are taken off
+before the tree is built and hung afterwards on an early tap, about 40 ps
+ahead of the register mean, through a start buffer, a row driver and one
+buffer for each way. The partition's budget is 300 ps from its pin to its
+latest sink.
+
+The top's ``core_clk`` pin at the centre of the north edge drives a trunk
+to the eight partition clock pins. A buffer beside the pin drives one leg
+down the centre channel to the spine centre. From there two legs run along
+the spine to a point between each pair of columns, and a last leg runs to
+each column, whose driver feeds the partition above and the one below the
+spine. The trunk uses SLVT ``BUFx16f`` cells and wires of three times the
+width and twice the spacing, and its budget is 240 ps at SS.
+
+The top's own registers get stock trees, built before the trunk exists so
+that the tree builder neither sees the partitions nor buffers the trunk. The
+root of the core tree is then moved to the spine centre under a start buffer
+that the trunk's centre leg feeds, so the top's registers share the trunk's
+wires and follow the partitions across corners. A delay line of LVT
+``BUFx4`` cells goes between the trunk and the start buffer until the mean
+arrival at the top's registers reaches the arrival at the partition pins
+plus the mean register arrival inside a partition (232 ps at SS). The slow
+clock gets a stock tree from its pin on the south edge. The whole block's
+budget is 590 ps from the ``core_clk`` pin to its latest flop or SRAM clock
+pin, with at most 100 ps of skew over all of them.
+
+Power grid of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The spine and the channels have M1 and M2 rails. M7 straps of 0.544 um at a
+10.8 um pitch cover the die and meet the partitions' M6 supply pins. The M8
+and M9 mesh of 1.6 um straps lies under the chip's bump array: the bumps of
+each rail stand 40 um apart in both directions, starting 20 um from the
+die's corner, with the other rail's bumps halfway between, so each bump sits
+on an M9 strap of its own net and every M8 and M9 strap of one net is 40 um
+from the next. Sign-off feeds each net at five points along the M9 strap
+under each 16 um pad, 180 VDD bumps and 162 VSS bumps on the die, as
+``scripts/bumps.py`` writes them from the die of the routed top.
