@@ -27,6 +27,8 @@ step() {
 step model python3 model/test_model.py
 step bench-top signoff run signoff/sess_top.toml --only lock,design,bench -j 8 --out build/ci/signoff-top
 step bench-part signoff run signoff/sess_part.toml --only lock,design,bench -j 8 --out build/ci/signoff-part
+step coverage-top signoff run signoff/sess_top.toml --only coverage -j 8 --out build/ci/coverage-top
+step coverage-part signoff run signoff/sess_part.toml --only coverage -j 8 --out build/ci/coverage-part
 step mutants-top signoff run signoff/sess_top.toml --only mutants -j 12 --out build/ci/mutants-top
 step mutants-part signoff run signoff/sess_part.toml --only mutants -j 12 --out build/ci/mutants-part
 step flow-part make ci-part
