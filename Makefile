@@ -2,7 +2,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 6
+THREADS ?= 8
 KIT := build/kit
 PYTHON_EXE ?= python3
 

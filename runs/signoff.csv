@@ -7,17 +7,17 @@ sess_part,bench_rekey_cycles,29056
 sess_part,bench_rekey_lookup_latency,10
 sess_part,bench_req_per_kcycle,1000
 sess_part,bench_single_flow_idle_req_per_kcycle,1000
-sess_part,bench_single_flow_rekey_req_per_kcycle,444
+sess_part,bench_single_flow_rekey_req_per_kcycle,446
 sess_part,bench_single_flow_req_per_kcycle,888
-sess_part,cell_area_um2,5650.99
-sess_part,core_area_um2,30555.7
-sess_part,die_area_um2,30555.7
+sess_part,cell_area_um2,5813.61
+sess_part,core_area_um2,30741.5
+sess_part,die_area_um2,30834.4
 sess_part,excepted_endpoints,0
 sess_part,exceptions,4
-sess_part,hold_slack_ns,0.004092
+sess_part,hold_slack_ns,0.003674
 sess_part,period_ns,0.943
-sess_part,power_mw,100.508
-sess_part,setup_slack_ns,0.086348
-sess_part,synth_cells,30660
+sess_part,power_mw,100.574
+sess_part,setup_slack_ns,0.055368
+sess_part,synth_cells,32096
 sess_part,timed_endpoints,40066
-sess_part,wire_length_um,358548
+sess_part,wire_length_um,380120
