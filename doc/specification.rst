@@ -778,6 +778,19 @@ the south row, as the column banks serve them. Each
 column's repeater bank sits in the spine at the column centre, 10 to 30 um
 from the pin edges of both its partitions.
 
+Outlines
+~~~~~~~~
+
+The outlines below hold from RTL freeze on (README). Both start at the
+origin, and the partition's core starts at y = 0.54 um.
+
+=============  ===================  ===================
+Level          Die (um)             Core (um)
+=============  ===================  ===================
+``sess_part``  171.99 x 179.01      171.99 x 178.47
+``sess_top``   744.12 x 404.73      744.12 x 404.73
+=============  ===================  ===================
+
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
