@@ -20,10 +20,14 @@ both, in shift   10 ns        scan shift at 100 MHz
 
 The clock insertion delay from the ``core_clk`` pin to every flop and SRAM
 clock pin is held to 590 ps at the slow corner, so the pipeline neighbours
-can balance their own registers to that figure. Both resets are asynchronous
-at the pins and are synchronized inside the block. Each may be asserted
-alone. After ``core_rst_n`` is released the block clears its tables for 256
-cycles before ``req_ready`` rises.
+can balance their own registers to that figure. In the routed block the
+latest sink is reached at 462.0 ps and the sinks spread over 78.8 ps (flat
+clock check, ``make flat-clock``). Both resets are asynchronous at the pins
+and are synchronized inside the block. Each may be asserted alone. At power-on
+both must be asserted together for at least four ``slow_clk`` cycles, so
+that the update path's handshake starts from a settled state. After
+``core_rst_n`` is released the block clears its tables for 256 cycles before
+``req_ready`` rises.
 
 Port timing
 -----------
@@ -61,7 +65,9 @@ Power
 
 The partitions have M1 and M2 rails, M5 and M6 straps and supply pins on
 M6. The top adds M7 straps over the whole block and an M8 and M9 mesh, which
-the chip's bumps feed as 16 um pads on a 40 um array for each rail. The
+the chip's bumps feed as 16 um pads on a 40 um array for each rail: VDD
+bumps at (20 + 40i, 20 + 40j) um from the block's origin and VSS bumps at
+(40 + 40i, 40 + 40j) um, each over an M9 strap of its own net. The
 static drop limit of 3% is shared as 1% inside a partition and 2% in the
 top. Each memory is counted at 3 mW.
 
