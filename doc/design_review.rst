@@ -153,3 +153,29 @@ run that covers it. The testbench runs are named by their plusarg
        carries its dual-read flag from issue, and primary and secondary
        buckets are chosen at issue.
      - bench runs ``workload`` and ``latency``, message model
+   * - 18
+     - At power-on every register starts unknown. The update path's
+       handshake registers carry no reset, and in four-state simulation
+       their unknown value circulates between ``slow_hold`` and ``core_ack``,
+       so ``upd_ready`` never rises. Integrators' own simulations would
+       hang the same way.
+     - serious
+     - The slow side tests the acknowledge before its own state, which
+       under the slow reset always wants a hold, and ``upd_ready`` takes
+       the synchronized slow reset directly. No two-state step changes. A
+       real reset of these registers fails the message model (a stale
+       acknowledge clears the queue pointers while the core side runs).
+       The four-state result rests on how an unknown ``if`` condition is
+       simulated, so a simulator that carries unknowns through both
+       branches would still show them.
+     - ``make reset-x-top``, message model
+   * - 19
+     - The handshake was claimed to reach a hold from any start state.
+       With both reset pins released at once from an arbitrary start, a
+       synchronized copy left from before power-on acknowledges the first
+       hold and the core side reads an empty queue entry.
+     - serious
+     - At power-on both resets are held together for at least four
+       ``slow_clk`` cycles (interface, resets). The message model starts
+       from all 512 values of the unreset registers and their copies.
+     - message model, bench power-on check

@@ -19,6 +19,8 @@ part_eq_01  sess_part  equivalence, stitched
 part_02     sess_part  GDS, sign-off           +65.8     0         -3.2       not kept  GDS broken  30,556
 part_03     sess_part  GDS, sign-off           +86.3     0         +4.1       0.0986    0           30,556
 top_02      sess_top   detailed placement      +52.3     0         +23.0      0.0993    not routed  298,716
+part_04     sess_part  GDS, sign-off PASS      +55.4     0         +3.7       0.0996    0           30,741
+top_03      sess_top   GDS, sign-off           see below                                0.0986    0           301,167
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
@@ -27,3 +29,7 @@ stitched partition, which has no figures in this table. ``part_02.rst`` and
 ``part_03.rst`` record the first routed layouts and their whole sign-off
 runs, and ``part_03_routed.png`` is the layout of ``part_03``. ``top_02.rst``
 records the top placed on the views of the routed partition.
+``part_04.rst`` records the rebuilt partition whose whole sign-off passed,
+with ``part_04_routed.png``, and ``top_03.rst`` the first routed top, its
+flat checks and its whole sign-off, with ``top_03_routed.png``. Area here is
+the core area; the routed top's row counts the die, with the partitions.

@@ -1,0 +1,82 @@
+top_03: top routed with its clock trunk, flat checks of the block
+====================================================================
+
+The top was taken from the placement of top_02 through its clock trunk and
+trees, global and detailed routing, fill and a GDS that holds the
+partition's own layout (``make gds-top``). Five layouts were routed before
+this one; each was judged by a sign-off run limited to the layout checks or
+by the flat checks, and the cause of each miss went into the next.
+
+First routed layout
+-------------------
+
+The trunk (specification, Clock trees) first used LVT buffers with 100 um
+legs and wires of normal width, and reached the partition pins at 288 ps by
+the placement estimate, over the 240 ps budget. Three-times-wide wires,
+200 um legs and SLVT ``BUFx16f`` cells brought it to 227 to 234 ps at
+global routing. The router then found no access to 2,154 partition pins::
+
+    [ERROR DRT-0073] No access point for u_part0/rs_valid (sess_part).
+
+The columns stood on a 0.054 um site grid, which put the partitions' M5
+pins off the top's M5 tracks; they now stand on a 0.432 um grid.
+
+The first sign-off of the routed top failed equivalence and crossings,
+which lacked the top's ``[[inserted]]`` scan and ``[[crossing]]`` entries,
+IR drop, whose feed points missed the M9 straps of their nets, and slack::
+
+    fail hold/func/SS: -0.00364 ns, upd_data[134] to u_update_fifo.gen_entry[1].entry_data[134]
+    fail setup/shift/SS: -0.055971 ns, slow_rst_n to u_slow.upd_ready
+
+The tree had been built on listed nets only, which leaves the branches behind
+clock gates unbalanced: the update queue's registers were clocked 165 ps
+after the slow clock's mean, so their input paths needed hold padding that
+routing took back (-19.6 ps in the next layout). The stock tree builder now
+builds the top's trees before the trunk exists. Setup repair in shift mode,
+added for the reset bypass, sized cells down across the die (WNS -528 ps
+after the tree stage) until it was limited to the failing paths.
+
+Partition views
+---------------
+
+Flat timing of the next layout failed across the boundary while the top's
+own sign-off passed on the partition's views::
+
+    u_update.ur_ready[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1300.8 1387.2  -86.4 (VIOLATED)
+
+The view gave ``ur_valid`` 310 ps from the partition's clock pin at SS, flat
+timing 571 ps: the views left out most of the partition's own clock
+insertion. The views are now written by OpenROAD from the routed DEF and
+its SPEF (538 ps), and the top's repairs see the real arrival. The same flat
+run put the partitions' registers 190 ps after their pins, not the 232 ps
+of the partition's own sign-off, so the top's registers were aimed 40 ps too
+late. The top's tree now starts beside the trunk's first buffer with a
+delay line of two buffers, aimed at 190 ps.
+
+Results
+-------
+
+=============================================  =====================
+Figure                                         this run
+=============================================  =====================
+die                                            744.12 x 404.73 um
+cells after synthesis (top alone)              23,343
+setup / hold, flow's report after extraction   +45.1 / +6.4 ps
+trunk arrival at the partition pins (flat)     193.6 to 204.5 ps
+flat insertion delay, latest sink              462.0 ps
+flat skew over 81,219 sinks (128 SRAM pins)    78.8 ps
+top's registers (flat)                         424.5 to 462.0 ps
+flat setup / hold, func, SS                    +43.2 / +16.0 ps
+flat setup / hold, func, FF                    +221.1 / +4.7 ps
+flat setup / hold, shift, SS                   +97.4 / +22.4 ps
+flat setup / hold, shift, FF                   +474.7 / +7.2 ps
+worst across the boundary, setup / hold        +43.2 / +23.9 ps
+SLVT share, top / partition / block            15.8% / 4.4% / 5.6%
+scan chains shifted (``make scan-top``)        18 of 18
+four-state reset (``make reset-x``)            pass, both levels
+=============================================  =====================
+
+The flat figures are those of ``make flat-timing flat-clock
+check-slvt-block`` on this layout, each mode and corner a timer session of
+its own with 5% derates, both levels' netlists and each partition's SPEF
+read at its instance. The whole sign-off run of the top follows below.
