@@ -224,8 +224,8 @@ $(TOP)/final.gds: $(TOP)/final.odb $(call src,flow/gds.py) $(KIT)/gds.list $(PAR
 	$(PYTHON_EXE) flow/gds.py sess_top $(PART)/views/sess_part.lef $(PART)/final.gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
 # supply feed points of the top's sign-off, at the bump pads over the routed die
-signoff/sess_top.bumps.toml: $(TOP)/final.def $(call src,scripts/bumps.py flow/sess_top.settings.tcl)
-	$(PYTHON_EXE) scripts/bumps.py flow/sess_top.settings.tcl $< $@
+signoff/sess_top.bumps.toml: $(TOP)/final.odb $(call src,scripts/bumps.py flow/sess_top.settings.tcl)
+	$(PYTHON_EXE) scripts/bumps.py flow/sess_top.settings.tcl $(TOP)/final.def $@
 
 synth-top: $(TOP)/synth/netlist.v
 place-top: $(TOP)/detail_place.odb
