@@ -31,6 +31,12 @@ signoff_level() {
 }
 
 step build make gds-part views-part gds-top
+if [ "$failed" -ne 0 ]; then
+  # Without a finished build every later step would judge stale or missing layouts.
+  echo "FAIL  all later steps, not run after the failed build"
+  echo "$passed passed, $((failed + 15)) failed"
+  exit 1
+fi
 step signoff-part signoff_level sess_part
 step signoff-top signoff_level sess_top
 step utilization make check-utilization
