@@ -45,7 +45,12 @@ set m7_strap {0.544 0.544 10.8}
 set bump_pitch 40.0
 set bump_origin 20.0
 set bump_pad 16.0
-set mesh_width 1.6
+# The first top sign-off read 5.3% of static drop on VDD and 6.0% on VSS with 1.6 um M8 and M9 straps
+# at the bump pitch. M8 and M9 have 0.4 ohm a square, so both take the widest strap that the grid
+# generator allows, and M8 runs at half the bump pitch.
+set m9_width 2.0
+set m8_width 2.0
+set m8_pitch 20.0
 
 # placement and routing
 set min_routing_layer M2
