@@ -108,15 +108,16 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m7_strap strap_width strap_spacing strap_pitch
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
 # Each net's straps are placed on their own, so that each M9 strap lies under the bumps of its net. M8
-# runs at half the bump pitch and meets the M9 straps of its net between the bumps too.
-foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
+# runs at a quarter of the bump pitch and meets the M9 straps of its net between the bumps too.
+foreach net {VDD VSS} side {0 1} {
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-    -offset [expr {$bump_origin + $shift - $m9_width / 2}] -nets $net
+    -offset [expr {$bump_origin + $side * $bump_pitch / 2 - $m9_width / 2}] -nets $net
   add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-    -offset [expr {$bump_origin + $shift / 2 - $m8_width / 2}] -nets $net
+    -offset [expr {$bump_origin + $side * $m8_pitch / 2 - $m8_width / 2}] -nets $net
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# V6 cuts need 45 nm of space, which the grid generator's own via arrays under the M7 straps break.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name partitions -cells sess_part -halo "$macro_halo $macro_halo"

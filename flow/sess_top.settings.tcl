@@ -39,7 +39,7 @@ set limit_top_layer M7
 
 # power grid
 set rail_width 0.018
-set m7_strap {0.544 0.544 10.8}
+set m7_strap {0.8 0.544 5.4}
 # The M8 and M9 mesh lies under the chip's bump array, each rail's bumps 40 um apart with the other
 # rail's halfway between them, so every bump sits on a strap of its own net.
 set bump_pitch 40.0
@@ -47,10 +47,11 @@ set bump_origin 20.0
 set bump_pad 16.0
 # The first top sign-off read 5.3% of static drop on VDD and 6.0% on VSS with 1.6 um M8 and M9 straps
 # at the bump pitch. M8 and M9 have 0.4 ohm a square, so both take the widest strap that the grid
-# generator allows, and M8 runs at half the bump pitch.
+# generator allows, M8 runs at a quarter of the bump pitch, and M7 straps are 0.8 um wide at half
+# their first pitch.
 set m9_width 2.0
 set m8_width 2.0
-set m8_pitch 20.0
+set m8_pitch 10.0
 
 # placement and routing
 set min_routing_layer M2
