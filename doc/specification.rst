@@ -852,12 +852,22 @@ pin, with at most 100 ps of skew over all of them.
 Power grid of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The spine and the channels have M1 and M2 rails. M7 straps of 0.544 um at a
-10.8 um pitch cover the die and meet the partitions' M6 supply pins. The M8
-and M9 mesh of 1.6 um straps lies under the chip's bump array: the bumps of
-each rail stand 40 um apart in both directions, starting 20 um from the
-die's corner, with the other rail's bumps halfway between, so each bump sits
-on an M9 strap of its own net and every M8 and M9 strap of one net is 40 um
-from the next. Sign-off feeds each net at five points along the M9 strap
-under each 16 um pad, 180 VDD bumps and 162 VSS bumps on the die, as
-``scripts/bumps.py`` writes them from the die of the routed top.
+The spine and the channels have M1 and M2 rails. M7 straps of 0.8 um at a
+5.4 um pitch cover the die and meet the partitions' M6 supply pins. The M8
+and M9 mesh of 2.0 um straps, the widest that the grid generator takes,
+lies under the chip's bump array: the bumps of each rail stand 40 um apart
+in both directions, starting 20 um from the die's corner, with the other
+rail's bumps halfway between, so each bump sits on an M9 strap of its own
+net. M8 runs every 10 um for each net and meets the M9 straps of its net
+between the bumps as well. Sign-off feeds each net at five points along the
+M9 strap under each 16 um pad, 180 VDD bumps and 162 VSS bumps on the die,
+as ``scripts/bumps.py`` writes them from the die of the routed top.
+
+M8 and M9 have 0.4 ohm a square, so the mesh carries most of the top's
+drop. With 1.6 um straps at the bump pitch and M7 at 0.544 um every 10.8 um,
+the first sign-off of the routed top read 5.31% on VDD and 6.04% on VSS
+against the 2% of the top. M8 at 20 um for each net and 2.0 um straps gave
+3.75% and 4.45%, M8 at 10 um and M7 at 5.4 um gave 2.22% and 2.20%, and
+M7 straps of 0.8 um 2.07% and 2.09%, still over the limit. The top's own
+cells saw at most 1.55% on VDD and 1.47% on VSS, and the worst nodes lay at the partitions' centres,
+where the sign-off draws each partition's current through its M6 pins.

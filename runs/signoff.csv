@@ -21,3 +21,26 @@ sess_part,setup_slack_ns,0.055368
 sess_part,synth_cells,32096
 sess_part,timed_endpoints,40066
 sess_part,wire_length_um,380120
+sess_top,bench_credits_rekey_req_per_kcycle,536
+sess_top,bench_credits_req_per_kcycle,1000
+sess_top,bench_cycles,95180
+sess_top,bench_lookup_latency,9
+sess_top,bench_rekey_cycles,29056
+sess_top,bench_rekey_lookup_latency,10
+sess_top,bench_req_per_kcycle,1000
+sess_top,bench_single_flow_idle_req_per_kcycle,1000
+sess_top,bench_single_flow_rekey_req_per_kcycle,446
+sess_top,bench_single_flow_req_per_kcycle,888
+sess_top,cell_area_um2,4695.93
+sess_top,core_area_um2,301168
+sess_top,die_area_um2,301168
+sess_top,excepted_endpoints,3798
+sess_top,exceptions,16
+sess_top,hold_slack_ns,0.007717
+sess_top,max_delays_ns,0.943
+sess_top,period_ns,0.943
+sess_top,power_mw,811.132
+sess_top,setup_slack_ns,0.068923
+sess_top,synth_cells,23335
+sess_top,timed_endpoints,31918
+sess_top,wire_length_um,549010

@@ -79,4 +79,36 @@ four-state reset (``make reset-x``)            pass, both levels
 The flat figures are those of ``make flat-timing flat-clock
 check-slvt-block`` on this layout, each mode and corner a timer session of
 its own with 5% derates, both levels' netlists and each partition's SPEF
-read at its instance. The whole sign-off run of the top follows below.
+read at its instance.
+
+Whole sign-off and the top's grid
+---------------------------------
+
+``signoff run signoff/sess_top.toml -j 8 --record`` on this layout, with the
+partition's passing run of part_04 beside it, passed 27 checks, among them
+equivalence, rtl, bench, gatesim, coverage, mutants, crossings, slack in
+both modes at all corners (setup +68.9 ps, hold +7.7 ps), clocks, LVS,
+levels and the goals, and failed two::
+
+    fail drop/VDD: 5.3067 % (at most 2), 37.1 mV at u_part1 (279.963, 308.214)
+    fail drop/VSS: 6.0381 % (at most 2), 42.3 mV at u_part4 (95.931, 96.399)
+    fail rule/V6.S.1-2-3: 52461 of 'Min. spacing between V6 : 45nm' at (381.29, 197.37)
+
+The M8 straps carried up to 10 mA each from the bumps to the M7 straps. Three
+grids were then routed and judged by the power and ir checks alone:
+
+==========================================================  ========  ========
+M7 straps, M8 straps, M9 straps                             VDD       VSS
+==========================================================  ========  ========
+0.544 um / 10.8 um; 1.6 um / 40 um; 1.6 um / 40 um          5.31%     6.04%
+0.544 um / 10.8 um; 2.0 um / 20 um; 2.0 um / 40 um          3.75%     4.45%
+0.544 um / 5.4 um; 2.0 um / 10 um; 2.0 um / 40 um           2.22%     2.20%
+0.8 um / 5.4 um; 2.0 um / 10 um; 2.0 um / 40 um             2.07%     2.09%
+==========================================================  ========  ========
+
+The pitches are those of each net. 2.0 um is the widest strap that the grid
+generator takes on M8 and M9. In the last row the top's own cells saw at
+most 1.55% (1.47% on VSS), and the worst nodes lay at the partitions' centres. The V6
+markers lay in the via stacks from the rails to the M7 straps, which now
+take a 78 nm cut pitch; the DRC check was not run again on the last grid
+(it took 71 minutes on the top).

@@ -10,36 +10,47 @@ partition (128 in the block). The hash seed can be replaced in service: the
 partitions then move every entry to its place under the new seed while
 lookups keep finding every present session.
 
-![placed top, eight partitions in two rows](runs/top_02_placed.png)
+![routed top, eight partitions in two rows about the spine](runs/top_03_routed.png)
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, SS, 0.63 V, 100 C | 943 ps | partition placed +73.4 ps, routed +60.6 ps; top placed +52.3 ps (ideal clocks at the top) | `make timing-part route-part timing-top` at 777db5e ([runs/top_02](runs/top_02.rst)) |
-| Setup and hold at sign-off, partition | 0 ps | setup +86.3 ps at SS, hold +4.1 ps at FF | sign-off of the partition ([runs/part_03](runs/part_03.rst)) |
+| Core clock, SS, 0.63 V, 100 C, partition | 943 ps | setup +55.4 ps, hold +3.7 ps (worst corner and mode) | sign-off of the partition, SIGNOFF PASS ([runs/part_04](runs/part_04.rst)) |
+| Core clock, top | 943 ps | setup +68.9 ps, hold +7.7 ps; the last grid passes setup and hold in both modes at every corner again | sign-off of the top ([runs/top_03](runs/top_03.rst)) |
+| Flat timing of the block, both modes, SS and FF | 0 ps | setup +43.2 ps, hold +4.7 ps (func, FF); boundary setup +43.2 ps | `make flat-timing` ([runs/top_03](runs/top_03.rst)) |
 | Lookup latency, no contention | 11 cycles (12 in a rekey) | 9 (10) | bench run `latency` |
 | Requests taken per 1,000 cycles offered | 1,000 | 1,000 | bench run `workload` |
 | Full rekey at 90% fill, one request per cycle | 30,000 cycles | 29,056 | bench run `workload` |
 | Lookups of present sessions that miss | 0 | 0 of 40,000 checked | bench run `workload` |
 | Capacity | the model's | first refusal at 93.2% of 16,384 on average | `python3 model/capacity.py` (specification, Capacity) |
-| Cells, block | 217,000 planned | 269,148 (8 x 30,676 + 23,740) | synthesis at 777db5e (specification, Size) |
-| Partition utilization at start | 52% | 51.96% | `make check-utilization` at 777db5e |
-| SLVT share, partition | 28% | 6.8% (routed) | `make check-slvt` at 777db5e |
-| Clock insertion delay, partition | 300 ps of the 590 ps budget | 263.7 ps (routed) | `make check-clock` at 777db5e |
-| Skew, partition | 100 ps | 71.3 ps | `make check-clock` at 777db5e |
+| Cells, block | 217,000 planned | 280,111 (8 x 32,096 + 23,343) | synthesis (specification, Size) |
+| Partition utilization at start | 52% | 51.94% | `make check-utilization` |
+| SLVT share | 28% | partition 4.4%, top 15.8%, block 5.6% | `make check-slvt-block` |
+| Clock trunk to the partition pins | 240 ps | 193.6 to 204.5 ps | `make flat-clock` |
+| Clock insertion delay, partition alone | 300 ps | 265.7 ps | `make check-clock` |
+| Flat insertion delay and skew, block | 590 ps, 100 ps | 462.0 ps, 78.8 ps over 81,219 sinks | `make flat-clock` |
+| Static IR drop | 1% in a partition, 2% in the top | partition 0.60%; top 2.07% on VDD and 2.09% on VSS (open) | sign-off of each level |
+| Scan chains shifted | every chain | 2 of 2 in the partition, 18 of 18 in the top | `make scan-part scan-top` |
+| No control output unknown after each reset, four-state | none | none at either level | `make reset-x` |
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF checked | `scripts/check_withdrawn.sh` in `make ci` |
-| Static IR drop | 1% in a partition, 2% in the top | partition VSS 19.2%, VDD 1.34%; top not measured | sign-off of the partition ([runs/part_03](runs/part_03.rst)) |
-| Flat insertion delay and skew, block | 590 ps, 100 ps | not measured yet (top has no clock tree) | |
-| Mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `make ci` (step mutants-top) at b2a4ff3 |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `make ci` (step mutants-part) at b2a4ff3 |
-| Line and branch coverage | 90% | top 99.1% and 99.2%, partition 98.8% and 98.9% before the last engine change; the last sign-off run of the partition failed, its coverage build of the latency run stopping at the watchdog | `signoff run ... --only coverage`, [runs/part_03](runs/part_03.rst) |
+| Mutants caught, each level | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 at both levels | `make ci` |
+| Line and branch coverage | 90% | partition 98.4% and 98.6%, top 98.8% and 99.0% | `make ci` |
 
-The block is not signed off. Both levels are placed at full size, and the
-partition is routed to a GDS with no DRC violations. Its last whole sign-off
-run failed on static IR drop, structure, gate-level simulation and coverage,
-and each stands in `signoff/pending` with its figure. The top's clock tree, routing and sign-off are
-the next work. RTL is not frozen yet.
+The block is not signed off. Both levels are routed to GDS at full size.
+The partition's whole sign-off passes (SIGNOFF PASS, 28 checks, also from a
+clean checkout with `make signoff`). The top's whole sign-off passed 27
+checks, its levels check among them, and failed static IR drop and one DRC
+rule in the grid's via stacks; the grid was then strengthened three times and
+the via stacks given a wider cut pitch, and the drop now stands at 2.07% and
+2.09% against 2%. Each open item stands in `signoff/pending` with its figure.
+Flat timing of the whole block passes in both modes at SS and FF, and so do
+the flat clock, scan shift, four-state reset and SLVT checks.
+
+RTL is frozen from commit 924b45b on: a change to `rtl/` needs a reason from
+a report, a review or a failing test, named in its commit. Both outlines
+(die and core) stand in the specification (Floorplan and budgets,
+Outlines).
 
 ## Documents
 
@@ -56,17 +67,31 @@ the next work. RTL is not frozen yet.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's self-check, the
-testbench under the sign-off command at both levels, the partition flow
-through global placement and scan stitching with its checks, the equivalence
-of that netlist with the RTL, the floorplan and withdrawn-shape checks, and
-the early sign-off of both levels, and ends with a count of passed and failed
+testbench under the sign-off command at both levels, line and branch
+coverage and mutants at both levels, the partition flow through global
+placement and scan stitching with its checks, the equivalence of that
+netlist with the RTL, the floorplan and withdrawn-shape checks, and the
+early sign-off of both levels, and ends with a count of passed and failed
 steps.
+
+`make signoff` rebuilds both levels from the sources to GDS, runs the whole
+sign-off of the partition and then of the top, and then the project's own
+checks: utilization, floorplan and scan targets, the withdrawn shape, the
+partition's clock and SLVT figures, the scan shift through every chain and
+the four-state reset simulation at both levels, flat timing of the block in
+both modes at SS and FF, the flat clock insertion delay and skew, and the
+SLVT share of the block. It ends with a count of passed and failed steps,
+and only a SIGNOFF PASS counts as a pass of a level.
 
 | Command | Result |
 |---|---|
 | `make ci` | the checks above |
+| `make signoff` | both levels to GDS, their sign-off and the checks above |
 | `make part`, `make top` | each level through detailed placement, with timing and a picture |
+| `make gds-part`, `make gds-top` | each level routed, with its GDS and a picture |
 | `make views-part` | the partition's LEF and a Liberty view for each corner |
+| `make flat-timing`, `make flat-clock` | flat timing and clock figures of the routed block |
+| `make scan-part`, `make scan-top`, `make reset-x` | scan shift and four-state reset simulations |
 | `make model` | the two protocol models (outside CI) |
 | `python3 model/capacity.py` | the capacity figures of the specification |
 | `python3 model/gen_cases.py` | the testbench's case files in `tests/cases` |
