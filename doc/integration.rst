@@ -21,7 +21,7 @@ both, in shift   10 ns        scan shift at 100 MHz
 The clock insertion delay from the ``core_clk`` pin to every flop and SRAM
 clock pin is held to 590 ps at the slow corner, so the pipeline neighbours
 can balance their own registers to that figure. In the routed block the
-latest sink is reached at 462.0 ps and the sinks spread over 78.8 ps (flat
+latest sink is reached at 469.3 ps and the sinks spread over 78.7 ps (flat
 clock check, ``make flat-clock``). Both resets are asynchronous at the pins
 and are synchronized inside the block. Each may be asserted alone. At power-on
 both must be asserted together for at least four ``slow_clk`` cycles, so

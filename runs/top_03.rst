@@ -56,28 +56,28 @@ delay line of two buffers, aimed at 190 ps.
 Results
 -------
 
-=============================================  =====================
-Figure                                         this run
-=============================================  =====================
-die                                            744.12 x 404.73 um
-cells after synthesis (top alone)              23,343
-setup / hold, flow's report after extraction   +45.1 / +6.4 ps
-trunk arrival at the partition pins (flat)     193.6 to 204.5 ps
-flat insertion delay, latest sink              462.0 ps
-flat skew over 81,219 sinks (128 SRAM pins)    78.8 ps
-top's registers (flat)                         424.5 to 462.0 ps
-flat setup / hold, func, SS                    +43.2 / +16.0 ps
-flat setup / hold, func, FF                    +221.1 / +4.7 ps
-flat setup / hold, shift, SS                   +97.4 / +22.4 ps
-flat setup / hold, shift, FF                   +474.7 / +7.2 ps
-worst across the boundary, setup / hold        +43.2 / +23.9 ps
-SLVT share, top / partition / block            15.8% / 4.4% / 5.6%
-scan chains shifted (``make scan-top``)        18 of 18
-four-state reset (``make reset-x``)            pass, both levels
-=============================================  =====================
+=============================================  ===================  ===================
+Figure                                         first grid           last grid
+=============================================  ===================  ===================
+die                                            744.12 x 404.73 um   744.12 x 404.73 um
+cells after synthesis (top alone)              23,343               23,343
+setup / hold, flow's report after extraction   +45.1 / +6.4 ps      +53.2 / +1.9 ps
+trunk arrival at the partition pins (flat)     193.6 to 204.5 ps    200.8 to 207.4 ps
+flat insertion delay, latest sink              462.0 ps             469.3 ps
+flat skew over 81,219 sinks (128 SRAM pins)    78.8 ps              78.7 ps
+top's registers (flat)                         424.5 to 462.0 ps    436.7 to 469.3 ps
+flat setup / hold, func, SS                    +43.2 / +16.0 ps     +36.7 / +5.3 ps
+flat setup / hold, func, FF                    +221.1 / +4.7 ps     +196.1 / +1.9 ps
+flat setup / hold, shift, SS                   +97.4 / +22.4 ps     +99.0 / +22.4 ps
+flat setup / hold, shift, FF                   +474.7 / +7.2 ps     +471.5 / +6.4 ps
+worst across the boundary, setup / hold        +43.2 / +23.9 ps     +36.7 / +20.2 ps
+SLVT share, top / partition / block            15.8% / 4.4% / 5.6%  16.9% / 4.4% / 5.7%
+scan chains shifted (``make scan-top``)        18 of 18             18 of 18
+four-state reset (``make reset-x``)            pass, both levels    pass, both levels
+=============================================  ===================  ===================
 
 The flat figures are those of ``make flat-timing flat-clock
-check-slvt-block`` on this layout, each mode and corner a timer session of
+check-slvt-block`` on each layout, each mode and corner a timer session of
 its own with 5% derates, both levels' netlists and each partition's SPEF
 read at its instance.
 

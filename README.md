@@ -18,7 +18,7 @@ lookups keep finding every present session.
 |---|---|---|---|
 | Core clock, SS, 0.63 V, 100 C, partition | 943 ps | setup +55.4 ps, hold +3.7 ps (worst corner and mode) | sign-off of the partition, SIGNOFF PASS ([runs/part_04](runs/part_04.rst)) |
 | Core clock, top | 943 ps | setup +68.9 ps, hold +7.7 ps; the last grid passes setup and hold in both modes at every corner again | sign-off of the top ([runs/top_03](runs/top_03.rst)) |
-| Flat timing of the block, both modes, SS and FF | 0 ps | setup +43.2 ps, hold +4.7 ps (func, FF); boundary setup +43.2 ps | `make flat-timing` ([runs/top_03](runs/top_03.rst)) |
+| Flat timing of the block, both modes, SS and FF | 0 ps | worst setup +36.7 ps (func, SS), worst hold +1.9 ps (func, FF); across the boundary +36.7 ps and +20.2 ps | `make flat-timing` ([runs/top_03](runs/top_03.rst)) |
 | Lookup latency, no contention | 11 cycles (12 in a rekey) | 9 (10) | bench run `latency` |
 | Requests taken per 1,000 cycles offered | 1,000 | 1,000 | bench run `workload` |
 | Full rekey at 90% fill, one request per cycle | 30,000 cycles | 29,056 | bench run `workload` |
@@ -26,10 +26,10 @@ lookups keep finding every present session.
 | Capacity | the model's | first refusal at 93.2% of 16,384 on average | `python3 model/capacity.py` (specification, Capacity) |
 | Cells, block | 217,000 planned | 280,111 (8 x 32,096 + 23,343) | synthesis (specification, Size) |
 | Partition utilization at start | 52% | 51.94% | `make check-utilization` |
-| SLVT share | 28% | partition 4.4%, top 15.8%, block 5.6% | `make check-slvt-block` |
-| Clock trunk to the partition pins | 240 ps | 193.6 to 204.5 ps | `make flat-clock` |
+| SLVT share | 28% | partition 4.4%, top 16.9%, block 5.7% | `make check-slvt-block` |
+| Clock trunk to the partition pins | 240 ps | 200.8 to 207.4 ps | `make flat-clock` |
 | Clock insertion delay, partition alone | 300 ps | 265.7 ps | `make check-clock` |
-| Flat insertion delay and skew, block | 590 ps, 100 ps | 462.0 ps, 78.8 ps over 81,219 sinks | `make flat-clock` |
+| Flat insertion delay and skew, block | 590 ps, 100 ps | 469.3 ps, 78.7 ps over 81,219 sinks | `make flat-clock` |
 | Static IR drop | 1% in a partition, 2% in the top | partition 0.60%; top 2.07% on VDD and 2.09% on VSS (open) | sign-off of each level |
 | Scan chains shifted | every chain | 2 of 2 in the partition, 18 of 18 in the top | `make scan-part scan-top` |
 | No control output unknown after each reset, four-state | none | none at either level | `make reset-x` |
