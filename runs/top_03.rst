@@ -112,3 +112,20 @@ most 1.55% (1.47% on VSS), and the worst nodes lay at the partitions' centres. T
 markers lay in the via stacks from the rails to the M7 straps, which now
 take a 78 nm cut pitch; the DRC check was not run again on the last grid
 (it took 71 minutes on the top).
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A clean clone of commit 6ced91f (second grid) ran ``make signoff`` to the
+end: 14 of its 16 steps passed. The build from the sources to both GDS took
+7 minutes, the partition's whole sign-off gave SIGNOFF PASS with the
+figures recorded in ``runs/signoff.csv`` (the record check compared them
+and passed), and the project's checks passed: utilization, the partition's
+floorplan, the withdrawn shape, the partition's clock and SLVT, scan shift
+and four-state reset at both levels, flat timing in both modes at SS and FF
+(40 minutes), the flat clock and the SLVT share of the block. Two failed.
+The top's floorplan check rejected the 12.04 um channels that the column
+grid gives, and has taken them since. The top's sign-off stopped at once,
+because its output folder held files of an earlier run that had been
+stopped in the same build folder, so the top's whole run still has to be
+repeated from a fresh checkout.
