@@ -219,6 +219,13 @@ $(TOP)/synth_box/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/
 $(TOP)/cts.odb: $(TOP)/detail_place.odb $(call src,flow/sess_top.cts.tcl)
 	$(call layout_stage,sess_top,flow/sess_top.cts.tcl)
 
+# The top's routed database takes an ECO on extracted wires: the router's result stays as routed.odb.
+$(TOP)/detail_route.odb: $(TOP)/global_route.odb $(call src,flow/detail_route.tcl flow/sess_top.eco.tcl)
+	$(call layout_stage,sess_top,flow/detail_route.tcl)
+	mv $@ $(TOP)/routed.odb
+	$(call layout_stage,sess_top,flow/sess_top.eco.tcl)
+	head -4 $(TOP)/eco.timing.rpt
+
 # The top's layout takes each partition from the partition's own GDS.
 $(TOP)/final.gds: $(TOP)/final.odb $(call src,flow/gds.py) $(KIT)/gds.list $(PART)/final.gds $(PART)/views/sess_part.lef
 	$(PYTHON_EXE) flow/gds.py sess_top $(PART)/views/sess_part.lef $(PART)/final.gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }

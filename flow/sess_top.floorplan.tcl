@@ -107,11 +107,13 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m7_strap strap_width strap_spacing strap_pitch
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
-# Each net's straps are placed on their own, so that each M9 strap lies under the bumps of its net. M8
-# runs at a quarter of the bump pitch and meets the M9 straps of its net between the bumps too.
+# Each net's straps are placed on their own, so that each M9 strap lies under the bump pads of its net,
+# three under each pad. M8 meets the M9 straps of its net between the bumps too.
 foreach net {VDD VSS} side {0 1} {
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-    -offset [expr {$bump_origin + $side * $bump_pitch / 2 - $m9_width / 2}] -nets $net
+  foreach shift $m9_offsets {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$bump_origin + $shift + $side * $bump_pitch / 2 - $m9_width / 2}] -nets $net
+  }
   add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
     -offset [expr {$bump_origin + $side * $m8_pitch / 2 - $m8_width / 2}] -nets $net
 }

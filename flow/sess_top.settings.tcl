@@ -39,19 +39,22 @@ set limit_top_layer M7
 
 # power grid
 set rail_width 0.018
-set m7_strap {0.8 0.544 5.4}
+set m7_strap {0.544 0.544 2.7}
 # The M8 and M9 mesh lies under the chip's bump array, each rail's bumps 40 um apart with the other
 # rail's halfway between them, so every bump sits on a strap of its own net.
 set bump_pitch 40.0
 set bump_origin 20.0
 set bump_pad 16.0
 # The first top sign-off read 5.3% of static drop on VDD and 6.0% on VSS with 1.6 um M8 and M9 straps
-# at the bump pitch. M8 and M9 have 0.4 ohm a square, so both take the widest strap that the grid
-# generator allows, M8 runs at a quarter of the bump pitch, and M7 straps are 0.8 um wide at half
-# their first pitch.
+# at the bump pitch, and 2.07% and 2.09% with one 2.0 um M9 strap under each pad, M8 every 10 um and
+# 0.8 um M7 straps every 5.4 um. M6 to M9 all have about 0.4 ohm a square, and M8 and M9 take at most
+# 2.0 um, so each pad covers three M9 straps 6 um apart, M8 runs every 8 um for each net, and the M7
+# straps take the widest width of the layer's width table (0.544 um) every 2.7 um, which leaves about
+# three fifths of M7's tracks to signals.
 set m9_width 2.0
+set m9_offsets {-6.0 0.0 6.0}
 set m8_width 2.0
-set m8_pitch 10.0
+set m8_pitch 8.0
 
 # placement and routing
 set min_routing_layer M2
@@ -81,6 +84,9 @@ set delay_line_limit 24
 set partition_register_arrival 190.0
 # Sign-off read hold at the update queue's inputs 6 ps below the flow's own figure.
 set hold_margin 12
+# hold margin of the ECO on the routed layout, over the 9.5 ps by which the sign-off's extraction read
+# the worst boundary path below the flow's own
+set eco_hold_margin 15
 
 # clock and Vt targets
 set trunk_budget 240

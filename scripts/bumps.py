@@ -17,6 +17,12 @@ def setting(name):
 pitch = setting("bump_pitch")
 origin = setting("bump_origin")
 pad = setting("bump_pad")
+offsets = re.search(r"^set m9_offsets \{([-0-9. ]+)\}$", settings, re.M)
+if not offsets:
+    sys.exit(f"{settings_path} sets no m9_offsets")
+straps = [float(word) for word in offsets.group(1).split()]
+if any(abs(shift) + setting("m9_width") / 2 > pad / 2 for shift in straps):
+    sys.exit(f"an M9 strap of {settings_path} lies outside its bump pad")
 
 with open(def_path) as handle:
     head = handle.read(20000)
@@ -38,8 +44,9 @@ for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
     while y + pad / 2 <= height:
         x = origin + shift
         while x + pad / 2 <= width:
-            for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
-                points.append(f'["M9", {x:.3f}, {y + step * pad:.3f}]')
+            for shift in straps:
+                for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
+                    points.append(f'["M9", {x + shift:.3f}, {y + step * pad:.3f}]')
             x += pitch
         y += pitch
     if not points:
@@ -47,7 +54,7 @@ for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
     lines.append(f"sources.{net} = [")
     lines.extend(f"  {point}," for point in points)
     lines.append("]")
-    print(f"{net}: {len(points) // 5} bumps, {len(points)} feed points")
+    print(f"{net}: {len(points) // (5 * len(straps))} bumps, {len(points)} feed points")
 
 with open(out_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
