@@ -76,7 +76,7 @@ run that covers it. The testbench runs are named by their plusarg
        50 um array gives about 3.7%, over the top's 2% share.
      - serious
      - Bumps as 16 um pads on a 40 um array for each rail, feed points along
-       the M9 strap under each pad.
+       the M9 straps under each pad (three straps to a pad).
      - sign-off layout group at the top (first full pass)
    * - 8
      - Partition clock insertion with RVT clock buffers is about 635 ps

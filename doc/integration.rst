@@ -67,7 +67,7 @@ The partitions have M1 and M2 rails, M5 and M6 straps and supply pins on
 M6. The top adds M7 straps over the whole block and an M8 and M9 mesh, which
 the chip's bumps feed as 16 um pads on a 40 um array for each rail: VDD
 bumps at (20 + 40i, 20 + 40j) um from the block's origin and VSS bumps at
-(40 + 40i, 40 + 40j) um, each over an M9 strap of its own net. The
+(40 + 40i, 40 + 40j) um, each over three M9 straps of its own net. The
 static drop limit of 3% is shared as 1% inside a partition and 2% in the
 top. Each memory is counted at 3 mW.
 

@@ -852,15 +852,17 @@ pin, with at most 100 ps of skew over all of them.
 Power grid of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The spine and the channels have M1 and M2 rails. M7 straps of 0.8 um at a
-5.4 um pitch cover the die and meet the partitions' M6 supply pins. The M8
-and M9 mesh of 2.0 um straps, the widest that the grid generator takes,
-lies under the chip's bump array: the bumps of each rail stand 40 um apart
-in both directions, starting 20 um from the die's corner, with the other
-rail's bumps halfway between, so each bump sits on an M9 strap of its own
-net. M8 runs every 10 um for each net and meets the M9 straps of its net
-between the bumps as well. Sign-off feeds each net at five points along the
-M9 strap under each 16 um pad, 180 VDD bumps and 162 VSS bumps on the die,
+The spine and the channels have M1 and M2 rails. M7 straps of 0.544 um, the
+widest width in the layer's width table, at a 5.4 um pitch for each net
+cover the die and meet the partitions' M6 supply pins. The M8 and M9 mesh
+of 2.0 um straps, the widest that the grid generator takes, lies under the
+chip's bump array: the bumps of each rail stand 40 um apart in both
+directions, starting 20 um from the die's corner, with the other rail's
+bumps halfway between. Each 16 um pad covers three M9 straps of its own
+net, 6 um apart. M8 runs every 6.4 um for each net, 1.2 um from the other
+net's straps, and meets the M9 straps of its net between the bumps as well.
+Sign-off feeds each net at five points along each of the three M9 straps
+under each pad, 180 VDD bumps and 162 VSS bumps on the die,
 as ``scripts/bumps.py`` writes them from the die of the routed top.
 
 M8 and M9 have 0.4 ohm a square, so the mesh carries most of the top's

@@ -39,7 +39,7 @@ set limit_top_layer M7
 
 # power grid
 set rail_width 0.018
-set m7_strap {0.544 0.544 2.7}
+set m7_strap {0.544 0.544 5.4}
 # The M8 and M9 mesh lies under the chip's bump array, each rail's bumps 40 um apart with the other
 # rail's halfway between them, so every bump sits on a strap of its own net.
 set bump_pitch 40.0
@@ -48,19 +48,21 @@ set bump_pad 16.0
 # The first top sign-off read 5.3% of static drop on VDD and 6.0% on VSS with 1.6 um M8 and M9 straps
 # at the bump pitch, and 2.07% and 2.09% with one 2.0 um M9 strap under each pad, M8 every 10 um and
 # 0.8 um M7 straps every 5.4 um. M6 to M9 all have about 0.4 ohm a square, and M8 and M9 take at most
-# 2.0 um, so each pad covers three M9 straps 6 um apart, M8 runs every 8 um for each net, and the M7
-# straps take the widest width of the layer's width table (0.544 um) every 2.7 um, which leaves about
-# three fifths of M7's tracks to signals.
+# 2.0 um, so each pad covers three M9 straps 6 um apart and M8 runs every 6.4 um for each net, 1.2 um
+# apart. M7 straps take the widest width of the layer's width table (0.544 um) every 5.4 um for each
+# net: at 2.7 um the clock trunk's wires took a third more capacitance and reached the western
+# partitions at 251 to 255 ps, over the trunk's budget of 240 ps.
 set m9_width 2.0
 set m9_offsets {-6.0 0.0 6.0}
 set m8_width 2.0
-set m8_pitch 8.0
+set m8_pitch 6.4
 
 # placement and routing
 set min_routing_layer M2
 set max_routing_layer M7
 set placement_density 0.5
-set min_clock_layer M4
+# Clock nets keep off M4, where the trunk otherwise ran parts of its legs on thin wire.
+set min_clock_layer M5
 set routing_adjustment 0.25
 # percent of the slew and load limits kept for detailed routing
 set slew_margin 10

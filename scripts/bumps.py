@@ -21,7 +21,7 @@ offsets = re.search(r"^set m9_offsets \{([-0-9. ]+)\}$", settings, re.M)
 if not offsets:
     sys.exit(f"{settings_path} sets no m9_offsets")
 straps = [float(word) for word in offsets.group(1).split()]
-if any(abs(shift) + setting("m9_width") / 2 > pad / 2 for shift in straps):
+if any(abs(strap) + setting("m9_width") / 2 > pad / 2 for strap in straps):
     sys.exit(f"an M9 strap of {settings_path} lies outside its bump pad")
 
 with open(def_path) as handle:
@@ -44,9 +44,9 @@ for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
     while y + pad / 2 <= height:
         x = origin + shift
         while x + pad / 2 <= width:
-            for shift in straps:
+            for strap in straps:
                 for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
-                    points.append(f'["M9", {x + shift:.3f}, {y + step * pad:.3f}]')
+                    points.append(f'["M9", {x + strap:.3f}, {y + step * pad:.3f}]')
             x += pitch
         y += pitch
     if not points:
