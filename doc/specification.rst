@@ -859,7 +859,7 @@ of 2.0 um straps, the widest that the grid generator takes, lies under the
 chip's bump array: the bumps of each rail stand 40 um apart in both
 directions, starting 20 um from the die's corner, with the other rail's
 bumps halfway between. Each 16 um pad covers three M9 straps of its own
-net, 6 um apart. M8 runs every 6.4 um for each net, 1.2 um from the other
+net, 6 um apart. M8 runs every 8.4 um for each net, 2.2 um from the other
 net's straps, and meets the M9 straps of its net between the bumps as well.
 Sign-off feeds each net at five points along each of the three M9 straps
 under each pad, 180 VDD bumps and 162 VSS bumps on the die,

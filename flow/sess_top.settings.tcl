@@ -48,14 +48,16 @@ set bump_pad 16.0
 # The first top sign-off read 5.3% of static drop on VDD and 6.0% on VSS with 1.6 um M8 and M9 straps
 # at the bump pitch, and 2.07% and 2.09% with one 2.0 um M9 strap under each pad, M8 every 10 um and
 # 0.8 um M7 straps every 5.4 um. M6 to M9 all have about 0.4 ohm a square, and M8 and M9 take at most
-# 2.0 um, so each pad covers three M9 straps 6 um apart and M8 runs every 6.4 um for each net, 1.2 um
-# apart. M7 straps take the widest width of the layer's width table (0.544 um) every 5.4 um for each
-# net: at 2.7 um the clock trunk's wires took a third more capacitance and reached the western
-# partitions at 251 to 255 ps, over the trunk's budget of 240 ps.
+# 2.0 um, so each pad covers three M9 straps 6 um apart and M8 runs every 8.4 um for each net, 2.2 um
+# from the other net's straps (the grid generator drops the second net's 2.0 um straps that stand
+# 2.0 um or less from the first net's, which left VSS with two M8 straps at pitches of 6.4 and 8 um).
+# M7 straps take the widest width of the layer's width table (0.544 um) every 5.4 um for each net: at
+# 2.7 um the clock trunk's wires took a third more capacitance and reached the western partitions at
+# 251 to 255 ps, over the trunk's budget of 240 ps.
 set m9_width 2.0
 set m9_offsets {-6.0 0.0 6.0}
 set m8_width 2.0
-set m8_pitch 6.4
+set m8_pitch 8.4
 
 # placement and routing
 set min_routing_layer M2
