@@ -31,7 +31,7 @@ sess_top,bench_req_per_kcycle,1000
 sess_top,bench_single_flow_idle_req_per_kcycle,1000
 sess_top,bench_single_flow_rekey_req_per_kcycle,446
 sess_top,bench_single_flow_req_per_kcycle,888
-sess_top,cell_area_um2,4695.93
+sess_top,cell_area_um2,4753.47
 sess_top,core_area_um2,301168
 sess_top,die_area_um2,301168
 sess_top,excepted_endpoints,3798
@@ -43,4 +43,4 @@ sess_top,power_mw,811.132
 sess_top,setup_slack_ns,0.068923
 sess_top,synth_cells,23335
 sess_top,timed_endpoints,31918
-sess_top,wire_length_um,549010
+sess_top,wire_length_um,553458
