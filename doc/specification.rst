@@ -865,11 +865,19 @@ Sign-off feeds each net at five points along each of the three M9 straps
 under each pad, 180 VDD bumps and 162 VSS bumps on the die,
 as ``scripts/bumps.py`` writes them from the die of the routed top.
 
-M8 and M9 have 0.4 ohm a square, so the mesh carries most of the top's
-drop. With 1.6 um straps at the bump pitch and M7 at 0.544 um every 10.8 um,
-the first sign-off of the routed top read 5.31% on VDD and 6.04% on VSS
-against the 2% of the top. M8 at 20 um for each net and 2.0 um straps gave
-3.75% and 4.45%, M8 at 10 um and M7 at 5.4 um gave 2.22% and 2.20%, and
-M7 straps of 0.8 um 2.07% and 2.09%, still over the limit. The top's own
-cells saw at most 1.55% on VDD and 1.47% on VSS, and the worst nodes lay at the partitions' centres,
-where the sign-off draws each partition's current through its M6 pins.
+M6 to M9 all have about 0.4 ohm a square, so the mesh carries most of the
+top's drop. With one 1.6 um M9 strap under each pad, M8 every 40 um and M7
+at 0.544 um every 10.8 um, the first sign-off of the routed top read 5.31%
+on VDD and 6.04% on VSS against the 2% of the top; three grids later, with
+one 2.0 um strap under each pad, M8 every 10 um and 0.8 um M7 straps every
+5.4 um, it read 2.07% and 2.09%. The worst nodes lay at the partitions'
+centres, where the sign-off draws each partition's current through its M6
+pins. Three M9 straps under each pad and M8 every 8.4 um brought the drop to
+1.76% on VDD and 1.78% on VSS (1.19% and 1.12% at the top's own cells), in
+the whole sign-off of the top from a clean checkout (run record top_04).
+Denser M7 straps would lower the drop further, but the clock trunk's M6
+legs run under them along the spine: at
+2.7 um the trunk reached the western partitions 255 ps after the pin,
+against its 240 ps, so M7 stays at 5.4 um. The grid generator keeps the
+second net's 2.0 um M8 straps only where they stand more than 2.0 um from
+the first net's.

@@ -21,6 +21,7 @@ part_03     sess_part  GDS, sign-off           +86.3     0         +4.1       0.
 top_02      sess_top   detailed placement      +52.3     0         +23.0      0.0993    not routed  298,716
 part_04     sess_part  GDS, sign-off PASS      +55.4     0         +3.7       0.0996    0           30,741
 top_03      sess_top   GDS, sign-off           see below                                0.0986    0           301,167
+top_04      sess_top   GDS, sign-off PASS      +61.5     0         +11.8      0.0991    0           301,167
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
@@ -31,5 +32,8 @@ runs, and ``part_03_routed.png`` is the layout of ``part_03``. ``top_02.rst``
 records the top placed on the views of the routed partition.
 ``part_04.rst`` records the rebuilt partition whose whole sign-off passed,
 with ``part_04_routed.png``, and ``top_03.rst`` the first routed top, its
-flat checks and its whole sign-off, with ``top_03_routed.png``. Area here is
+flat checks and its whole sign-off, with ``top_03_routed.png``.
+``top_04.rst`` records the top on the bump-pad grid with its ECO stage, whose
+whole sign-off passed in a run of ``make signoff`` from a clean checkout,
+with ``top_04_routed.png``. Area here is
 the core area; the routed top's row counts the die, with the partitions.
