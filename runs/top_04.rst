@@ -66,21 +66,35 @@ Results
 Figure                                         this run
 =============================================  =====================================
 die                                            744.12 x 404.73 um
+cells after synthesis (top alone)              23,335
 flow's report after the ECO, setup / hold      +55.5 / +15.1 ps
+sign-off, setup / hold (worst corner, mode)    +61.5 / +11.8 ps
+static drop, VDD / VSS                         1.76% / 1.78%
 trunk arrival at the partition pins (flat)     208.9 to 227.0 ps
 flat insertion delay, latest sink              480.7 ps
 flat skew over 81,219 sinks (128 SRAM pins)    82.0 ps
 top's registers (flat)                         422.7 to 472.6 ps
+flat setup / hold, func, SS                    +36.1 / +22.4 ps
+flat setup / hold, func, FF                    +196.9 / +4.7 ps
+flat setup / hold, shift, SS                   +95.0 / +22.4 ps
+flat setup / hold, shift, FF                   +482.8 / +7.2 ps
+worst across the boundary, setup / hold        +36.1 / +25.0 ps
+SLVT share, top / partition / block            16.1% / 4.4% / 5.6%
+scan chains shifted                            18 of 18 (top), 2 of 2 (partition)
+four-state reset                               pass, both levels
 =============================================  =====================================
 
-The flat clock figures are those of ``make flat-clock`` on this layout.
+The flat figures, scan shift, reset and SLVT shares are those of the
+project's steps of the ``make signoff`` run below, on this layout: each mode
+and corner of flat timing a timer session of its own with both levels'
+netlists and each partition's SPEF read at its instance.
 
 ``make signoff`` from a clean checkout
 --------------------------------------
 
 A clean clone of commit c24c613, with its build folder empty, ran
 ``make signoff`` with only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and HOME
-set. The build from the sources to both GDS took 280 s and gave the same
+set: all 16 steps passed in 118 minutes. The build from the sources to both GDS took 280 s and gave the same
 DEF and SPEF as the working build. The partition's whole sign-off passed
 (1,299 s)::
 
@@ -107,3 +121,12 @@ the placement and routing checks with ``--record`` on this layout, and the
 other figures from the whole run of top_03's first grid, with which this
 run's figures agree within the check's 2%. A whole run with ``--record`` on
 this layout has not been made.
+
+The project's steps of the same run passed: utilization, both floorplan
+checks, the withdrawn shape, the partition's clock and SLVT, scan shift
+(18 of 18 chains at the top, the longest 6,057 flops), four-state reset at
+both levels, flat timing in both modes at SS and FF (1,993 s), the flat
+clock (315 s) and the SLVT share of the block::
+
+    failed steps: none
+    16 passed, 0 failed

@@ -10,15 +10,15 @@ partition (128 in the block). The hash seed can be replaced in service: the
 partitions then move every entry to its place under the new seed while
 lookups keep finding every present session.
 
-![routed top, eight partitions in two rows about the spine](runs/top_03_routed.png)
+![routed top, eight partitions in two rows about the spine](runs/top_04_routed.png)
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, SS, 0.63 V, 100 C, partition | 943 ps | setup +55.4 ps, hold +3.7 ps (worst corner and mode) | sign-off of the partition, SIGNOFF PASS ([runs/part_04](runs/part_04.rst)) |
-| Core clock, top | 943 ps | setup +68.9 ps, hold +7.7 ps; the last grid passes setup and hold in both modes at every corner again | sign-off of the top ([runs/top_03](runs/top_03.rst)) |
-| Flat timing of the block, both modes, SS and FF | 0 ps | worst setup +36.7 ps (func, SS), worst hold +1.9 ps (func, FF); across the boundary +36.7 ps and +20.2 ps | `make flat-timing` ([runs/top_03](runs/top_03.rst)) |
+| Core clock, top | 943 ps | setup +61.5 ps, hold +11.8 ps (worst corner and mode) | sign-off of the top, SIGNOFF PASS ([runs/top_04](runs/top_04.rst)) |
+| Flat timing of the block, both modes, SS and FF | 0 ps | worst setup +36.1 ps (func, SS), worst hold +4.7 ps (func, FF); across the boundary +36.1 ps and +25.0 ps | `make flat-timing` ([runs/top_04](runs/top_04.rst)) |
 | Lookup latency, no contention | 11 cycles (12 in a rekey) | 9 (10) | bench run `latency` |
 | Requests taken per 1,000 cycles offered | 1,000 | 1,000 | bench run `workload` |
 | Full rekey at 90% fill, one request per cycle | 30,000 cycles | 29,056 | bench run `workload` |
@@ -26,26 +26,25 @@ lookups keep finding every present session.
 | Capacity | the model's | first refusal at 93.2% of 16,384 on average | `python3 model/capacity.py` (specification, Capacity) |
 | Cells, block | 217,000 planned | 280,111 (8 x 32,096 + 23,343) | synthesis (specification, Size) |
 | Partition utilization at start | 52% | 51.94% | `make check-utilization` |
-| SLVT share | 28% | partition 4.4%, top 16.9%, block 5.7% | `make check-slvt-block` |
-| Clock trunk to the partition pins | 240 ps | 200.8 to 207.4 ps | `make flat-clock` |
+| SLVT share | 28% | partition 4.4%, top 16.1%, block 5.6% | `make check-slvt-block` |
+| Clock trunk to the partition pins | 240 ps | 208.9 to 227.0 ps | `make flat-clock` |
 | Clock insertion delay, partition alone | 300 ps | 265.7 ps | `make check-clock` |
-| Flat insertion delay and skew, block | 590 ps, 100 ps | 469.3 ps, 78.7 ps over 81,219 sinks | `make flat-clock` |
-| Static IR drop | 1% in a partition, 2% in the top | partition 0.60%; top 2.07% on VDD and 2.09% on VSS (open) | sign-off of each level |
+| Flat insertion delay and skew, block | 590 ps, 100 ps | 480.7 ps, 82.0 ps over 81,219 sinks | `make flat-clock` |
+| Static IR drop | 1% in a partition, 2% in the top | partition 0.60%; top 1.76% on VDD and 1.78% on VSS | sign-off of each level |
 | Scan chains shifted | every chain | 2 of 2 in the partition, 18 of 18 in the top | `make scan-part scan-top` |
 | No control output unknown after each reset, four-state | none | none at either level | `make reset-x` |
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF checked | `scripts/check_withdrawn.sh` in `make ci` |
 | Mutants caught, each level | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 at both levels | `make ci` |
 | Line and branch coverage | 90% | partition 98.4% and 98.6%, top 98.8% and 99.0% | `make ci` |
 
-The block is not signed off. Both levels are routed to GDS at full size.
-The partition's whole sign-off passes (SIGNOFF PASS, 28 checks, also from a
-clean checkout with `make signoff`). The top's whole sign-off passed 27
-checks, its levels check among them, and failed static IR drop and one DRC
-rule in the grid's via stacks; the grid was then strengthened three times and
-the via stacks given a wider cut pitch, and the drop now stands at 2.07% and
-2.09% against 2%. Each open item stands in `signoff/pending` with its figure.
-Flat timing of the whole block passes in both modes at SS and FF, and so do
-the flat clock, scan shift, four-state reset and SLVT checks.
+Both levels are routed to GDS at full size and signed off. In one run of
+`make signoff` from a clean checkout (run record top_04), the partition's
+whole sign-off gave SIGNOFF PASS (28 checks) and the top's, with the
+partitions as hardened blocks, SIGNOFF PASS (30 checks, the levels check
+among them), and every project check passed: flat timing of the whole block
+in both modes at SS and FF, the flat clock, scan shift, four-state reset,
+SLVT, utilization, floorplan and withdrawn-shape checks. `signoff/pending`
+lists no open item.
 
 RTL is frozen from commit 924b45b on: a change to `rtl/` needs a reason from
 a report, a review or a failing test, named in its commit. Both outlines
