@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0      # each SRAM at one access per cycle
+
+[[goal]]
+figure = "die_area_um2"            # the outline fixed at RTL freeze, from 52% starting utilization
+min = 30700
+max = 30900

@@ -82,3 +82,8 @@ max = 11
 [[goal]]
 figure = "bench_max_rekey_lookup_latency"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"            # the outline fixed at RTL freeze: two rows of four partitions
+min = 300500
+max = 301800
