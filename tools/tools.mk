@@ -46,6 +46,13 @@ export SCAN_SIM = scan_sim() { folder=$$1; shift; mkdir -p "$$folder" && \
   -Wno-fatal -Wno-lint -Wno-style --Mdir "$$folder" --top-module scan_shift_tb "$$@" > "$$folder.build.log" 2>&1 \
   || { tail -20 "$$folder.build.log"; return 1; }; "$$folder/Vscan_shift_tb" +verilator+rand+reset+2; }; scan_sim
 
+# testbench of the block in the simulator's compiled mode: the command takes a build folder and the
+# sources, and builds sess_tb there as Vsess_tb
+export BENCH_SIM = bench_sim() { folder=$$1; shift; mkdir -p "$$folder" && \
+  $(SIM) verilate --binary --timing -j $(THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style --Mdir "$$folder" --top-module sess_tb -Itb "$$@" > "$$folder.build.log" 2>&1 \
+  || { tail -20 "$$folder.build.log"; return 1; }; }; bench_sim
+
 # four-state reset run of one level: $(1) level, $(2) bench top. The bench ends on a line
 # "RESET level: PASS" or "RESET level: FAIL", and a run that stops without it fails.
 RESET_X_DEFINES ?=
