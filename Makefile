@@ -267,6 +267,13 @@ reset-x-part:
 reset-x-top:
 	$(call reset_x,sess_top,reset_x_top)
 
+# the single flow's lookup floors against a partition whose slot arbiter starves the lookups
+STARVE_WORK ?= build/starve
+.PHONY: starve-lookups
+
+starve-lookups:
+	tests/patches/starve_lookups.sh $(STARVE_WORK)
+
 # flat timing of the whole block, each mode and corner in a timer session of its own (about 6 GB)
 FLAT := build/flat
 FLAT_INPUTS := $(PART)/final.odb $(TOP)/final.odb $(KIT)/lib_ss.list $(KIT)/lib_ff.list \

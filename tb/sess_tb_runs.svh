@@ -498,6 +498,91 @@
     return count;
   endfunction
 
+  // Lookup floors of the single flow. While lookups wait, the slot arbiter
+  // gives the engine at most one cycle in each period of nine, so a window cut
+  // to whole periods must answer at least floor_lookups lookups in each.
+  localparam int ARBITER_PERIOD = 9;
+
+  function automatic void check_floor(string what, longint first, longint last, int floor_lookups,
+                                      inout int lookups, inout int cycles);
+    int periods = int'((last - first + 1) / ARBITER_PERIOD);
+    int count;
+    if (periods < 1) begin
+      fail($sformatf("%s: window of %0d cycles, shorter than one arbiter period", what, last - first + 1));
+      return;
+    end
+    count = stream_responses(first, first + periods * ARBITER_PERIOD - 1);
+    if (count < floor_lookups * periods) begin
+      fail($sformatf("%s: %0d lookups in %0d cycles, below the floor of %0d in %0d", what, count,
+                     periods * ARBITER_PERIOD, floor_lookups, ARBITER_PERIOD));
+    end
+    lookups += count;
+    cycles += periods * ARBITER_PERIOD;
+  endfunction
+
+  // A rekey under the stream, with or without a bounded update load half into
+  // the partition. It gives the tickets of the rekey start and of the last block
+  // status that still shows the partition's walk running.
+  task automatic single_flow_rekey(int partition, seed_t seed, bit updates, output int rekey_ticket,
+                                   output int before_done);
+    int done_ticket = -1;
+    int first_over = -1;
+    logic [31:0] word;
+    before_done = -1;
+
+    void'(seed_load(0, seed));
+    stream_status = 1;
+    rekey_ticket = rekey_start();
+    if (updates) begin
+      updates_on = 1;
+      fork
+        update_traffic(partition, 50, 15, 96);
+      join_none
+    end
+    while (first_over < 0) begin
+      @(posedge core_clk);
+      foreach (stream_statuses[i]) begin
+        int ticket = stream_statuses[i];
+        if (ticket > rekey_ticket && response_word.exists(ticket)) begin
+          if (done_ticket < 0 && response_word[ticket][16 + partition]) begin
+            done_ticket = ticket;
+          end
+          if (done_ticket < 0) begin
+            before_done = ticket;
+          end
+          if (first_over < 0 && !response_word[ticket][BS_REKEY]) begin
+            first_over = ticket;
+          end
+        end
+      end
+    end
+
+    // the partition of the stream may finish its walk last, seen only at the flip
+    if (done_ticket < 0) begin
+      done_ticket = first_over;
+    end
+
+    // every update answers while the stream still runs
+    updates_on = 0;
+    wait_updates();
+    stream_status = 0;
+    check_status_stream(stream_statuses.find(x) with (x > rekey_ticket), first_over);
+    block_status(word);
+    $display("single flow: rekey %0s updates, walk of partition %0d over after %0d cycles, rekey after %0d",
+             updates ? "with" : "without", partition, response_cycle[done_ticket] - response_cycle[rekey_ticket],
+             accept_cycle[first_over] - accept_cycle[rekey_ticket]);
+  endtask
+
+  // the closed bucket group of the single flow, under seed A
+  int group_partition;
+  bit group_t0[256];
+  bit group_t1[256];
+
+  function automatic bit in_group(key_t key);
+    return partition_of(key) == group_partition && group_t0[bucket_t0(1, key)]
+           && group_t1[int'(key_hash::toeplitz(seeds[1], key) [15:8])];
+  endfunction
+
   task automatic run_single_flow();
     key_t present[$];
     key_t others[$];
@@ -505,39 +590,41 @@
     int partition = 5;
     int t0_buckets[$];
     int t1_buckets[$];
-    bit used_t0[256];
-    bit used_t1[256];
     int settle;
     int idle_taken;
     int idle_offered;
+    longint idle_first;
+    int idle_lookups = 0;
+    int idle_cycles = 0;
     int busy_lookups = 0;
     int busy_cycles = 0;
-    int rekey_ticket;
-    int done_ticket = -1;
-    int before_done = -1;
-    int first_over = -1;
-    int walk_lookups;
-    int walk_cycles;
-    logic [31:0] word;
+    int rekey_ticket[2];
+    int before_done[2];
+    int walk_lookups[2];
+    int walk_cycles[2];
+    int floor_lookups[2] = '{0, 0};
+    int floor_cycles[2] = '{0, 0};
+    string walk_name[2] = '{"walk with updates", "walk without updates"};
     watchdog_cycles = 60000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
+    group_partition = partition;
 
     // A closed group of 16 T0 and 16 T1 buckets, all 128 ways full. The first
     // 64 keys fill the T0 ways and the next 64 the T1 ways, and no key of the
     // group has a bucket outside it, so an insert into it searches a long path.
     while (t0_buckets.size() < 16) begin
       int bucket = $urandom_range(255);
-      if (!used_t0[bucket]) begin
-        used_t0[bucket] = 1;
+      if (!group_t0[bucket]) begin
+        group_t0[bucket] = 1;
         t0_buckets.push_back(bucket);
       end
     end
     while (t1_buckets.size() < 16) begin
       int bucket = $urandom_range(255);
-      if (!used_t1[bucket]) begin
-        used_t1[bucket] = 1;
+      if (!group_t1[bucket]) begin
+        group_t1[bucket] = 1;
         t1_buckets.push_back(bucket);
       end
     end
@@ -551,20 +638,32 @@
     while (present.size() < 48) begin
       int bucket_0 = $urandom_range(255);
       int bucket_1 = $urandom_range(255);
-      if (!used_t0[bucket_0] && !used_t1[bucket_1]) begin
+      if (!group_t0[bucket_0] && !group_t1[bucket_1]) begin
         key_t key = key_at(partition, 1, bucket_0, bucket_1);
         present.push_back(key);
         void'(insert_key(key, random_handle()));
       end
     end
-    fill_random(48, others);
+
+    // other keys keep out of the group, which stays closed and full
+    while (others.size() < 48) begin
+      key_t key = key_hash::random_key();
+      if (!in_group(key)) begin
+        others.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
+    end
     wait_updates();
 
     // update latency at rest, for the ends of the engine's busy window
     settle = 0;
     for (int i = 0; i < 4; i++) begin
-      key_t key = key_in(partition);
-      int ticket = insert_key(key, random_handle());
+      key_t key;
+      int ticket;
+      do begin
+        key = key_in(partition);
+      end while (in_group(key));
+      ticket = insert_key(key, random_handle());
       others.push_back(key);
       wait (update_response.exists(ticket));
       if (update_response_cycle[ticket] - update_taken[ticket] > settle) begin
@@ -592,13 +691,15 @@
     stalled_edges = 0;
     measure_from = request_tickets;
     measuring = 1;
-    core_wait(512);
+    idle_first = core_cycle;
+    core_wait(64 * ARBITER_PERIOD);
     measuring = 0;
     idle_taken = taken_edges;
     idle_offered = offered_edges;
     if (stalled_edges != 0) begin
       fail($sformatf("%0d of %0d lookups into an idle partition stalled", stalled_edges, offered_edges));
     end
+    check_floor("idle partition", idle_first + 16, core_cycle - 1, ARBITER_PERIOD, idle_lookups, idle_cycles);
 
     // long inserts into the group: the host share of the stash, then full
     for (int i = 0; i < HOST_STASH + 4; i++) begin
@@ -627,63 +728,36 @@
         fail($sformatf("%0d lookups in %0d cycles while the engine ran an insert, above 8 in 9", lookups,
                        last - first + 1));
       end
-      busy_lookups += lookups;
-      busy_cycles += int'(last - first + 1);
+      check_floor("engine busy", first, last, ARBITER_PERIOD - 1, busy_lookups, busy_cycles);
     end
 
-    // rekey under the stream with a bounded update load, half into the partition
-    void'(seed_load(0, seeds[2]));
-    stream_status = 1;
-    rekey_ticket = rekey_start();
-    updates_on = 1;
-    fork
-      update_traffic(partition, 50, 15, 96);
-    join_none
-    while (first_over < 0) begin
-      @(posedge core_clk);
-      foreach (stream_statuses[i]) begin
-        int ticket = stream_statuses[i];
-        if (ticket > rekey_ticket && response_word.exists(ticket)) begin
-          if (done_ticket < 0 && response_word[ticket][16 + partition]) begin
-            done_ticket = ticket;
-          end
-          if (done_ticket < 0) begin
-            before_done = ticket;
-          end
-          if (first_over < 0 && !response_word[ticket][BS_REKEY]) begin
-            first_over = ticket;
-          end
-        end
-      end
-    end
-
-    // the partition of the stream may finish its walk last, seen only at the flip
-    if (done_ticket < 0) begin
-      done_ticket = first_over;
-    end
-
-    // every update answers while the stream still runs
-    updates_on = 0;
-    wait_updates();
+    // the walk with updates under seed B, then a walk alone under seed C
+    single_flow_rekey(partition, seeds[2], 1, rekey_ticket[0], before_done[0]);
+    single_flow_rekey(partition, seeds[3], 0, rekey_ticket[1], before_done[1]);
     stream_on = 0;
-    stream_status = 0;
     wait_requests();
-    check_status_stream(stream_statuses.find(x) with (x > rekey_ticket), first_over);
-    block_status(word);
 
-    // during the walk a partition serves at most one lookup in two cycles
-    walk_cycles = int'(response_cycle[before_done] - response_cycle[rekey_ticket]);
-    walk_lookups = stream_lookups_between(rekey_ticket, before_done);
-    if (2 * walk_lookups > walk_cycles + 2) begin
-      fail($sformatf("%0d lookups in %0d cycles of the walk, above one in two", walk_lookups, walk_cycles));
+    // during a walk a partition serves at most one lookup in two cycles, and
+    // at least four in each arbiter period
+    for (int r = 0; r < 2; r++) begin
+      walk_cycles[r] = int'(response_cycle[before_done[r]] - response_cycle[rekey_ticket[r]]);
+      walk_lookups[r] = stream_lookups_between(rekey_ticket[r], before_done[r]);
+      if (2 * walk_lookups[r] > walk_cycles[r] + 2) begin
+        fail($sformatf("%0d lookups in %0d cycles of the %0s, above one in two", walk_lookups[r], walk_cycles[r],
+                       walk_name[r]));
+      end
+      check_floor(walk_name[r], response_cycle[rekey_ticket[r]] + 32, response_cycle[before_done[r]],
+                  ARBITER_PERIOD / 2, floor_lookups[r], floor_cycles[r]);
+      $display("single flow: %0s, %0d lookups in %0d cycles over whole arbiter periods", walk_name[r],
+               floor_lookups[r], floor_cycles[r]);
     end
 
-    $display("single flow: %0d long inserts, engine busy %0d cycles; walk of partition %0d over after %0d cycles, rekey after %0d",
-             HOST_STASH + 4, busy_cycles, partition, response_cycle[done_ticket] - response_cycle[rekey_ticket],
-             accept_cycle[first_over] - accept_cycle[rekey_ticket]);
+    $display("single flow: idle %0d lookups in %0d cycles; %0d long inserts, %0d lookups in %0d busy cycles",
+             idle_lookups, idle_cycles, HOST_STASH + 4, busy_lookups, busy_cycles);
     $display("FIGURE single_flow_idle_req_per_kcycle %0d", (idle_taken * 1000) / idle_offered);
     $display("FIGURE single_flow_req_per_kcycle %0d", (busy_lookups * 1000) / busy_cycles);
-    $display("FIGURE single_flow_rekey_req_per_kcycle %0d", (walk_lookups * 1000) / walk_cycles);
+    $display("FIGURE single_flow_rekey_req_per_kcycle %0d", (walk_lookups[0] * 1000) / walk_cycles[0]);
+    $display("single flow: walk without updates at %0d lookups per 1000 cycles", (walk_lookups[1] * 1000) / walk_cycles[1]);
     check_all_keys(present);
     check_all_keys(cluster);
   endtask
