@@ -1,5 +1,4 @@
-# eight partitions in two rows of four, the south row mirrored, plain channels of about 12 um
-# A channel may exceed 12 um by less than one step of the 0.432 um grid that the columns stand on.
+# eight partitions in two rows of four, the south row mirrored, plain channels of at most 12 um
 proc check_macros {macros} {
   set rows {}
   foreach macro $macros {
@@ -25,9 +24,9 @@ proc check_macros {macros} {
     for {set column 1} {$column < 4} {incr column} {
       set left [lindex $row [expr {$column - 1}] 1]
       set right [lindex $row $column 1]
-      set channel [um [expr {[$right xMin] - [$left xMax]}]]
-      if {$channel > 12.0 + 0.432} {
-        fail [format "channel before column %d is %.2f um" $column $channel]
+      set gap [expr {[$right xMin] - [$left xMax]}]
+      if {$gap > round(12.0 * $::dbu) + 1} {
+        fail [format "channel before column %d is %.3f um, over 12 um" $column [um $gap]]
       }
     }
   }
