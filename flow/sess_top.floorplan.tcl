@@ -12,10 +12,11 @@ set part_width [expr {[$partition getWidth] / double($dbu)}]
 set part_height [expr {[$partition getHeight] / double($dbu)}]
 set site_width 0.054
 set row_height 0.270
-# Columns stand on a 0.432 um grid, where the sites (0.054 um) and the M5 tracks (0.048 um) of the
+# Columns stand on a 0.432 um grid, at the widest pitch that keeps the channels within 12 um, where
+# the sites (0.054 um) and the M5 tracks (0.048 um) of the
 # partitions' pins meet the top's own.
 set column_grid 0.432
-set column_pitch [expr {ceil(($part_width + $column_channel) / $column_grid) * $column_grid}]
+set column_pitch [expr {floor(($part_width + $column_channel) / $column_grid) * $column_grid}]
 set width [expr {ceil((3 * $column_pitch + $part_width + 2 * $edge_space_x) / $site_width) * $site_width}]
 set height [expr {ceil((2 * $part_height + $spine + 2 * $edge_space_y) / $row_height) * $row_height}]
 puts "outline: $width x $height um"
@@ -38,6 +39,38 @@ foreach {name place} $partition_places {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 set spine_y [expr {$south_y + $part_height + $spine / 2}]
+
+# trunk lane
+# The grid's via stacks from M2 to M7 stand on every rail under every M7 strap. The clock trunk's M6
+# legs, at three times the width and twice the spacing, do not fit between two rails' stacks, and
+# jogged round them through M7 at every strap. No rows, and so no rails or stacks, lie in a lane along
+# the spine's centre, except short rows at the middle of the lane that hold the trunk's buffers, so each
+# leg leaves its buffer inside the lane and runs straight.
+set centre [expr {round($width / 2 / 0.064) * 0.064 + 0.016}]
+set column_xs [lsort -real -unique [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sess_part"} continue
+  expr {[[[$inst findITerm core_clk] getBBox] xCenter] / double($dbu)}
+}]]
+set trunk_xs [concat $centre $column_xs \
+  [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}] [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]]
+set lane_rows [lsort -integer -index 0 [lmap row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] / double($dbu) <= $spine_y - $trunk_lane / 2 || [$box yMin] / double($dbu) >= $spine_y + $trunk_lane / 2} continue
+  list [$box yMin] $row
+}]]
+lassign [lindex $lane_rows [expr {[llength $lane_rows] / 2}]] buffer_y buffer_row
+set site [$buffer_row getSite]
+set orient [$buffer_row getOrient]
+foreach item $lane_rows {
+  odb::dbRow_destroy [lindex $item 1]
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set sites [expr {int(round($trunk_buffer_row / $site_width))}]
+foreach x $trunk_xs {
+  set start [expr {round(($x - $trunk_buffer_row / 2) / $site_width) * $site_dbu}]
+  odb::dbRow_create [ord::get_db_block] trunk_row_[llength [[ord::get_db_block] getRows]] $site $start $buffer_y $orient \
+    HORIZONTAL $sites $site_dbu
+}
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -63,7 +96,6 @@ proc place_row {pins layer edge centre pitch die_width die_height} {
     incr index
   }
 }
-set centre [expr {round($width / 2 / 0.064) * 0.064 + 0.016}]
 set north [concat [bits req_valid] [bits req_data*] [bits core_clk] [bits core_rst_n] [bits req_ready] [bits rsp_valid] [bits rsp_data*]]
 set south [concat [bits upd_valid] [bits upd_data*] [bits slow_clk] [bits slow_rst_n] [bits upd_ready] [bits upd_rsp_valid] [bits upd_rsp_data*]]
 set half_span [expr {$part_width + $column_channel / 2 - 2.0}]

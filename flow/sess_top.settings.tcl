@@ -80,6 +80,8 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_edge_space 3.0
 set trunk_repeat_distance 200.0
 set trunk_start_offset 4.0
+set trunk_lane 1.35
+set trunk_buffer_row 10.8
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 20.0
 set delay_line_limit 24
