@@ -10,6 +10,7 @@ export KIT THREADS PLATFORM
 
 include tools/tools.mk
 include model/murphi/model.mk
+include model/rekey_spread.mk
 
 .PHONY: all kit ci signoff ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
@@ -81,53 +82,62 @@ $(PART)/synth/netlist.v: $(PART)/files.list $(call src,$(PART_RTL) constraints/s
 synth-part: $(PART)/synth/netlist.v
 
 # layout stages, each from the checkpoint of the one before
-build/%/floorplan.odb: build/%/synth/netlist.v $(KIT)/lib_ss.list $(KIT)/lib_tt.list $(KIT)/lib_ff.list $(KIT)/lef.list $(KIT)/gds.list build/stamps/flow/%.floorplan.tcl.sha build/stamps/flow/%.settings.tcl.sha $(call src,flow/setup.tcl)
+# Every stage reads the level's settings and constraints, the common setup and the layout tool's hooks.
+stage_inputs = build/stamps/flow/$(1).settings.tcl.sha build/stamps/constraints/$(1).func.sdc.sha \
+	build/stamps/constraints/$(1).shift.sdc.sha $(call src,flow/setup.tcl $(LAYOUT_HOOKS))
+STAGE_INPUTS = $(call stage_inputs,%)
+
+build/%/floorplan.odb: build/%/synth/netlist.v $(KIT)/lib_ss.list $(KIT)/lib_tt.list $(KIT)/lib_ff.list $(KIT)/lef.list $(KIT)/gds.list build/stamps/flow/%.floorplan.tcl.sha $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/$*.floorplan.tcl)
 
-build/%/scan_swap.odb: build/%/floorplan.odb $(call src,flow/scan_swap.tcl)
+build/%/scan_swap.odb: build/%/floorplan.odb $(call src,flow/scan_swap.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/scan_swap.tcl)
 
-build/%/global_place.odb: build/%/scan_swap.odb $(call src,flow/global_place.tcl)
+build/%/global_place.odb: build/%/scan_swap.odb $(call src,flow/global_place.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/global_place.tcl)
 
-build/%/scan_stitch.odb: build/%/global_place.odb $(call src,flow/scan_stitch.tcl)
+build/%/scan_stitch.odb: build/%/global_place.odb $(call src,flow/scan_stitch.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/scan_stitch.tcl)
 
-build/%/detail_place.odb: build/%/scan_stitch.odb $(call src,flow/detail_place.tcl)
+build/%/detail_place.odb: build/%/scan_stitch.odb $(call src,flow/detail_place.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/detail_place.tcl)
 
-build/%/cts.odb: build/%/detail_place.odb $(call src,flow/cts.tcl)
+build/%/cts.odb: build/%/detail_place.odb $(call src,flow/cts.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/cts.tcl)
 
-build/%/global_route.odb: build/%/cts.odb $(call src,flow/global_route.tcl)
+build/%/global_route.odb: build/%/cts.odb $(call src,flow/global_route.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/global_route.tcl)
 	head -3 build/$*/global_route.timing.rpt
 
-build/%/detail_route.odb: build/%/global_route.odb $(call src,flow/detail_route.tcl)
+# The routed database takes an ECO on extracted wires, and the router's result stays as routed.odb.
+build/%/detail_route.odb: build/%/global_route.odb $(call src,flow/detail_route.tcl flow/eco.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/detail_route.tcl)
+	mv $@ build/$*/routed.odb
+	$(call layout_stage,$*,flow/eco.tcl)
+	head -4 build/$*/eco.timing.rpt
 
-build/%/final.odb: build/%/detail_route.odb $(call src,flow/finish.tcl)
+build/%/final.odb: build/%/detail_route.odb $(call src,flow/finish.tcl) $(STAGE_INPUTS)
 	$(call layout_stage,$*,flow/finish.tcl)
 	head -4 build/$*/final.timing.rpt
 
 build/%/final.gds: build/%/final.odb $(call src,flow/gds.py) $(KIT)/gds.list
 	$(PYTHON_EXE) flow/gds.py $* > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
 
-build/%/detail_place.timing.rpt: build/%/detail_place.odb $(call src,flow/timing.tcl)
+build/%/detail_place.timing.rpt: build/%/detail_place.odb $(call src,flow/timing.tcl) $(STAGE_INPUTS)
 	STAGE=detail_place $(call layout_stage,$*,flow/timing.tcl)
 	head -4 $@
 
-build/%/checks.ok: build/%/scan_stitch.odb $(call src,flow/checks.tcl) build/stamps/constraints/%.func.sdc.sha build/stamps/constraints/%.shift.sdc.sha
+build/%/checks.ok: build/%/scan_stitch.odb $(call src,flow/checks.tcl) $(STAGE_INPUTS)
 	STAGE=scan_stitch $(call layout_stage,$*,flow/checks.tcl)
 	touch $@
 
-build/%/scan_stitch.compare.v: build/%/scan_stitch.odb $(call src,flow/equivalence_netlist.tcl)
+build/%/scan_stitch.compare.v: build/%/scan_stitch.odb $(call src,flow/equivalence_netlist.tcl) $(STAGE_INPUTS)
 	STAGE=scan_stitch $(call layout_stage,$*,flow/equivalence_netlist.tcl)
 
-build/%/detail_place.png: build/%/detail_place.odb $(call src,flow/picture.tcl)
+build/%/detail_place.png: build/%/detail_place.odb $(call src,flow/picture.tcl) build/stamps/flow/%.settings.tcl.sha
 	LEVEL=$* STAGE=detail_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
 
-build/%/final.png: build/%/final.odb $(call src,flow/picture.tcl)
+build/%/final.png: build/%/final.odb $(call src,flow/picture.tcl) build/stamps/flow/%.settings.tcl.sha
 	LEVEL=$* STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
 
 place-part: $(PART)/detail_place.odb
@@ -190,7 +200,7 @@ $(PART)/views.sdc: $(call src,constraints/sess_part.func.sdc)
 
 # OpenROAD writes the views from the routed DEF and its extraction, since the router's own views gave
 # the partition's outputs about 280 ps less delay than flat timing finds.
-$(PART)/views/sess_part_%.lib: $(PART)/final.odb $(PART)/views.sdc $(call src,flow/views.tcl)
+$(PART)/views/sess_part_%.lib: $(PART)/final.odb $(PART)/views.sdc $(call src,flow/views.tcl) $(call stage_inputs,sess_part)
 	CORNER=$* LEVEL=sess_part openroad -no_splash -threads $(THREADS) -exit flow/views.tcl > $(PART)/views_$*.log 2>&1 \
 	  || { tail -20 $(PART)/views_$*.log; exit 1; }
 
@@ -216,15 +226,8 @@ $(TOP)/synth_box/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/
 	$(call synthesize,sess_top,$<,constraints/sess_top.func.sdc,$(@D),RVT,sess_part,)
 
 # The top's tree starts with a trunk of its own to the partitions' clock pins.
-$(TOP)/cts.odb: $(TOP)/detail_place.odb $(call src,flow/sess_top.cts.tcl)
+$(TOP)/cts.odb: $(TOP)/detail_place.odb $(call src,flow/sess_top.cts.tcl) $(call stage_inputs,sess_top)
 	$(call layout_stage,sess_top,flow/sess_top.cts.tcl)
-
-# The top's routed database takes an ECO on extracted wires: the router's result stays as routed.odb.
-$(TOP)/detail_route.odb: $(TOP)/global_route.odb $(call src,flow/detail_route.tcl flow/sess_top.eco.tcl)
-	$(call layout_stage,sess_top,flow/detail_route.tcl)
-	mv $@ $(TOP)/routed.odb
-	$(call layout_stage,sess_top,flow/sess_top.eco.tcl)
-	head -4 $(TOP)/eco.timing.rpt
 
 # The top's layout takes each partition from the partition's own GDS.
 $(TOP)/final.gds: $(TOP)/final.odb $(call src,flow/gds.py) $(KIT)/gds.list $(PART)/final.gds $(PART)/views/sess_part.lef

@@ -1,4 +1,4 @@
-# ECO on the routed top: hold across the partition boundary, repaired on extracted wires
+# ECO on the routed layout: hold repaired on extracted wires
 set corners {ss ff}
 source flow/setup.tcl
 read_db $out/routed.odb
@@ -9,10 +9,10 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
 # The hold repair at global route works on estimated wires. After detailed routing the sign-off's slack
-# check read the path from u_update.up_entry[82] to u_part5's input 13.6 ps short of hold at FF, where
-# the flow's own extraction read 4.1 ps short. So hold is mended once more on the routed layout, in both
-# modes, with a margin for the difference between the two extractions; the changed nets are routed
-# again and the layout extracted anew. The repair comes from the layout tool's hooks.
+# check read the top's path from u_update.up_entry[82] to u_part5's input 13.6 ps short of hold at FF,
+# where the flow's own extraction read 4.1 ps short. So hold is mended once more on the routed layout,
+# in both modes, with a margin for the difference between the two extractions, and the changed nets are
+# routed again and the layout extracted anew. The repair comes from the layout tool's hooks.
 if {[info procs repair_routed_layout] eq ""} {
   error "the layout tool gives no repair of a routed layout"
 }

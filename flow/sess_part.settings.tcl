@@ -62,6 +62,9 @@ set memory_row_buffer BUFx16f_ASAP7_75t_L
 set memory_tap_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_lead 40
 set hold_margin 6
+# hold margin of the ECO on the routed layout, the same as the top's: the top's sign-off read a routed
+# path 9.5 ps further below hold than the flow's own extraction did
+set eco_hold_margin 15
 
 # clock and Vt targets
 set insertion_budget 300
