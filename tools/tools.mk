@@ -65,17 +65,8 @@ define reset_x
 	exit $$status
 endef
 
-# compiled testbench: $(1) build folder, $(2) file list, $(3) bench top, $(4) include folder,
-# $(5) threads of the build; the program is $(1)/$(3)
-define bench_build
-	mkdir -p $(1)
-	$(SIM) verilate --binary --timing -j $(5) --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(1) --top-module $(3) -o $(3) -I$(4) $$(cat $(2)) \
-	  > $(1).build.log 2>&1 || { tail -20 $(1).build.log; exit 1; }
-endef
-
-# one run of a compiled testbench in folder $(1): $(2) program, $(3) plusargs, $(4) log,
-# $(5) time limit in seconds
+# one run of the compiled testbench in folder $(1): $(2) build folder of BENCH_SIM, $(3) plusargs,
+# $(4) log, $(5) time limit in seconds
 define bench_run
-	( cd $(1) && timeout $(5) $(abspath $(2)) +verilator+seed+1 $(3) ) > $(4) 2>&1
+	( cd $(1) && timeout $(5) $(abspath $(2))/Vsess_tb +verilator+seed+1 $(3) ) > $(4) 2>&1
 endef
