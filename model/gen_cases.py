@@ -30,12 +30,16 @@ def write_hex(name, words, digits, sentinel=True):
         out.write("\n".join(lines) + "\n")
 
 
+def slots(cache):
+    return [partition.reads + partition.writes for partition in cache.partitions]
+
+
 def expect(actual, wanted, what):
     if actual != wanted:
         raise SystemExit("%s: got %08x, expected %08x" % (what, actual, wanted))
 
 
-def workload(rng, seeds):
+def workload(rng, seeds, allow_stuck):
     cache = SessionCache()
     expect(cache.request(request_word(OP_SEED_LOAD, SEED_SHARD, seeds[0])),
            response(RSP_DONE, DONE_SHARD_SEED), "shard seed load")
@@ -74,6 +78,7 @@ def workload(rng, seeds):
     expect(cache.request(request_word(OP_SEED_LOAD, SEED_LOOKUP, seeds[2])),
            response(RSP_DONE, DONE_NEXT_SEED), "next seed load")
     cache.run_rekey = False
+    start = slots(cache)
     expect(cache.request(request_word(OP_REKEY_START)), response(RSP_DONE, DONE_REKEY), "rekey start")
     checks = [[cache.request(word) for word in lookups]]
     for partition in cache.partitions:
@@ -82,7 +87,9 @@ def workload(rng, seeds):
     checks.append([cache.request(word) for word in lookups])
     for partition in cache.partitions:
         partition.run_mover()
-    if not cache.finish_rekey():
+    rekey = [end - begin for begin, end in zip(start, slots(cache))]
+    finished = cache.finish_rekey()
+    if not finished and not allow_stuck:
         raise SystemExit("workload rekey did not finish")
     cache.check()
     checks.append([cache.request(word) for word in lookups])
@@ -97,6 +104,11 @@ def workload(rng, seeds):
     hits = sum(1 for word in before if word >> 28 == 1)
     print("fill: %d inserts, %d refused" % (len(fill), refused))
     print("lookups: %d, %d hits" % (len(lookups), hits))
+    print("rekey engine slots: %s" % " ".join(str(value) for value in rekey))
+    print("rekey busiest partition: %d, %d slots" % (rekey.index(max(rekey)), max(rekey)))
+    if not finished:
+        paused = [partition.index for partition in cache.partitions if partition.paused]
+        print("rekey stuck: mover paused in partition %s" % " ".join(str(index) for index in paused))
 
 
 def directed(rng, seeds):
@@ -150,16 +162,21 @@ def directed(rng, seeds):
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=20731)
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("--allow-stuck", action="store_true",
+                        help="write the workload even if its rekey does not reach the flip")
     arguments = parser.parse_args()
 
+    CASES = arguments.out
     rng = random.Random(arguments.seed)
     seeds = [rng.getrandbits(128) for _ in range(4)]
     os.makedirs(CASES, exist_ok=True)
     write_hex("seeds.hex", seeds, 32, sentinel=False)
 
-    workload(rng, seeds)
+    workload(rng, seeds, arguments.allow_stuck)
     directed(rng, seeds)
 
 

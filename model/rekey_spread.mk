@@ -1,0 +1,34 @@
+# workload rekey of the testbench over case sets of other seeds, kept out of CI
+# (make -j 4 rekey-spread)
+REKEY := build/rekey
+REKEY_SEEDS ?= $(shell seq 1 24)
+REKEY_THREADS ?= 4
+REKEY_SECONDS ?= 300
+REKEY_BENCH := $(REKEY)/bench
+
+.PHONY: rekey-spread
+
+$(REKEY)/bench.list: designs/sess_part.json model/rekey_spread.py FORCE
+	mkdir -p $(@D)
+	$(PYTHON_EXE) model/rekey_spread.py files designs/sess_part.json $(sort $(wildcard tb/models/*.sv)) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(REKEY_BENCH)/built: THREADS := $(REKEY_THREADS)
+$(REKEY_BENCH)/built: $(REKEY)/bench.list $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
+	$(BENCH_SIM) $(@D) $$(cat $<)
+	touch $@
+
+# a set whose model rekey never reaches the flip is still written, so the bench shows what it does
+$(REKEY)/sets/%/gen.log: model/gen_cases.py model/sess_model.py model/sess_hash.py
+	mkdir -p $(@D)/tests/cases
+	$(PYTHON_EXE) model/gen_cases.py --seed $* --out $(@D)/tests/cases --allow-stuck > $@.new
+	mv $@.new $@
+
+# a failed run only leaves its exit status in the log, and the summary fails it
+$(REKEY)/sets/%/workload.log: $(REKEY)/sets/%/gen.log $(REKEY_BENCH)/built
+	status=0; $(call bench_run,$(@D),$(REKEY_BENCH),+test=workload,$@.new,$(REKEY_SECONDS)) || status=$$?; \
+	  echo "exit status $$status" >> $@.new; mv $@.new $@
+
+rekey-spread: $(foreach seed,$(REKEY_SEEDS),$(REKEY)/sets/$(seed)/workload.log)
+	$(PYTHON_EXE) model/rekey_spread.py summary $(REKEY)/sets $(REKEY_SEEDS)
