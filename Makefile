@@ -167,8 +167,18 @@ FORCE:
 .SECONDARY:
 
 # project checks
-check-withdrawn: $(PART)/synth/netlist.v $(PART)/scan_stitch.odb
-	scripts/check_withdrawn.sh $(PART)/synth/netlist.v $(PART)/scan_stitch.def $(wildcard build/sess_top/synth/netlist.v build/sess_top/*.def)
+# The withdrawn shape is looked for in every netlist and DEF: those of continuous integration, and
+# those of every layout stage of both levels after a whole build.
+WITHDRAWN_CI := $(PART)/synth/netlist.v $(PART)/scan_stitch.def $(PART)/scan_stitch.compare.v build/sess_top/synth_box/netlist.v
+WITHDRAWN_ALL := $(foreach level,$(PART) build/sess_top,$(addprefix $(level)/,synth/netlist.v detail_place.v detail_place.def \
+	scan_stitch.def cts.def final.def final.v))
+.PHONY: check-withdrawn-all
+
+check-withdrawn: $(WITHDRAWN_CI)
+	scripts/check_withdrawn.sh $^
+
+check-withdrawn-all: $(PART)/final.odb build/sess_top/final.odb
+	scripts/check_withdrawn.sh $(WITHDRAWN_ALL)
 
 check-floorplan: $(PART)/scan_stitch.odb
 	LEVEL=sess_part DEF=$(PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -303,3 +313,5 @@ flat-clock: $(FLAT)/clock/func/ss/clock.log
 # SLVT share of each level and of the whole block
 check-slvt-block: $(TOP)/final.odb $(PART)/final.odb
 	TOP_DEF=$(TOP)/final.def PART_DEF=$(PART)/final.def tclsh scripts/check_slvt_block.tcl
+
+include scripts/exceptions.mk

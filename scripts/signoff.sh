@@ -42,7 +42,7 @@ step signoff-top signoff_level sess_top
 step utilization make check-utilization
 step floorplan-part make check-floorplan
 step floorplan-top make check-floorplan-top
-step withdrawn make check-withdrawn
+step withdrawn make check-withdrawn-all
 step clock-part make check-clock
 step slvt-part make check-slvt
 step scan-part make scan-part
