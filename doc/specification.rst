@@ -765,15 +765,17 @@ block M1 to M4 only.
 Top
 ~~~
 
-The eight partitions stand in two rows of four with channels of about
+The eight partitions stand in two rows of four with channels of at most
 12 um between columns, the south row mirrored (``MX``) so that both rows
 turn their pin edges to a spine of about 32 um between them. The columns
 stand on a 0.432 um grid, where the site width and the M5 track pitch of the
-partitions' pins meet, so the column pitch is 184.032 um (a 12.042 um
-channel) and the partitions' M5 pins lie on the top's tracks. With 10 um
-beside the outer columns the top is 744.12 um wide, and with 7 um above and
-below the rows it is 2 x 179.01 + 32 + 2 x 7 = 404.73 um high after
-rounding to rows, a ratio of 1.84 to 1. Die and core coincide. Column c holds ``u_part<c>`` in the north row and ``u_part<c+4>`` in
+partitions' pins meet, so the partitions' M5 pins lie on the top's tracks.
+The column pitch is the widest step of that grid that keeps a channel within
+12 um, 183.600 um (an 11.61 um channel; the next step, 184.032 um, gives
+12.042 um). With 10 um beside the outer columns the top is 742.824 um wide
+after rounding to sites, and with 7 um above and below the rows it is
+2 x 179.01 + 32 + 2 x 7 = 404.73 um high after
+rounding to rows, a ratio of 1.84 to 1.rounding to rows, a ratio of 1.84 to 1. Die and core coincide. Column c holds ``u_part<c>`` in the north row and ``u_part<c+4>`` in
 the south row, as the column banks serve them. Each
 column's repeater bank sits in the spine at the column centre, 10 to 30 um
 from the pin edges of both its partitions.
@@ -788,7 +790,7 @@ origin, and the partition's core starts at y = 0.54 um.
 Level          Die (um)             Core (um)
 =============  ===================  ===================
 ``sess_part``  171.99 x 179.01      171.99 x 178.47
-``sess_top``   744.12 x 404.73      744.12 x 404.73
+``sess_top``   742.824 x 404.73     742.824 x 404.73
 =============  ===================  ===================
 
 Port budgets of the partition
@@ -837,6 +839,22 @@ each column, whose driver feeds the partition above and the one below the
 spine. The trunk uses SLVT ``BUFx16f`` cells and wires of three times the
 width and twice the spacing, and its budget is 240 ps at SS.
 
+The legs along the spine run on M6. Under every M7 strap the power grid
+stacks vias from M7 down to each M2 rail, so at every rail of a row M6
+carries a via pad every 2.7 um, and a trunk wire of this width and spacing
+does not fit between the pads of two neighbouring rails. On a spine full of
+rows the legs therefore jogged through M7 at many straps, more often on the
+west half (28 M7 jogs on the centre leg's west half against 13 on its east
+half in the layout of run record top_04), and the western partitions' pins
+saw the clock up to 18 ps after the eastern ones. The spine
+therefore keeps a lane of 1.35 um without rows along its centre line, so
+without rails or via stacks, except for rows of 10.8 um in the middle of the
+lane under each trunk buffer (the pin buffer aside), which give the buffers
+their supply. Each leg leaves its buffer inside the lane and runs straight.
+The flat clock check then gives the eight partition pins the clock 203.7 to
+209.4 ps after the ``core_clk`` pin (208.9 to 227.0 ps before), with the
+layout of run record top_05.
+
 The top's own registers get stock trees, built before the trunk exists so
 that the tree builder neither sees the partitions nor buffers the trunk. The
 root of the core tree is then moved to the spine centre under a start buffer
@@ -844,7 +862,8 @@ that the trunk's centre leg feeds, so the top's registers share the trunk's
 wires and follow the partitions across corners. A delay line of LVT
 ``BUFx4`` cells goes between the trunk and the start buffer until the mean
 arrival at the top's registers reaches the arrival at the partition pins
-plus the mean register arrival inside a partition (232 ps at SS). The slow
+plus the mean register arrival inside a partition (190 ps at SS, as the
+flat clock check measures it). The slow
 clock gets a stock tree from its pin on the south edge. The whole block's
 budget is 590 ps from the ``core_clk`` pin to its latest flop or SRAM clock
 pin, with at most 100 ps of skew over all of them.
