@@ -1492,6 +1492,161 @@
     end
   endtask
 
+  // Chains of full buckets in which every way of a bucket leads to the next
+  // bucket, so every way choice of a walk follows the chain to its free end.
+  // Each of the eight structures makes one walk (side, pair) win with a path
+  // of 31 victims from T0 or 32 from T1, for every start of the victim
+  // counter: the other ways of its root bucket and the other root bucket
+  // lead into two closed pairs of full buckets, where their walks stop after
+  // nine victims. The path then runs through the deep entries of the pair's
+  // stack. Bucket k of a chain lies in table (side + k - 1) mod 2, and each
+  // chain ends in an empty T1 bucket.
+  task automatic run_chain_paths(ref path_model models[$]);
+    int partition = 0;
+    int t0_free[$];
+    int t1_free[$];
+    int dead[2][2];
+    key_t keys[$];
+    int tables[$];
+    key_t new_keys[8];
+    int lengths[8];
+    int base;
+    string latencies = "";
+
+    for (int b = 0; b < 256; b++) begin
+      t0_free.push_back(b);
+      t1_free.push_back(b);
+    end
+    t0_free.shuffle();
+    t1_free.shuffle();
+
+    // two closed pairs (T0, T1) of full buckets, four ways in each table
+    for (int d = 0; d < 2; d++) begin
+      dead[d][0] = t0_free.pop_front();
+      dead[d][1] = t1_free.pop_front();
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(key_at(partition, 1, dead[d][0], dead[d][1]));
+        tables.push_back(i / 4);
+      end
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      int side = s / 4;
+      int pair = s % 4;
+      int length = side == 0 ? 31 : 32;
+      int chain[$];
+      int root[2];
+      root[0] = t0_free.pop_front();
+      root[1] = t1_free.pop_front();
+      lengths[s] = length;
+
+      // chain[k - 1] is bucket k, the first being the winner's root
+      chain.push_back(root[side]);
+      for (int k = 2; k <= length + 1; k++) begin
+        chain.push_back((side + k - 1) % 2 == 0 ? t0_free.pop_front() : t1_free.pop_front());
+      end
+      for (int k = 2; k <= length; k++) begin
+        int table_index = (side + k - 1) % 2;
+        for (int w = 0; w < 4; w++) begin
+          keys.push_back(table_index == 0 ? key_at(partition, 1, chain[k - 1], chain[k])
+                                          : key_at(partition, 1, chain[k], chain[k - 1]));
+          tables.push_back(table_index);
+        end
+      end
+
+      // the winner's root bucket in way order, then the other root bucket
+      for (int w = 0; w < 4; w++) begin
+        if (w == pair) begin
+          keys.push_back(side == 0 ? key_at(partition, 1, root[0], chain[1]) : key_at(partition, 1, chain[1], root[1]));
+        end else begin
+          keys.push_back(side == 0 ? key_at(partition, 1, root[0], dead[0][1]) : key_at(partition, 1, dead[1][0], root[1]));
+        end
+        tables.push_back(side);
+      end
+      for (int w = 0; w < 4; w++) begin
+        keys.push_back(side == 0 ? key_at(partition, 1, dead[1][0], root[1]) : key_at(partition, 1, root[0], dead[0][1]));
+        tables.push_back(1 - side);
+      end
+      new_keys[s] = key_at(partition, 1, root[0], root[1]);
+    end
+
+    // T0 ways first, so that every key meant for T1 finds its T0 bucket full
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      foreach (keys[i]) begin
+        if (tables[i] == table_index) begin
+          void'(insert_key(keys[i], random_handle()));
+          foreach (models[m]) begin
+            void'(models[m].insert(keys[i], HOST_STASH, PATH_DEPTH));
+          end
+        end
+      end
+    end
+    wait_updates();
+    foreach (models[m]) begin
+      if (models[m].stash != 0) begin
+        fail($sformatf("chains: the structure does not fit its buckets, %0d keys in the stash", models[m].stash));
+        return;
+      end
+    end
+    check_all_keys(keys);
+
+    // an insert into a free way, for the latency of the update path and probe
+    begin
+      key_t key = key_at(partition, 1, t0_free.pop_front(), t1_free.pop_front());
+      int ticket = insert_key(key, random_handle());
+      keys.push_back(key);
+      wait (update_response.exists(ticket));
+      base = int'(update_response_cycle[ticket] - update_taken[ticket]);
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      logic [15:0] handle = random_handle();
+      int ticket;
+      int latency;
+      int limit;
+      logic [31:0] word;
+      foreach (models[m]) begin
+        path_model trial = models[m].copy();
+        if (trial.insert(new_keys[s], HOST_STASH, PATH_DEPTH) != 0 || trial.last_walk != 4 * (s / 4) + s % 4
+            || trial.last_length != lengths[s]) begin
+          fail($sformatf("chains: structure %0d gives walk %0d of %0d victims, not walk %0d of %0d", s,
+                         trial.last_walk, trial.last_length, 4 * (s / 4) + s % 4, lengths[s]));
+          return;
+        end
+        void'(models[m].insert(new_keys[s], HOST_STASH, PATH_DEPTH));
+      end
+      ticket = update_push(update_word(UPD_INSERT, next_tag(), new_keys[s], handle), 16'(1 << ST_INSERTED), partition);
+      wait (update_response.exists(ticket));
+      model_handle[new_keys[s]] = handle;
+      keys.push_back(new_keys[s]);
+      latency = int'(update_response_cycle[ticket] - update_taken[ticket]);
+      latencies = $sformatf("%s %0d", latencies, latency);
+
+      // The engine's cycle table gives 5 cycles a walk step, 2 writes for the
+      // last victim and a read and 2 writes (6 cycles) for each further two.
+      // The limit adds 16 cycles of margin, about a third of what a read for
+      // every victim would cost.
+      limit = base + 5 * lengths[s] + 2 + 6 * (lengths[s] / 2) + 16;
+      if (latency > limit) begin
+        fail($sformatf("chains: insert with a path of %0d victims took %0d cycles, above %0d", lengths[s], latency,
+                       limit));
+      end
+      partition_status(partition, word);
+      if (part_stash(word) != 0) begin
+        fail($sformatf("chains: structure %0d insert took the stash, status %h", s, word));
+      end
+    end
+    $display("chains: insert latencies%s cycles, %0d into a free way", latencies, base);
+    check_all_keys(keys);
+
+    // a moved entry left behind in its old way shows after the deletes
+    foreach (keys[i]) begin
+      void'(delete_key(keys[i]));
+    end
+    wait_updates();
+    check_all_keys(keys);
+  endtask
+
   // Cuckoo paths that revisit buckets. A closed group of 8 T0 and 8 T1
   // buckets is filled, with a few escape keys inside whose other bucket lies
   // outside the group and is empty. Each new insert into the group searches
@@ -1509,7 +1664,7 @@
     string latencies = "";
     string outcomes = "";
     logic [31:0] word;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 80000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
@@ -1611,4 +1766,13 @@
       models.push_back(model);
     end
     run_long_paths(models);
+
+    reset_all();
+    load_seeds(seeds[0], seeds[1]);
+    models.delete();
+    for (int start = 0; start < 4; start++) begin
+      path_model model = new(seeds[1], start);
+      models.push_back(model);
+    end
+    run_chain_paths(models);
   endtask
