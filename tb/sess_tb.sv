@@ -111,6 +111,7 @@ module sess_tb;
   longint core_cycle = 0;
   longint slow_cycle = 0;
   string test_name = "workload";
+  string cases_folder = "tests/cases";
   bit verbose = 0;
   longint watchdog_cycles = 20000;
 
@@ -832,9 +833,10 @@ module sess_tb;
     int rank;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
-    $readmemh("tests/cases/seeds.hex", seeds);
+    void'($value$plusargs("cases=%s", cases_folder));
+    $readmemh({cases_folder, "/seeds.hex"}, seeds);
     if (^seeds[0] === 1'bx || seeds[0] == 0 || seeds[1] == 0) begin
-      fail("tests/cases/seeds.hex missing or empty");
+      fail($sformatf("%s/seeds.hex missing or empty", cases_folder));
     end
     rank = key_hash::solver_init(seeds[0], seeds[1], seeds[2], seeds[3]);
     if (rank < IMAGE_BITS) begin

@@ -119,10 +119,10 @@
     logic [31:0] word;
     watchdog_cycles = 200000;
 
-    $readmemh("tests/cases/wl_fill.hex", fill_words);
-    $readmemh("tests/cases/wl_fill_rsp.hex", fill_responses);
-    $readmemh("tests/cases/wl_lookup.hex", lookup_words);
-    $readmemh("tests/cases/wl_lookup_rsp.hex", lookup_responses);
+    $readmemh({cases_folder, "/wl_fill.hex"}, fill_words);
+    $readmemh({cases_folder, "/wl_fill_rsp.hex"}, fill_responses);
+    $readmemh({cases_folder, "/wl_lookup.hex"}, lookup_words);
+    $readmemh({cases_folder, "/wl_lookup_rsp.hex"}, lookup_responses);
     shard_seed = seeds[0];
     check_case_files();
     if (errors != 0) begin
@@ -177,6 +177,9 @@
     $display("FIGURE rekey_cycles %0d", accept_cycle[first_over] - accept_cycle[rekey_ticket]);
   endtask
 
+  // the model's lookup latency outside and during a rekey
+  logic [7:0] model_latency[3];
+
   task automatic run_latency();
     key_t present[$];
     key_t absent[$];
@@ -184,9 +187,17 @@
     int latency;
     int worst = 0;
     int worst_rekey = 0;
+    int best = 1000;
+    int best_rekey = 1000;
     int during = 0;
     logic [31:0] word;
     watchdog_cycles = 60000;
+
+    $readmemh({cases_folder, "/model_latency.hex"}, model_latency);
+    if (model_latency[2] !== 8'hff || $isunknown({model_latency[0], model_latency[1]})) begin
+      fail($sformatf("%s/model_latency.hex missing or without its end line", cases_folder));
+      return;
+    end
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
@@ -201,6 +212,7 @@
       ticket = lookup_key(i % 2 ? present[i] : absent[i]);
       wait_response(ticket);
       worst = latency_of(ticket) > worst ? latency_of(ticket) : worst;
+      best = latency_of(ticket) < best ? latency_of(ticket) : best;
       core_wait(3);
     end
 
@@ -215,6 +227,7 @@
       block_status(word);
       if (rekey_running) begin
         worst_rekey = latency > worst_rekey ? latency : worst_rekey;
+        best_rekey = latency < best_rekey ? latency : best_rekey;
         during++;
       end
       core_wait(3);
@@ -228,6 +241,7 @@
       ticket = lookup_key(i % 2 ? present[i + 16] : absent[i]);
       wait_response(ticket);
       worst = latency_of(ticket) > worst ? latency_of(ticket) : worst;
+      best = latency_of(ticket) < best ? latency_of(ticket) : best;
       core_wait(3);
     end
 
@@ -238,6 +252,15 @@
       fail($sformatf("lookup latency during a rekey %0d above the limit of %0d", worst_rekey, REKEY_LATENCY_LIMIT));
     end
     $display("%0d lookups measured during the rekey", during);
+
+    // every isolated lookup takes the model's latency
+    if (best != model_latency[0] || worst != model_latency[0]) begin
+      fail($sformatf("lookup latency %0d to %0d, the model's is %0d", best, worst, model_latency[0]));
+    end
+    if (best_rekey != model_latency[1] || worst_rekey != model_latency[1]) begin
+      fail($sformatf("lookup latency during a rekey %0d to %0d, the model's is %0d", best_rekey, worst_rekey,
+                     model_latency[1]));
+    end
 
     // isolated inserts into a crowded partition, at rest and during a rekey
     begin
