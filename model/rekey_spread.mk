@@ -30,5 +30,7 @@ $(REKEY)/sets/%/workload.log: $(REKEY)/sets/%/gen.log $(REKEY_BENCH)/built
 	status=0; $(call bench_run,$(@D),$(REKEY_BENCH),+test=workload,$@.new,$(REKEY_SECONDS)) || status=$$?; \
 	  echo "exit status $$status" >> $@.new; mv $@.new $@
 
-rekey-spread: $(foreach seed,$(REKEY_SEEDS),$(REKEY)/sets/$(seed)/workload.log)
+# The bench and the case sets are named here as well, so that make rebuilds them when they are
+# missing rather than taking them as intermediate files.
+rekey-spread: $(REKEY_BENCH)/built $(foreach seed,$(REKEY_SEEDS),$(REKEY)/sets/$(seed)/gen.log $(REKEY)/sets/$(seed)/workload.log)
 	$(PYTHON_EXE) model/rekey_spread.py summary $(REKEY)/sets $(REKEY_SEEDS)

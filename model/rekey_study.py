@@ -21,13 +21,16 @@ VARIANTS = {
     "retry-path": "as retry, but the retry gives each stash entry a cuckoo path search",
     "lap": "a mover that finds no place leaves the entry where it is and makes another lap after bucket 255",
     "lap-retry": "retry and lap together",
+    "lap-retry-path": "retry-path and lap together",
 }
+LAPS = 3
 
 
 class StudyPartition(Partition):
-    def __init__(self, index, stash_depth, path_depth, variant):
+    def __init__(self, index, stash_depth, path_depth, variant, wide=False):
         super().__init__(index, stash_depth, path_depth)
         self.variant = variant
+        self.wide = wide
         self.skipped = set()
         self.laps = 0
         self.moves = {"table": 0, "path": 0, "stash": 0, "none": 0}
@@ -44,7 +47,8 @@ class StudyPartition(Partition):
         walks = [[(table, roots[table] * WAYS + way)] for way in range(WAYS) for table in (0, 1)]
         ends = [None] * len(walks)
         start = self.victim
-        self.reads += WAYS - 1
+        if not self.wide:
+            self.reads += WAYS - 1
         result = None
         for step in range(1, self.path_depth + 1):
             for way in range(WAYS):
@@ -135,7 +139,7 @@ class StudyPartition(Partition):
         held = self.stash_used()
         if self.variant in ("retry", "lap-retry"):
             self.stash_retry()
-        elif self.variant == "retry-path":
+        elif self.variant in ("retry-path", "lap-retry-path"):
             self.stash_search()
         self.operation = "mover"
         return self.stash_used() < held
@@ -153,14 +157,15 @@ class StudyPartition(Partition):
                     if found is None:
                         break
                     table, slot = found
-                    self.reads += 2
-                    self.slots["move"] += 3
+                    reads = 1 if self.wide else 2
+                    self.reads += reads
+                    self.slots["move"] += reads + 1
                     key = self.keys[table][slot]
                     handle = self.handles[table][slot]
                     if self._place(key, handle, self.stash_depth, (table, slot)) is None:
                         if self.variant != "base" and self._free_stash():
                             continue
-                        if self.variant in ("lap", "lap-retry"):
+                        if self.variant.startswith("lap"):
                             self.slots["move"] -= 1
                             self.skipped.add((table, slot))
                             continue
@@ -177,7 +182,7 @@ class StudyPartition(Partition):
             self.cursor = 0
             if not self.skipped:
                 break
-            if self.laps == 3:
+            if self.laps == LAPS:
                 self.paused = True
                 table, slot = sorted(self.skipped)[0]
                 self.pause = self.pause_state(table, slot)
@@ -188,7 +193,7 @@ class StudyPartition(Partition):
         return True
 
     def pause_state(self, table, slot):
-        # stash entries that a stash retry or an insert's search could place at the pause
+        # stash entries with a free way, and entries that a fill of an empty partition could not place
         direct = 0
         for entry in self.stash:
             if entry is None:
@@ -216,10 +221,10 @@ class StudyPartition(Partition):
 
 
 def rekey(job):
-    seed, stash_depth, path_depth, variant = job
+    seed, stash_depth, path_depth, variant, wide = job
     rng = random.Random(seed)
     cache = SessionCache(stash_depth, path_depth)
-    cache.partitions = [StudyPartition(index, stash_depth, path_depth, variant)
+    cache.partitions = [StudyPartition(index, stash_depth, path_depth, variant, wide)
                         for index in range(len(cache.partitions))]
     cache.load_shard_seed(rng.getrandbits(128))
     cache.load_lookup_seed(rng.getrandbits(128))
@@ -290,7 +295,9 @@ def main():
     parser.add_argument("--stash", type=int, default=sess_model.STASH_DEPTH)
     parser.add_argument("--depth", type=int, default=sess_model.PATH_DEPTH)
     parser.add_argument("--variant", choices=sorted(VARIANTS), default="base")
-    parser.add_argument("--cycles-per-slot", type=float, default=2.0,
+    parser.add_argument("--wide", action="store_true",
+                        help="count slots for an engine that keeps all four ways of each read")
+    parser.add_argument("--cycles-per-slot", type=float, default=2.02,
                         help="core cycles per engine slot of the busiest partition, from the testbench")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -305,16 +312,16 @@ def main():
 
     base = arguments.seed * 1000003 + 900000
     seeds = arguments.only or [base + index for index in range(arguments.rekeys)]
-    jobs = [(seed, arguments.stash, arguments.depth, arguments.variant) for seed in seeds]
+    jobs = [(seed, arguments.stash, arguments.depth, arguments.variant, arguments.wide) for seed in seeds]
     start = time.time()
     with multiprocessing.Pool(arguments.threads) as pool:
         runs = pool.map(rekey, jobs, chunksize=4)
     elapsed = time.time() - start
 
     print("command: python3 %s" % " ".join(shlex.quote(word) for word in sys.argv))
-    print("%s (%s), stash depth %d, path depth %d, %d rekeys at %d entries, %d processes, %.0f s"
-          % (arguments.variant, VARIANTS[arguments.variant], arguments.stash, arguments.depth,
-             len(runs), FILL_90, arguments.threads, elapsed))
+    print("%s (%s)%s, stash depth %d, path depth %d, %d rekeys at %d entries, %d processes, %.0f s"
+          % (arguments.variant, VARIANTS[arguments.variant], ", wide reads" if arguments.wide else "",
+             arguments.stash, arguments.depth, len(runs), FILL_90, arguments.threads, elapsed))
     print()
 
     stuck = [run for run in runs if not run["finished"]]
