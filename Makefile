@@ -315,3 +315,4 @@ check-slvt-block: $(TOP)/final.odb $(PART)/final.odb
 	TOP_DEF=$(TOP)/final.def PART_DEF=$(PART)/final.def tclsh scripts/check_slvt_block.tcl
 
 include scripts/exceptions.mk
+include flow/handoff.mk

@@ -1,0 +1,94 @@
+# hand-off views of the signed-off levels
+
+HANDOFF := build/handoff
+HANDOFF_LEVELS := sess_part sess_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_BLOCKS_sess_part :=
+HANDOFF_BLOCKS_sess_top := sess_part
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)/manifest.txt
+
+handoff_src = $(addprefix $(HANDOFF)/stamps/,$(addsuffix .sha,$(1)))
+
+$(HANDOFF)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# The signed-off layout is no prerequisite of any rule here, so no layout stage can be started from this
+# file. Each level's record of it changes when one of its files does, and the check behind it fails on a
+# missing file or a GDS that is older than its layout.
+$(HANDOFF)/inputs/%.list: FORCE
+	@mkdir -p $(@D)
+	@scripts/handoff_inputs.sh $* $(HANDOFF_BLOCKS_$*) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# one session of the layout tool or the timer: $(1) level, $(2) log, $(3) command
+define handoff_session
+	mkdir -p $(dir $(2)) $(HANDOFF)/$(1)
+	LEVEL=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(1))" HANDOFF=$(HANDOFF) \
+	  $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# views of one level: $(1) level
+define handoff_level
+$(1)_inputs := $(HANDOFF)/inputs/$(1).list $(call handoff_src,flow/handoff_setup.tcl) \
+	$(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef)
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/inputs/$(1).list
+	mkdir -p $$(@D)
+	cp build/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/inputs/$(1).list
+	mkdir -p $$(@D)
+	cp build/$(1)/final.spef $$@
+
+# abstract and netlists
+$(HANDOFF)/$(1)/$(1).lef: $$($(1)_inputs) $(call handoff_src,flow/handoff_layout.tcl)
+	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/layout.log,openroad -no_splash -threads 1 -exit flow/handoff_layout.tcl)
+
+# The netlists of a level hold the modules of its blocks too, as its GDS holds their layouts.
+$(HANDOFF)/$(1)/$(1).%.v: $(HANDOFF)/$(1)/$(1).lef $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef)
+	cat $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/work/$(block)/$(block).$$*.v) $(HANDOFF)/work/$(1)/$(1).$$*.v > $$@
+
+endef
+
+# views of one level at one corner: $(1) level, $(2) corner
+define handoff_corner
+$(1)_$(2)_inputs := $$($(1)_inputs) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib)
+
+# constraints of each mode, written out by the timer, and their reading in a fresh session
+$(HANDOFF)/$(1)/$(1).%.$(2).sdc: $$($(1)_$(2)_inputs) $(call handoff_src,flow/handoff_sdc.tcl) constraints/$(1).%.sdc
+	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/$$*.$(2).sdc.log,MODE=$$* CORNER=$(2) openroad -no_splash -threads 1 -exit flow/handoff_sdc.tcl)
+
+$(HANDOFF)/work/$(1)/$(1).%.$(2).check: $(HANDOFF)/$(1)/$(1).%.$(2).sdc $(call handoff_src,scripts/handoff_sdc_check.tcl)
+	$(call handoff_session,$(1),$$@.new,MODE=$$* CORNER=$(2) openroad -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl)
+	mv $$@.new $$@
+	grep '^sdc ' $$@
+
+# Liberty view, from the written functional constraints without driving cells
+$(HANDOFF)/work/$(1)/$(1).liberty.$(2).sdc: $(HANDOFF)/$(1)/$(1).func.$(2).sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/work/$(1)/$(1).liberty.$(2).sdc $$($(1)_$(2)_inputs) \
+	  $(call handoff_src,flow/handoff_liberty.tcl)
+	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/liberty.$(2).log,CORNER=$(2) openroad -no_splash -threads 1 -exit flow/handoff_liberty.tcl)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),\
+	.gds .lef .pv.v .sim.v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
+	$(foreach mode,$(HANDOFF_MODES),.$(mode).$(corner).sdc))))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/$(level)/$(level).$(mode).$(corner).check)))
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(call handoff_src,scripts/handoff_manifest.py)
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --levels "$(HANDOFF_LEVELS)" --modes "$(HANDOFF_MODES)" \
+	  --corners "$(HANDOFF_CORNERS)"

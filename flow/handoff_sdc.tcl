@@ -1,0 +1,19 @@
+source flow/handoff_setup.tcl
+set mode $::env(MODE)
+set name $level.$mode.$corner
+
+# sign-off constraints on extracted wires
+# The port budgets count from the register nearest the mean clock arrival, which is measured when the
+# SDC is read, so the extraction goes in first and again after the SDC's loads.
+read_spef build/$level/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+read_spef build/$level/final.spef
+
+# slack that the written constraints must reproduce
+set channel [open $work/$name.slack w]
+puts $channel [format "setup %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $channel [format "hold %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $channel
+
+write_sdc -no_timestamp $views/$name.sdc
