@@ -6,10 +6,15 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_BLOCKS_sess_part :=
 HANDOFF_BLOCKS_sess_top := sess_part
+# ports whose worst paths are compared between each level's netlist and its Liberty view
+HANDOFF_PORTS_sess_part := lk_valid lk_data[0] up_valid ur_ready rs_valid up_ready ur_valid
+HANDOFF_PORTS_sess_top := req_valid req_data[0] upd_valid upd_data[0] req_ready rsp_valid upd_ready
+# levels whose netlist timing also reads the netlists and extraction of the blocks inside
+HANDOFF_FLAT := sess_top
 
 .PHONY: handoff
 
-handoff: $(HANDOFF)/manifest.txt
+handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
 
 handoff_src = $(addprefix $(HANDOFF)/stamps/,$(addsuffix .sha,$(1)))
 
@@ -31,7 +36,7 @@ $(HANDOFF)/inputs/%.list: FORCE
 # one session of the layout tool or the timer: $(1) level, $(2) log, $(3) command
 define handoff_session
 	mkdir -p $(dir $(2)) $(HANDOFF)/$(1)
-	LEVEL=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(1))" HANDOFF=$(HANDOFF) \
+	LEVEL=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(1))" PORTS="$(HANDOFF_PORTS_$(1))" HANDOFF=$(HANDOFF) \
 	  $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
@@ -48,7 +53,7 @@ $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/inputs/$(1).list
 	mkdir -p $$(@D)
 	cp build/$(1)/final.spef $$@
 
-# abstract and netlists
+# abstract, netlists and the black-box wrapper
 $(HANDOFF)/$(1)/$(1).lef: $$($(1)_inputs) $(call handoff_src,flow/handoff_layout.tcl)
 	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/layout.log,openroad -no_splash -threads 1 -exit flow/handoff_layout.tcl)
 
@@ -76,9 +81,27 @@ $(HANDOFF)/work/$(1)/$(1).liberty.$(2).sdc: $(HANDOFF)/$(1)/$(1).func.$(2).sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/work/$(1)/$(1).liberty.$(2).sdc $$($(1)_$(2)_inputs) \
-	  $(call handoff_src,flow/handoff_liberty.tcl)
+	  $(call handoff_src,flow/handoff_liberty.tcl scripts/handoff_figures.tcl)
 	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/liberty.$(2).log,CORNER=$(2) openroad -no_splash -threads 1 -exit flow/handoff_liberty.tcl)
+
+# the whole block flat, for the levels that hold blocks
+$(HANDOFF)/work/$(1)/$(1).flat.$(2).txt: $(HANDOFF)/work/$(1)/$(1).liberty.$(2).sdc $(HANDOFF)/$(1)/$(1).sim.v \
+	  $(HANDOFF)/$(1)/$(1).spef $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).spef) \
+	  $(call handoff_src,scripts/handoff_flat.tcl scripts/handoff_figures.tcl)
+	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/flat.$(2).log,CORNER=$(2) sta -no_splash -threads 1 -exit scripts/handoff_flat.tcl)
+
+# the Liberty view as a black box under the same constraints
+$(HANDOFF)/work/$(1)/$(1).box.$(2).txt: $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1).lef \
+	  $(HANDOFF)/work/$(1)/$(1).$(if $(filter $(1),$(HANDOFF_FLAT)),flat,routed).$(2).txt \
+	  $(call handoff_src,scripts/handoff_box.tcl scripts/handoff_figures.tcl)
+	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/box.$(2).log,CORNER=$(2) \
+	  REFERENCE=$(HANDOFF)/work/$(1)/$(1).$(if $(filter $(1),$(HANDOFF_FLAT)),flat,routed).$(2).txt \
+	  sta -no_splash -threads 1 -exit scripts/handoff_box.tcl)
 endef
+
+# The routed timing comes with the Liberty view of the same session.
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(HANDOFF)/work/$(level)/$(level).routed.$(corner).txt: $(HANDOFF)/$(level)/$(level)_$(corner).lib)))
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
@@ -92,3 +115,8 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(call handoff_src,scripts/handoff_manifest.py)
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --levels "$(HANDOFF_LEVELS)" --modes "$(HANDOFF_MODES)" \
 	  --corners "$(HANDOFF_CORNERS)"
+
+$(HANDOFF)/comparison.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF)/work/$(level)/$(level).box.$(corner).txt)) $(call handoff_src,scripts/handoff_table.py)
+	$(PYTHON_EXE) scripts/handoff_table.py $(HANDOFF) --levels "$(HANDOFF_LEVELS)" --corners "$(HANDOFF_CORNERS)" \
+	  --flat "$(HANDOFF_FLAT)"

@@ -1,9 +1,15 @@
 source flow/handoff_setup.tcl
+source scripts/handoff_figures.tcl
 
 # The Liberty view of one corner is written in a session of its own, from constraints without driving
 # cells, because a driver on the clock port would count into every arc and several corners loaded at
 # once give every view the slow clock to output.
-read_sdc $work/$level.liberty.$corner.sdc
+set constraints $work/$level.liberty.$corner.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 read_spef build/$level/final.spef
+
+# timing of the routed level under the same constraints, for the comparison with its view
+write_figures $work/$level.routed.$corner.txt $constraints $::env(PORTS)
+
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
