@@ -30,4 +30,13 @@ foreach block $::env(BLOCKS) {
   }
 }
 
+# Tie cells drive nets without wires, so a few drivers may go without parasitics, as in flat timing.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 10} {
+  error "parasitics missing: $annotation"
+}
+puts [string trim $annotation]
+
 write_figures $work/$level.flat.$corner.txt $work/$level.liberty.$corner.sdc $::env(PORTS)
