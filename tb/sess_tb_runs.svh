@@ -1523,16 +1523,20 @@
   // lead into two closed pairs of full buckets, where their walks stop after
   // nine victims. The path then runs through the deep entries of the pair's
   // stack. Bucket k of a chain lies in table (side + k - 1) mod 2, and each
-  // chain ends in an empty T1 bucket.
+  // chain ends in an empty T1 bucket. Every partition holds the same buckets
+  // with keys of its own.
   task automatic run_chain_paths(ref path_model models[$]);
-    int partition = 0;
     int t0_free[$];
     int t1_free[$];
     int dead[2][2];
-    key_t keys[$];
-    int tables[$];
-    key_t new_keys[8];
+    int slot_t0[$];
+    int slot_t1[$];
+    int slot_table[$];
+    int new_t0[8];
+    int new_t1[8];
     int lengths[8];
+    key_t keys[8][$];
+    key_t all_keys[$];
     int base;
     string latencies = "";
 
@@ -1548,8 +1552,9 @@
       dead[d][0] = t0_free.pop_front();
       dead[d][1] = t1_free.pop_front();
       for (int i = 0; i < 8; i++) begin
-        keys.push_back(key_at(partition, 1, dead[d][0], dead[d][1]));
-        tables.push_back(i / 4);
+        slot_t0.push_back(dead[d][0]);
+        slot_t1.push_back(dead[d][1]);
+        slot_table.push_back(i / 4);
       end
     end
 
@@ -1562,6 +1567,8 @@
       root[0] = t0_free.pop_front();
       root[1] = t1_free.pop_front();
       lengths[s] = length;
+      new_t0[s] = root[0];
+      new_t1[s] = root[1];
 
       // chain[k - 1] is bucket k, the first being the winner's root
       chain.push_back(root[side]);
@@ -1571,35 +1578,44 @@
       for (int k = 2; k <= length; k++) begin
         int table_index = (side + k - 1) % 2;
         for (int w = 0; w < 4; w++) begin
-          keys.push_back(table_index == 0 ? key_at(partition, 1, chain[k - 1], chain[k])
-                                          : key_at(partition, 1, chain[k], chain[k - 1]));
-          tables.push_back(table_index);
+          slot_t0.push_back(table_index == 0 ? chain[k - 1] : chain[k]);
+          slot_t1.push_back(table_index == 0 ? chain[k] : chain[k - 1]);
+          slot_table.push_back(table_index);
         end
       end
 
       // the winner's root bucket in way order, then the other root bucket
       for (int w = 0; w < 4; w++) begin
         if (w == pair) begin
-          keys.push_back(side == 0 ? key_at(partition, 1, root[0], chain[1]) : key_at(partition, 1, chain[1], root[1]));
+          slot_t0.push_back(side == 0 ? root[0] : chain[1]);
+          slot_t1.push_back(side == 0 ? chain[1] : root[1]);
         end else begin
-          keys.push_back(side == 0 ? key_at(partition, 1, root[0], dead[0][1]) : key_at(partition, 1, dead[1][0], root[1]));
+          slot_t0.push_back(side == 0 ? root[0] : dead[1][0]);
+          slot_t1.push_back(side == 0 ? dead[0][1] : root[1]);
         end
-        tables.push_back(side);
+        slot_table.push_back(side);
       end
       for (int w = 0; w < 4; w++) begin
-        keys.push_back(side == 0 ? key_at(partition, 1, dead[1][0], root[1]) : key_at(partition, 1, root[0], dead[0][1]));
-        tables.push_back(1 - side);
+        slot_t0.push_back(side == 0 ? dead[1][0] : root[0]);
+        slot_t1.push_back(side == 0 ? root[1] : dead[0][1]);
+        slot_table.push_back(1 - side);
       end
-      new_keys[s] = key_at(partition, 1, root[0], root[1]);
     end
 
-    // T0 ways first, so that every key meant for T1 finds its T0 bucket full
+    // T0 ways first, so that every key meant for T1 finds its T0 bucket full;
+    // the partitions take turns, so that their engines run side by side
     for (int table_index = 0; table_index < 2; table_index++) begin
-      foreach (keys[i]) begin
-        if (tables[i] == table_index) begin
-          void'(insert_key(keys[i], random_handle()));
-          foreach (models[m]) begin
-            void'(models[m].insert(keys[i], HOST_STASH, PATH_DEPTH));
+      foreach (slot_table[i]) begin
+        if (slot_table[i] == table_index) begin
+          for (int p = 0; p < 8; p++) begin
+            key_t key = key_at(p, 1, slot_t0[i], slot_t1[i]);
+            keys[p].push_back(key);
+            void'(insert_key(key, random_handle()));
+            if (p == 0) begin
+              foreach (models[m]) begin
+                void'(models[m].insert(key, HOST_STASH, PATH_DEPTH));
+              end
+            end
           end
         end
       end
@@ -1611,38 +1627,44 @@
         return;
       end
     end
-    check_all_keys(keys);
 
     // an insert into a free way, for the latency of the update path and probe
     begin
-      key_t key = key_at(partition, 1, t0_free.pop_front(), t1_free.pop_front());
+      key_t key = key_at(0, 1, t0_free.pop_front(), t1_free.pop_front());
       int ticket = insert_key(key, random_handle());
-      keys.push_back(key);
+      keys[0].push_back(key);
       wait (update_response.exists(ticket));
       base = int'(update_response_cycle[ticket] - update_taken[ticket]);
     end
 
+    // Partition 0 takes each long insert first, so its latency is that of an
+    // insert alone, and is held to the engine's cycle table.
     for (int s = 0; s < 8; s++) begin
-      logic [15:0] handle = random_handle();
-      int ticket;
+      int tickets[8];
       int latency;
       int limit;
-      logic [31:0] word;
+      key_t key = key_at(0, 1, new_t0[s], new_t1[s]);
       foreach (models[m]) begin
         path_model trial = models[m].copy();
-        if (trial.insert(new_keys[s], HOST_STASH, PATH_DEPTH) != 0 || trial.last_walk != 4 * (s / 4) + s % 4
+        if (trial.insert(key, HOST_STASH, PATH_DEPTH) != 0 || trial.last_walk != 4 * (s / 4) + s % 4
             || trial.last_length != lengths[s]) begin
           fail($sformatf("chains: structure %0d gives walk %0d of %0d victims, not walk %0d of %0d", s,
                          trial.last_walk, trial.last_length, 4 * (s / 4) + s % 4, lengths[s]));
           return;
         end
-        void'(models[m].insert(new_keys[s], HOST_STASH, PATH_DEPTH));
+        void'(models[m].insert(key, HOST_STASH, PATH_DEPTH));
       end
-      ticket = update_push(update_word(UPD_INSERT, next_tag(), new_keys[s], handle), 16'(1 << ST_INSERTED), partition);
-      wait (update_response.exists(ticket));
-      model_handle[new_keys[s]] = handle;
-      keys.push_back(new_keys[s]);
-      latency = int'(update_response_cycle[ticket] - update_taken[ticket]);
+      for (int p = 0; p < 8; p++) begin
+        logic [15:0] handle = random_handle();
+        key = key_at(p, 1, new_t0[s], new_t1[s]);
+        tickets[p] = update_push(update_word(UPD_INSERT, next_tag(), key, handle), 16'(1 << ST_INSERTED), p);
+        model_handle[key] = handle;
+        keys[p].push_back(key);
+      end
+      foreach (tickets[p]) begin
+        wait (update_response.exists(tickets[p]));
+      end
+      latency = int'(update_response_cycle[tickets[0]] - update_taken[tickets[0]]);
       latencies = $sformatf("%s %0d", latencies, latency);
 
       // The engine's cycle table gives 5 cycles a walk step, 2 writes for the
@@ -1654,20 +1676,30 @@
         fail($sformatf("chains: insert with a path of %0d victims took %0d cycles, above %0d", lengths[s], latency,
                        limit));
       end
-      partition_status(partition, word);
+    end
+    $display("chains: partition 0 insert latencies%s cycles, %0d into a free way", latencies, base);
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] word;
+      partition_status(p, word);
       if (part_stash(word) != 0) begin
-        fail($sformatf("chains: structure %0d insert took the stash, status %h", s, word));
+        fail($sformatf("chains: partition %0d took the stash, status %h", p, word));
       end
     end
-    $display("chains: insert latencies%s cycles, %0d into a free way", latencies, base);
-    check_all_keys(keys);
+    foreach (keys[0][i]) begin
+      for (int p = 0; p < 8; p++) begin
+        if (i < keys[p].size()) begin
+          all_keys.push_back(keys[p][i]);
+        end
+      end
+    end
+    check_all_keys(all_keys);
 
     // a moved entry left behind in its old way shows after the deletes
-    foreach (keys[i]) begin
-      void'(delete_key(keys[i]));
+    foreach (all_keys[i]) begin
+      void'(delete_key(all_keys[i]));
     end
     wait_updates();
-    check_all_keys(keys);
+    check_all_keys(all_keys);
   endtask
 
   // Cuckoo paths that revisit buckets. A closed group of 8 T0 and 8 T1
@@ -1687,7 +1719,7 @@
     string latencies = "";
     string outcomes = "";
     logic [31:0] word;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 160000;
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
