@@ -297,8 +297,9 @@ def main():
     parser.add_argument("--variant", choices=sorted(VARIANTS), default="base")
     parser.add_argument("--wide", action="store_true",
                         help="count slots for an engine that keeps all four ways of each read")
-    parser.add_argument("--cycles-per-slot", type=float, default=2.02,
-                        help="core cycles per engine slot of the busiest partition, from the testbench")
+    parser.add_argument("--cycles-per-slot", type=float, nargs="+", default=[2.02, 1.62],
+                        help="core cycles per engine slot of the busiest partition in the testbench, "
+                             "with the lookup stream and without it")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", type=int, nargs="+", help="run seeds of an earlier report")
@@ -352,10 +353,11 @@ def main():
     print("  %-12s %7d" % ("99th", percentile(worst, 0.99)))
     print("  %-12s %7d" % ("max", max(worst)))
     print("  %-12s %7.0f" % ("every part.", statistics.mean(every)))
-    limit = LIMIT_CYCLES / arguments.cycles_per_slot
-    over = sum(1 for value in worst if value > limit)
-    print("  over %d slots (%d cycles at %.2f cycles per slot): %d of %d, with the stuck ones %d"
-          % (limit, LIMIT_CYCLES, arguments.cycles_per_slot, over, len(finished), over + len(stuck)))
+    for ratio in arguments.cycles_per_slot:
+        limit = LIMIT_CYCLES / ratio
+        over = sum(1 for value in worst if value > limit)
+        print("  over %d slots (%d cycles at %.2f cycles per slot): %d of %d, with the stuck ones %d"
+              % (limit, LIMIT_CYCLES, ratio, over, len(finished), over + len(stuck)))
     print()
 
     print("busiest partition, mean over the finished rekeys")
