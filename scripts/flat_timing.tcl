@@ -51,8 +51,9 @@ foreach path $inputs {
 }
 
 # cells
-foreach lib [read_list $kit/lib_$corner.list] {
-  read_liberty $lib
+source scripts/open_gate_liberty.tcl
+if {[read_liberty_open_gates [read_list $kit/lib_$corner.list] $out/liberty] == 0} {
+  fail "no clock gate arc of the kit was opened for scan"
 }
 
 # netlists without fillers, taps and decaps
@@ -229,6 +230,17 @@ if {$check eq "clock"} {
   puts "flat clock $clock: PASS, $summary"
   exit 0
 }
+
+# every register clocked and every endpoint constrained
+with_output_to_variable text { check_setup -verbose -no_clock -unconstrained_endpoints }
+set unchecked [lsearch -all -inline -regexp [split $text \n] {^  \S}]
+if {[llength $unchecked]} {
+  set channel [open $out/unchecked.rpt w]
+  puts $channel $text
+  close $channel
+  fail "[llength $unchecked] register clock pins or endpoints are unclocked or unconstrained ($out/unchecked.rpt)"
+}
+puts "every register is clocked and every endpoint constrained ([elapsed])"
 
 # slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

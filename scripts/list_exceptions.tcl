@@ -38,28 +38,14 @@ file delete {*}[glob -nocomplain $out/*.endpoints] $out/exceptions.rpt $out/exce
 
 # cells, with each partition as its timing model
 # The sign-off reads the top this way, so its endpoints are the partitions' pins, not their registers.
-# The kit's clock gates put a condition on their falling-only clock arc that disables its default arc
-# while the gate is held open (scan_en high), so no edge would pass in shift. The sign-off mends a copy
-# by dropping that condition, and so does this script.
+# The sign-off opens the kit's clock gates for scan in a copy of their Liberty, and so does this script.
 suppress_msg 1212 1010
-file mkdir $out/liberty
+source scripts/open_gate_liberty.tcl
 set channel [open $::env(KIT)/lib_ss.list]
 set libs [split [string trim [read $channel]] \n]
 close $channel
-foreach lib [concat $libs [list $part_lib]] {
-  if {[file extension $lib] eq ".lib"} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-      set lib $out/liberty/[file tail $lib]
-      set channel [open $lib w]
-      puts -nonewline $channel $text
-      close $channel
-    }
-    unset text
-  }
-  read_liberty $lib
+if {[read_liberty_open_gates [concat $libs [list $part_lib]] $out/liberty] == 0} {
+  fail "no clock gate arc of the kit was opened for scan"
 }
 
 # netlist without fillers, taps and decaps
