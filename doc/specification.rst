@@ -427,8 +427,8 @@ engine slots in a partition during a rekey, max     18,381
 ==================================================  ================
 
 ``STASH_DEPTH`` is 4, because that brings the partition nearest its planned
-size (26,255 cells at the first synthesis, against 29,690 at 8 and 34,948
-at 16). The depth of the stash changes little in these figures: at 8 the
+size (Size): in trial syntheses of an earlier RTL each stash entry beyond
+four added 650 to 860 cells. The depth of the stash changes little in these figures: at 8 the
 mean first refusal was 93.6% and 2 of 200 fills were refused below 14,746
 entries.
 
@@ -688,29 +688,33 @@ Size
 ----
 
 The plan estimated 25,000 cells for a partition and 17,000 for the top's
-own logic, 217,000 for the block. Synthesis of the RTL at the end of the
-first trial (``make synth-part`` and ``make synth-top`` at commit 777db5e,
-slow corner, RVT first) gives the figures below.
+own logic, 217,000 for the block. The frozen RTL (commit 924b45b, unchanged
+since) gives the figures below in synthesis at the slow corner with RVT
+first (``make synth-part synth-top``, build of commit 4ff4ac8). Cells are
+standard cells after synthesis, before scan, clock trees and repair, and
+leave out the macros and the partition instances. The top's own count
+depends slightly on the timing views of the routed partition that its
+synthesis reads (23,335 with the views of run record top_04).
 
-==============================  ========  ==========  ==========
-Level                           Estimate  Synthesis   Registers
-==============================  ========  ==========  ==========
-``sess_part``                   25,000    30,676      9,377
-``sess_top`` (own logic)        17,000    23,740      6,678
-block (8 partitions and top)    217,000   269,148
-==============================  ========  ==========  ==========
+=========================  ========  ==========  ==========  ===========  ======
+Level                      Estimate  Cells       Registers   Clock gates  Macros
+=========================  ========  ==========  ==========  ===========  ======
+``sess_part``              25,000    32,096      9,377       47           16
+``sess_top`` (own logic)   17,000    23,471      6,678       168          0
+block (8 partitions, top)  217,000   280,239     81,694      544          128
+=========================  ========  ==========  ==========  ===========  ======
 
-``STASH_DEPTH`` is the sizing parameter, and its lowest value (4) brings the
-partition nearest its estimate. The partition is still 23% over it, for two
-reasons that the estimate did not foresee. The cuckoo path search keeps
-eight walks of up to 32 victims (2,560 flops of positions and 1,024 of kept
-entries), which the capacity at 90% and the rekey bound of 30,000 cycles
-need (Capacity). The lookup queue holds twelve operations instead of eight,
-which keeps the request port at one request per cycle during a rekey. The
-top is 40% over its estimate, mostly in the per-partition result queues of
+The partition is 28% over its estimate, for two reasons that the estimate
+did not foresee. The cuckoo path search keeps eight walks of up to 32
+victims (2,560 flops of positions and 1,024 of kept entries), which the
+capacity at 90% and the rekey bound need (Capacity). The lookup queue holds
+twelve operations instead of eight, which keeps the request port at one
+request per cycle during a rekey. ``STASH_DEPTH`` is the sizing parameter,
+and its lowest value (4) keeps the partition nearest its estimate. The top
+is 38% over its estimate, mostly in the per-partition result queues of
 twelve entries, the order queue and the three Toeplitz units of the hash
-stage. The planned sizes are therefore 31,000 cells for a partition and
-24,000 for the top, 272,000 for the block, within the limits of the
+stage. The planned sizes are therefore 32,100 cells for a partition and
+23,500 for the top, 280,300 for the block, within the limits of the
 specification (50,000 and 34,000 planned cells for sign-off).
 
 Floorplan and budgets
