@@ -26,10 +26,10 @@ $(HANDOFF)/stamps/%.sha: FORCE
 
 # The signed-off layout is no prerequisite of any rule here, so no layout stage can be started from this
 # file. Each level's record of it changes when one of its files does, and the check behind it fails on a
-# missing file or a GDS that is older than its layout.
+# missing file.
 $(HANDOFF)/inputs/%.list: FORCE
 	@mkdir -p $(@D)
-	@scripts/handoff_inputs.sh $* $(HANDOFF_BLOCKS_$*) > $@.new
+	@scripts/handoff_inputs.sh $* > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -45,7 +45,16 @@ define handoff_level
 $(1)_inputs := $(HANDOFF)/inputs/$(1).list $(call handoff_src,flow/handoff_setup.tcl) \
 	$(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef)
 
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/inputs/$(1).list
+# the GDS, once it equals a fresh merge of the routed DEF with the blocks' layouts
+$(HANDOFF)/work/$(1)/$(1).gds.check: $(HANDOFF)/inputs/$(1).list $(call handoff_src,scripts/handoff_gds_check.py flow/gds.py) \
+	  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block).gds)
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/handoff_gds_check.py $(1) $$(@D) \
+	  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef build/$(block)/final.gds) > $$@.new
+	mv $$@.new $$@
+	cat $$@
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/work/$(1)/$(1).gds.check
 	mkdir -p $$(@D)
 	cp build/$(1)/final.gds $$@
 
