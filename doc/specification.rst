@@ -409,7 +409,8 @@ first insert is answered full. A partition run fills one partition alone
 until it holds 1,987 entries (97% of 2,048). A rekey run fills the block
 with 14,746 entries (90%), loads a next seed and runs the rekey to its
 flip. The figures below were made with ``python3 model/capacity.py`` (200
-fills, 400 partition runs and 60 rekey runs in two processes, 92 s).
+fills, 400 partition runs and 60 rekey runs in two processes, 92 s). The
+rekey runs are measured at larger count below (Rekey time).
 
 ==================================================  ================
 Model figure                                        Value
@@ -419,11 +420,7 @@ fills refused below 14,746 entries                  2 of 200
 largest partition at the first refusal, mean        96.2%
 partition runs refused before 97%                   342 of 400
 refused inserts in the 90% fills of the rekey runs  0
-partitions with the mover paused                    1 of 480
-rekeys that did not reach the flip                  1 of 60
 largest stash use in a rekey                        4
-engine slots in a partition during a rekey, mean    12,335
-engine slots in a partition during a rekey, max     18,381
 ==================================================  ================
 
 ``STASH_DEPTH`` is 4, because that brings the partition nearest its planned
@@ -443,15 +440,47 @@ that single walk, the partition runs refused before 97% rose from 321 to
 depth does not hold a partition at 97% without refusals, so the block's
 capacity is the model's figure above, not 97% of every partition.
 
-An engine slot is one SRAM cycle taken by an engine read or write. During
-a rekey with one lookup per cycle spread by the shard hash, lookups take
-about a quarter of each partition's cycles. The slots of the busiest
-partition divided by 0.75 give about 19,500 cycles for a rekey at 90%
-(mean over the rekey runs). This estimate leaves out the engine's own wait
-of three cycles between a read and the choice that it feeds, and each walk
-step depends on the read before it, so the rekey takes longer. The free
-ways also gather behind the cursor during the walk, so most moves need a
-path.
+Rekey time
+~~~~~~~~~~
+
+A rekey at 90% fill must end within 30,000 cycles at one request per cycle.
+``python3 model/rekey_study.py --rekeys 1000`` (four processes, 191 s) runs
+1,000 rekeys of that kind with random keys and seeds and counts the engine
+slots of each partition. An engine slot is one SRAM cycle taken by an
+engine read or write.
+
+==========================================================  ======================
+Model figure                                                Value
+==========================================================  ======================
+rekeys that did not reach the flip                          35 of 1,000
+busiest partition's engine slots, min, mean, max            12,529, 14,440, 20,179
+busiest partition's engine slots, 90th and 99th percentile  15,999, 17,722
+finished rekeys over 30,000 cycles at 2.02 cycles per slot  278 of 965
+==========================================================  ======================
+
+Every rekey that did not reach the flip stopped with the mover paused in
+one partition that held 1,916 to 1,990 entries. The stash was full, and all
+eight walks of the last search had reached 32 victims. The pauses came early
+in the walk (cursor 9 to 207, 42 at the median), when the free ways have
+gathered in the buckets behind the cursor. In 32 of the 35 the same entries
+fit into an empty partition under the new seed, so the pause comes from the
+order of the moves, not from the capacity of the partition. With a stash of
+8, 10 of 500 rekeys still stopped, so the stash is not the cause.
+
+``make rekey-spread`` runs the bench's workload on case sets of other seeds
+and keys and checks every response against the model. Over 24 sets (seeds 1
+to 24) the rekey took 26,261 to 32,761 cycles, 29,210 on average, and 7 sets
+went over 30,000 cycles. The sets of seeds 67, 74, 82 and 125, which stop in
+the model, stop in the bench too, with the model's paused partition in the
+status word. No lookup of a present session missed in any set. The rekey
+takes 2.02 core cycles per slot of the busiest partition (1.998 to 2.040
+over the 24 sets), and 1.62 without the lookup stream, so the model's slot
+count predicts the bench's rekey time to about 2%. Path searches take 53%
+of the busiest partition's slots, the moves' own reads and clears 22%, and
+carrying out paths 21%, because three moves in four find both new buckets
+full. The rekey bound is therefore not met on every seed; the specification
+of the mover and the search stands as above until a change is measured and
+reviewed, and the miss is listed as open (README).
 
 Resets
 ------
