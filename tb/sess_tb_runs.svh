@@ -1515,17 +1515,19 @@
     end
   endtask
 
-  // Chains of full buckets in which every way of a bucket leads to the next
-  // bucket, so every way choice of a walk follows the chain to its free end.
-  // Each of the eight structures makes one walk (side, pair) win with a path
-  // of 31 victims from T0 or 32 from T1, for every start of the victim
-  // counter: the other ways of its root bucket and the other root bucket
-  // lead into two closed pairs of full buckets, where their walks stop after
-  // nine victims. The path then runs through the deep entries of the pair's
-  // stack. Bucket k of a chain lies in table (side + k - 1) mod 2, and each
-  // chain ends in an empty T1 bucket. Every partition holds the same buckets
-  // with keys of its own.
-  task automatic run_chain_paths(ref path_model models[$]);
+  // Chains of full buckets, each of which makes one walk (side, pair) win
+  // with a path of 31 victims from T0 or 32 from T1. The other ways of its
+  // root bucket and the other root bucket lead into two closed pairs of full
+  // buckets, where their walks stop after nine victims. Bucket k of a chain
+  // lies in table (side + k - 1) mod 2, and each chain ends in an empty T1
+  // bucket. Only the way that the winning walk takes in a bucket leads on
+  // to the next one, and the other three lead into a closed pair, so a path
+  // written from a wrong position of the stack leaves a key in a bucket that
+  // is not its own. The victim counter is 0 after the reset and advances once
+  // with each long insert, so the bench knows the way that each walk takes.
+  // Every partition holds the same buckets with keys of its own.
+  task automatic run_chain_paths();
+    path_model model = new(seeds[1], 0);
     int t0_free[$];
     int t1_free[$];
     int dead[2][2];
@@ -1577,9 +1579,15 @@
       end
       for (int k = 2; k <= length; k++) begin
         int table_index = (side + k - 1) % 2;
+        int way = (s + pair + k - 1) % 4;
         for (int w = 0; w < 4; w++) begin
-          slot_t0.push_back(table_index == 0 ? chain[k - 1] : chain[k]);
-          slot_t1.push_back(table_index == 0 ? chain[k] : chain[k - 1]);
+          if (table_index == 0) begin
+            slot_t0.push_back(chain[k - 1]);
+            slot_t1.push_back(w == way ? chain[k] : dead[0][1]);
+          end else begin
+            slot_t0.push_back(w == way ? chain[k] : dead[1][0]);
+            slot_t1.push_back(chain[k - 1]);
+          end
           slot_table.push_back(table_index);
         end
       end
@@ -1612,20 +1620,16 @@
             keys[p].push_back(key);
             void'(insert_key(key, random_handle()));
             if (p == 0) begin
-              foreach (models[m]) begin
-                void'(models[m].insert(key, HOST_STASH, PATH_DEPTH));
-              end
+              void'(model.insert(key, HOST_STASH, PATH_DEPTH));
             end
           end
         end
       end
     end
     wait_updates();
-    foreach (models[m]) begin
-      if (models[m].stash != 0) begin
-        fail($sformatf("chains: the structure does not fit its buckets, %0d keys in the stash", models[m].stash));
-        return;
-      end
+    if (model.stash != 0) begin
+      fail($sformatf("chains: the structure does not fit its buckets, %0d keys in the stash", model.stash));
+      return;
     end
 
     // an insert into a free way, for the latency of the update path and probe
@@ -1644,15 +1648,11 @@
       int latency;
       int limit;
       key_t key = key_at(0, 1, new_t0[s], new_t1[s]);
-      foreach (models[m]) begin
-        path_model trial = models[m].copy();
-        if (trial.insert(key, HOST_STASH, PATH_DEPTH) != 0 || trial.last_walk != 4 * (s / 4) + s % 4
-            || trial.last_length != lengths[s]) begin
-          fail($sformatf("chains: structure %0d gives walk %0d of %0d victims, not walk %0d of %0d", s,
-                         trial.last_walk, trial.last_length, 4 * (s / 4) + s % 4, lengths[s]));
-          return;
-        end
-        void'(models[m].insert(key, HOST_STASH, PATH_DEPTH));
+      if (model.insert(key, HOST_STASH, PATH_DEPTH) != 0 || model.last_walk != 4 * (s / 4) + s % 4
+          || model.last_length != lengths[s]) begin
+        fail($sformatf("chains: structure %0d gives walk %0d of %0d victims, not walk %0d of %0d", s,
+                       model.last_walk, model.last_length, 4 * (s / 4) + s % 4, lengths[s]));
+        return;
       end
       for (int p = 0; p < 8; p++) begin
         logic [15:0] handle = random_handle();
@@ -1824,10 +1824,5 @@
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
-    models.delete();
-    for (int start = 0; start < 4; start++) begin
-      path_model model = new(seeds[1], start);
-      models.push_back(model);
-    end
-    run_chain_paths(models);
+    run_chain_paths();
   endtask
