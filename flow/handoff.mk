@@ -14,7 +14,7 @@ HANDOFF_FLAT := sess_top
 
 .PHONY: handoff
 
-handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
+handoff: $(HANDOFF)/inputs/commit.txt $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
 
 handoff_src = $(addprefix $(HANDOFF)/stamps/,$(addsuffix .sha,$(1)))
 
@@ -30,6 +30,12 @@ $(HANDOFF)/stamps/%.sha: FORCE
 $(HANDOFF)/inputs/%.list: FORCE
 	@mkdir -p $(@D)
 	@scripts/handoff_inputs.sh $* > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(HANDOFF)/inputs/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse HEAD > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -121,9 +127,10 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/$(level)/$(level).$(mode).$(corner).check)))
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(call handoff_src,scripts/handoff_manifest.py)
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/inputs/commit.txt \
+	  $(call handoff_src,scripts/handoff_manifest.py)
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --levels "$(HANDOFF_LEVELS)" --modes "$(HANDOFF_MODES)" \
-	  --corners "$(HANDOFF_CORNERS)"
+	  --corners "$(HANDOFF_CORNERS)" --sources "flow/handoff* scripts/handoff* flow/gds.py constraints/*"
 
 $(HANDOFF)/comparison.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(HANDOFF)/work/$(level)/$(level).box.$(corner).txt)) $(call handoff_src,scripts/handoff_table.py)

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import hashlib
 import os
 import subprocess
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("--levels", required=True)
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--sources", required=True, help="patterns of the files that the views are made with")
     arguments = parser.parse_args()
     levels = arguments.levels.split()
     modes = arguments.modes.split()
@@ -48,11 +50,24 @@ def main():
     if problems:
         sys.exit("handoff_manifest: " + "\nhandoff_manifest: ".join(problems))
 
-    commit = git("rev-parse", "HEAD").strip()
-    changes = git("status", "--porcelain", "--untracked-files=no").splitlines()
+    # Others commit while the views are made, so the commit is the one the run started from, and a later
+    # commit that changed a source of the views fails the run.
+    sources = arguments.sources.split()
+    is_source = lambda path: any(fnmatch.fnmatch(path, pattern) for pattern in sources)
+    with open(os.path.join(arguments.folder, "inputs", "commit.txt")) as handle:
+        commit = handle.read().strip()
+    head = git("rev-parse", "HEAD").strip()
     lines = [f"commit {commit}"]
+    if head != commit:
+        moved = git("diff", "--name-only", commit, head).split()
+        if any(is_source(path) for path in moved):
+            sys.exit(f"handoff_manifest: sources of the views changed from {commit[:12]} to {head[:12]} during the run: "
+                     + " ".join(path for path in moved if is_source(path)))
+        lines.append(f"head moved to {head} during the run, without changing a source of the views")
+    changes = git("status", "--porcelain", "--untracked-files=no").splitlines()
     if changes:
-        lines.append(f"tree modified: {len(changes)} tracked files differ from the commit")
+        lines.append(f"tree modified: {len(changes)} tracked files differ from the commit, "
+                     f"{sum(is_source(change[3:]) for change in changes)} of them sources of the views")
         lines += [f"  {change}" for change in changes]
     else:
         lines.append("tree clean")
