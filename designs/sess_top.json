@@ -74,8 +74,8 @@
       "+test=credits",
       "+test=mover",
       "+test=status",
-      "+test=test_mode",
-      "+test=paths"
+      "+test=paths",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -848,7 +848,10 @@ module sess_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_test_mode();
+      end
       "reset_slow": run_reset_slow();
       "single_flow": run_single_flow();
       "stash": run_stash();
@@ -856,8 +859,8 @@ module sess_tb;
       "credits": run_credits();
       "mover": run_mover();
       "status": run_status();
-      "test_mode": run_test_mode();
       "paths": run_paths();
+      "fill": run_fill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

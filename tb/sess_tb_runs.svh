@@ -1826,3 +1826,101 @@
     load_seeds(seeds[0], seeds[1]);
     run_chain_paths();
   endtask
+
+  // Fills of one partition from the model's case files, each to the model's
+  // first refused insert. A case line gives the shard seed, the lookup seed,
+  // the partition and the model's status word of that partition at the end.
+  localparam int FILL_CASES = 3;
+  localparam int FILL_CASE_WORDS = 2 * 256 * 4 + STASH_DEPTH;
+
+  logic [127:0] fill_case_lines[4 * FILL_CASES + 1];
+  logic [135:0] fill_case_words[FILL_CASE_WORDS + 1];
+  logic [15:0] fill_case_responses[FILL_CASE_WORDS + 1];
+
+  task automatic run_fill();
+    watchdog_cycles = 200000;
+
+    $readmemh({cases_folder, "/fill_cases.hex"}, fill_case_lines);
+    if (fill_case_lines[4 * FILL_CASES] !== '1) begin
+      fail($sformatf("%s/fill_cases.hex missing or without its end line", cases_folder));
+      return;
+    end
+
+    for (int c = 0; c < FILL_CASES; c++) begin
+      int partition = int'(fill_case_lines[4 * c + 2]);
+      logic [31:0] status_expected = fill_case_lines[4 * c + 3][31:0];
+      int count = -1;
+      int model_refusal = -1;
+      int design_refusal = -1;
+      int tickets[$];
+      key_t keys[$];
+      logic [31:0] word;
+
+      // case files
+      foreach (fill_case_words[i]) begin
+        fill_case_words[i] = 'x;
+        fill_case_responses[i] = 'x;
+      end
+      $readmemh($sformatf("%s/fill_%0d.hex", cases_folder, c), fill_case_words);
+      $readmemh($sformatf("%s/fill_%0d_rsp.hex", cases_folder, c), fill_case_responses);
+      for (int i = 0; i <= FILL_CASE_WORDS && count < 0; i++) begin
+        if (fill_case_words[i] === '1) begin
+          count = i;
+        end
+      end
+      if (count < 1 || fill_case_responses[count] !== '1) begin
+        fail($sformatf("fill case %0d: files missing, or their end lines disagree", c));
+        return;
+      end
+      shard_seed = fill_case_lines[4 * c];
+      for (int i = 0; i < count; i++) begin
+        key_t key = fill_case_words[i][127:16];
+        if ($isunknown(fill_case_responses[i]) || fill_case_responses[i][15:12] != fill_case_words[i][131:128]
+            || int'(fill_case_responses[i][2:0]) != partition || partition_of(key) != partition) begin
+          fail($sformatf("fill case %0d line %0d: response %h disagrees with its insert or partition %0d", c, i,
+                         fill_case_responses[i], partition));
+          return;
+        end
+        if (model_refusal < 0 && fill_case_responses[i][11:8] == 4'(ST_FULL)) begin
+          model_refusal = i;
+        end
+      end
+      if (model_refusal != count - 1) begin
+        fail($sformatf("fill case %0d: the model's first refusal is at insert %0d of %0d", c, model_refusal, count));
+        return;
+      end
+
+      // the fill, every response against the model's
+      reset_all();
+      load_seeds(fill_case_lines[4 * c], fill_case_lines[4 * c + 1]);
+      table_nonempty = 1;
+      for (int i = 0; i < count; i++) begin
+        key_t key = fill_case_words[i][127:16];
+        keys.push_back(key);
+        tickets.push_back(update_push(fill_case_words[i], 16'(1 << fill_case_responses[i][11:8]), partition));
+        if (fill_case_responses[i][11:8] == 4'(ST_INSERTED)) begin
+          model_handle[key] = fill_case_words[i][15:0];
+        end
+      end
+      wait_updates();
+      foreach (tickets[i]) begin
+        if (design_refusal < 0 && update_response.exists(tickets[i])
+            && update_response[tickets[i]][11:8] == 4'(ST_FULL)) begin
+          design_refusal = i;
+        end
+      end
+      if (design_refusal < 0) begin
+        fail($sformatf("fill case %0d: no refusal in %0d inserts, the model's first at %0d", c, count,
+                       model_refusal));
+      end else if (design_refusal != model_refusal) begin
+        fail($sformatf("fill case %0d: first refusal at insert %0d, the model's at %0d", c, design_refusal,
+                       model_refusal));
+      end
+
+      // the model's entry count and stash occupancy, then every key found or missed
+      request_send(status_req(4'(partition)), status_expected, '1, word);
+      check_all_keys(keys);
+      $display("fill %0d: partition %0d, first refusal at insert %0d (model %0d), %0d entries, %0d in the stash",
+               c, partition, design_refusal, model_refusal, part_entries(word), part_stash(word));
+    end
+  endtask
