@@ -12,9 +12,10 @@ read_spef build/$level/final.spef
 # timing of the routed level under the same constraints, for the comparison with its view
 write_figures $work/$level.routed.$corner.txt $constraints $::env(PORTS)
 
-# The output loads are taken off before the view is written, because the model adds the load of its
-# table index to the load already on a port: with the 10 fF of the constraints every output arc of the
-# partition read about 65 ps late at SS. The extraction is read again to time the new loads.
+# The output loads are taken off before the view is written. When the extraction is read before the
+# first timing update, as here, the model adds the constraints' 10 fF to every load of its tables, and
+# every output arc of the partition read about 65 ps late at SS. The extraction is read again to time
+# the new loads.
 set_load 0 [all_outputs]
 read_spef build/$level/final.spef
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
