@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
+record=${SIGNOFF_RECORD:+--record}
 passed=0
 failed=0
 failures=()
@@ -26,7 +28,7 @@ step() {
 
 # Only SIGNOFF PASS signs a level off; OPEN, which exits 0, counts as a failure here.
 signoff_level() {
-  signoff run "signoff/$1.toml" -j "$jobs"
+  signoff run "signoff/$1.toml" -j "$jobs" $record
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
 
@@ -34,11 +36,12 @@ step build make gds-part views-part gds-top
 if [ "$failed" -ne 0 ]; then
   # Without a finished build every later step would judge stale or missing layouts.
   echo "FAIL  all later steps, not run after the failed build"
-  echo "$passed passed, $((failed + 15)) failed"
+  echo "$passed passed, $((failed + 16)) failed"
   exit 1
 fi
 step signoff-part signoff_level sess_part
 step signoff-top signoff_level sess_top
+step exceptions make exceptions
 step utilization make check-utilization
 step floorplan-part make check-floorplan
 step floorplan-top make check-floorplan-top
