@@ -1,85 +1,13 @@
 Integration notes
 =================
 
-The session cache is delivered as one hardened block, ``sess_top``, which
-contains eight copies of the hardened partition ``sess_part``. The chip
-places four blocks, one for each packet pipeline. This chapter lists what
-the chip needs to place, clock, supply and test the block. Ports, words and
-ordering rules are in the interface chapter.
-
-Clocks and resets
------------------
-
-===============  ===========  ==================================================
-Clock            Period       Notes
-===============  ===========  ==================================================
-``core_clk``     943 ps       enters at the north edge centre
-``slow_clk``     1,876 ps     asynchronous to ``core_clk``, south edge centre
-both, in shift   10 ns        scan shift at 100 MHz
-===============  ===========  ==================================================
-
-The clock insertion delay from the ``core_clk`` pin to every flop and SRAM
-clock pin is held to 590 ps at the slow corner, so the pipeline neighbours
-can balance their own registers to that figure. In the routed block the
-latest sink is reached at 469.3 ps and the sinks spread over 78.7 ps (flat
-clock check, ``make flat-clock``). Both resets are asynchronous at the pins
-and are synchronized inside the block. Each may be asserted alone. At power-on
-both must be asserted together for at least four ``slow_clk`` cycles, so
-that the update path's handshake starts from a settled state. After
-``core_rst_n`` is released the block clears its tables for 256 cycles before
-``req_ready`` rises.
-
-Port timing
------------
-
-All budgets count from the mean clock arrival at the block's port registers
-at the slow corner, with 28 ps of setup and 8 ps of hold uncertainty.
-
-==============================  =========  ==========  ================
-Ports                           Clock      Edge        Budget
-==============================  =========  ==========  ================
-``req_valid``, ``req_data``     core_clk   north       input 425 ps
-``req_ready``, ``rsp_*``        core_clk   north       output 380 ps
-``upd_valid``, ``upd_data``     slow_clk   south       input 940 ps
-``upd_ready``, ``upd_rsp_*``    slow_clk   south       output 940 ps
-``scan_*`` (shift mode)         both       west, east  4 ns
-==============================  =========  ==========  ================
-
-Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every
-output to see 10 fF. The constraints of each level and mode are in
-``constraints/``.
-
-Memories
---------
-
-The block uses 128 instances of the kit's ``fakeram_256x64`` (16 in each
-partition) and no instance of ``fakeram_256x128``, whose shape the memory
-release withdraws. The technology setup of the flow builds its kit lists
-without the withdrawn views, and ``scripts/check_withdrawn.sh`` fails on any
-instance of that shape in a netlist or DEF. The memory's Liberty view is a
-typical view only, so its delays and checks are derated by 10% at every
-corner.
-
-Power
------
-
-The partitions have M1 and M2 rails, M5 and M6 straps and supply pins on
-M6. The top adds M7 straps over the whole block and an M8 and M9 mesh, which
-the chip's bumps feed as 16 um pads on a 40 um array for each rail: VDD
-bumps at (20 + 40i, 20 + 40j) um from the block's origin and VSS bumps at
-(40 + 40i, 40 + 40j) um, each over three M9 straps of its own net. The
-static drop limit of 3% is shared as 1% inside a partition and 2% in the
-top. Each memory is counted at 3 mW.
-
-Scan
-----
-
-Every flop is a scan flop except those of the reset and clock-domain
-synchronizers. Each partition has two chains, and the top has one chain on
-``core_clk`` and one on ``slow_clk``. ``scan_in[2p+1:2p]`` and
-``scan_out[2p+1:2p]`` reach the chains of partition p, and bit 16 and bit
-17 the top's own. ``test_mode`` drives every reset from its pin and
-``scan_en`` opens every clock gate. Chains never mix clock domains.
+The session cache is delivered as one hardened block, ``sess_top``
+(742.824 x 404.73 um), which contains eight copies of the hardened partition
+``sess_part`` (171.99 x 179.01 um) in two rows of four about a central spine.
+The chip places four blocks, one for each packet pipeline. Ports, words and
+ordering rules are given in the interface chapter, and the floorplan and its
+budgets are derived in the specification (Floorplan and budgets). Timing
+figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
 
 Hand-off views
 --------------
@@ -107,20 +35,20 @@ manifest       ``build/handoff/manifest.txt``  ``scripts/handoff_manifest.py``
 =============  ==============================  ===============================================
 
 The GDS is taken once it equals a fresh merge of the level's DEF by
-``flow/gds.py``, since the flow can rewrite a DEF unchanged after its GDS.
-The top's GDS holds the partitions' layouts, and the top's netlists hold the
-partition's module as well. The abstract has every pin and one obstruction
+``flow/gds.py``, because the flow can rewrite a DEF unchanged after writing
+its GDS. The GDS of the top contains the partition layouts, and its netlists
+contain the partition module. The abstract has every pin and one obstruction
 over each routing layer in use. The physical verification netlist has every
 cell with its supply pins. The simulation netlist leaves out the cells that
 have supply pins only (fill, tap and decap cells), because they have no
 function and the kit models none of the LVT and SLVT fillers.
 
 The kit's OpenRCX rules define a single density model, so each level has one
-SPEF, which serves every delay corner. It is the same extraction that the
-partition views and the flow's own timing read.
+SPEF for every delay corner. It is the extraction that the partition views
+and the flow's own timing read.
 
 The constraints count every port budget from the register nearest the mean
-clock arrival, which is measured when the SDC is read. That register differs
+clock arrival, which is found when the SDC is read. That register differs
 between corners (the partition's functional mode takes a different one at
 SS, TT and FF), so each mode has one SDC for each corner. OpenROAD reads the
 level's constraints on its extraction and writes them back with every value
@@ -128,36 +56,36 @@ stated and the register named as ``-reference_pin``. A fresh session then
 reads each written SDC on the same extraction. The step fails on any message
 of the reader, on a ``source`` command or a path of the flow in the file, and
 on a worst setup or hold slack more than 0.0005 ps away from that of the
-level's constraints. The reasons for the exceptions remain in
-``constraints/``, because the written files have no comments.
+level's constraints. The written files have no comments, so the reasons for
+the exceptions remain in ``constraints/``.
 
 The Liberty views are written from the functional SDC of their corner
 without driving cells, because a driver on the clock port counts into every
-arc, and each corner in a session of its own, because with several corners
-loaded every view takes the slow clock to output. The output loads are set
-to zero before the model is written, since the model counted the 10 fF of
-the constraints twice and put every output of the partition about 65 ps late
-at SS. The top's views take the partition's views as its blocks. The supply
-pins appear in the views as inputs without capacitance.
+arc. Each corner is written in a session of its own, because with several
+corners loaded every view takes the slow clock to output. The output loads
+are set to zero before the model is written, since the model counted the
+10 fF of the constraints twice and put every output of the partition about
+65 ps late at SS. The views of the top take the partition views as their
+blocks. The supply pins appear in the views as inputs without capacitance.
 
-The manifest gives the commit that the run started from and any tracked file
-that differed from it, the size and time of each layout file that was read,
-and the size and SHA-256 of every view. It fails when a view is missing,
-empty or not expected, when a layout file changed during the run, or when a
-commit during the run changed a script or constraint of the views.
+The manifest gives the commit that the run started from and any tracked
+file that differed from it, the size and time of each layout file read, and
+the size and SHA-256 of every view. It fails when a view is missing, empty
+or not expected, when a layout file changed during the run, or when a commit
+during the run changed a script or constraint of the views.
 
 Views against the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each Liberty view was timed as one black box in a wrapper with the level's
-ports, against the routed netlist with its SPEF, at every corner. Both take
-the written functional SDC without driving cells. In the black box each
-reference register is replaced by its clock arrival in the netlist timing,
-the late one for ``-max`` and the early one for ``-min``. The partition's
-netlist timing reads its routed DEF, and the top's reads the simulation
-netlists of both levels flat, each level with its own SPEF. The table gives
-the worst slack of the port paths in ps, and a positive difference means
-that the view is optimistic.
+ports and compared with the routed netlist and its SPEF at every corner.
+Both take the written functional SDC without driving cells. In the black box
+each reference register is replaced by its clock arrival in the netlist
+timing, the late one for ``-max`` and the early one for ``-min``. The
+partition's netlist timing reads its routed DEF, and the top's reads the
+simulation netlists of both levels flat, each level with its own SPEF. The
+table gives the worst slack of the port paths in ps. A positive difference
+means that the view is optimistic.
 
 =========  ======  ==============  ===========  ==========  =============  ==========  ==========
 Level      Corner  Setup, netlist  Setup, view  Difference  Hold, netlist  Hold, view  Difference
@@ -170,11 +98,13 @@ sess_top   TT      225.7           249.7        +23.9       11.4           25.8 
 sess_top   FF      288.9           307.9        +19.0       9.1            19.5        +10.3
 =========  ======  ==============  ===========  ==========  =============  ==========  ==========
 
-Over all paths of the netlist the worst setup slack is 43.3, 308.7 and 401.0
-ps at SS, TT and FF in the partition and 43.3, 225.7 and 288.9 ps in the
-whole block, and the worst hold slack is 16.5, 17.2 and 15.0 ps in the
-partition and 14.9, 11.4 and 9.1 ps in the whole block. The worst path
-through each of seven ports of a level differs as follows (setup / hold).
+Over all paths of the netlist the worst setup slack is 43.3, 308.7 and
+401.0 ps at SS, TT and FF in the partition and 43.3, 225.7 and 288.9 ps in
+the whole block, and the worst hold slack is 16.5, 17.2 and 15.0 ps in the
+partition and 14.9, 11.4 and 9.1 ps in the whole block. These figures
+include the paths through the memories and are estimates (see Figures on
+the typical memory model). The worst path through each of seven ports of a
+level differs as follows (setup / hold, ps).
 
 =========  ===============  =============  =============  =============
 Level      Port             SS             TT             FF
@@ -197,17 +127,286 @@ sess_top   ``upd_ready``    +0.4 / +14.6   +0.4 / +10.1   +0.4 / +7.1
 
 The output arcs agree with the netlist to 0.4 ps for setup. For hold they
 are 15 to 23 ps optimistic at SS, because the view keeps one delay for each
-arc, that of the late analysis with its slower slews (``ur_valid`` falls
-after 590.9 ps in the late analysis and 571.7 ps in the early one at SS
-without derates). The input checks are optimistic by up to 35 ps for setup
-and 26 ps for hold at SS, because the model leaves out the 5% derates of the
-constraints, and a view written without them is the same. Its setup and hold
-times are therefore nominal, while the netlist timing derates the level's
-own data path late and its capture clock early. The level above derates the
-view's delay arcs but none of its checks. The chip must keep these
-differences as margin at the block's ports or time the block flat. The top's port paths do not enter the
-partitions, so its figures are the same whether the partitions are flat or
-taken as their views.
+arc, that of the late analysis with its slower slews (at SS without derates
+``ur_valid`` falls after 590.9 ps in the late analysis and 571.7 ps in the
+early one). The input checks are optimistic by up to 35 ps for setup and
+26 ps for hold at SS, because the model leaves out the 5% derates of the
+constraints, and a view written without them is the same. The setup and
+hold times of a view are therefore nominal, while the netlist timing derates
+the level's own data path late and its capture clock early. The level above
+derates the delay arcs of a view but none of its checks. The chip must keep
+these differences as margin at the block's ports or time the block flat. The
+port paths of the top do not enter the partitions, so its figures are the
+same whether the partitions are flat or taken as their views.
 
-The figures were made at commit ``a82c68f`` by ``make -j3 handoff``, whose
-table is in ``build/handoff/comparison.txt``.
+The figures were made at commit ``a82c68f`` by ``make -j3 handoff``, which
+writes the table to ``build/handoff/comparison.txt``.
+
+Clocks
+------
+
+Both functional clocks enter at the centre of an edge, on M7.
+
+============  ========  ===========================  =================================================
+Clock         Period    Pin                          Drives
+============  ========  ===========================  =================================================
+``core_clk``  943 ps    north edge, x = 371.408 um   request and response ports, partitions, core side
+                                                     of the update path
+``slow_clk``  1,876 ps  south edge, x = 371.408 um   update ports, slow side of the update path
+both, shift   10 ns     as above                     scan chains, shifted at 100 MHz
+============  ========  ===========================  =================================================
+
+``slow_clk`` is asynchronous to ``core_clk``. The update path crosses between
+them through Gray-coded queues and two-flop synchronizers, and the
+constraints bound each crossing to one core period without a hold check.
+Every clock has 28 ps of setup and 8 ps of hold uncertainty in both modes.
+
+``core_clk`` drives a trunk of SLVT buffers along the spine to the eight
+partition clock pins, with a budget of 240 ps, and each partition has its
+own tree behind its pin. The registers of the top hang from a start buffer
+at the spine centre behind a delay line, so they follow the partitions
+across corners (specification, Clock trees). The block's budget is 590 ps
+from the ``core_clk`` pin to its latest flop or memory clock pin, with at
+most 100 ps of skew over all of them.
+
+The flat clock check (``make flat-clock``) timed the routed block in
+functional mode with the extraction of both levels, on the layout of commit
+4ff4ac8 (run record top_05). ``core_clk`` reaches 81,219 sinks, 128 of them
+memory clock pins. The latest sink is a register of the top
+(``u_update.up_delete``) at 475.3 ps, and the skew is 81.9 ps, counted from
+the earliest sink, a memory clock pin of ``u_part3``. Times are in ps from
+the ``core_clk`` pin.
+
+=================  =====  ======  ======  =========  ========  ======  =====
+Level              Row    Column  Sinks   Clock pin  Earliest  Latest  Skew
+=================  =====  ======  ======  =========  ========  ======  =====
+``u_part0``        north  0       9,393   208.1      397.9     461.5   63.6
+``u_part1``        north  1       9,393   209.3      399.4     462.9   63.6
+``u_part2``        north  2       9,393   205.7      395.6     459.1   63.6
+``u_part3``        north  3       9,393   203.7      393.5     457.0   63.6
+``u_part4``        south  0       9,393   208.1      397.9     461.5   63.6
+``u_part5``        south  1       9,393   209.4      399.4     463.0   63.6
+``u_part6``        south  2       9,393   205.7      395.6     459.2   63.6
+``u_part7``        south  3       9,393   203.7      393.5     457.1   63.6
+top registers                     6,075              441.6     475.3   33.7
+whole block                       81,219                       475.3   81.9
+=================  =====  ======  ======  =========  ========  ======  =====
+
+The request, response and update ports start and end at registers of the
+top, so a pipeline neighbour balances its own registers against the range
+of the top registers, 441.6 to 475.3 ps after the ``core_clk`` pin. The check
+does not report the mean arrival from which the port budgets count. It
+covers ``core_clk`` only, so the insertion delay of ``slow_clk`` in the routed
+block is not measured.
+
+Port budgets
+------------
+
+The budgets are the input and output delays of the constraints in ps, the
+larger one for setup and the smaller one for hold. They count from the clock
+arrival at the register nearest the mean of the block's registers of that
+clock, found at each corner when the constraints are read.
+
+====================================================  ==========  ========  ===============  ===============
+Ports                                                 Edge        Clock     Function         Shift
+====================================================  ==========  ========  ===============  ===============
+``req_valid``, ``req_data``                           north       core_clk  input 425 / 20   input 425 / 20
+``req_ready``, ``rsp_valid``, ``rsp_data``            north       core_clk  output 380 / 0   output 380 / 0
+``upd_valid``, ``upd_data``                           south       slow_clk  input 940 / 20   input 940 / 20
+``upd_ready``, ``upd_rsp_valid``, ``upd_rsp_data``    south       slow_clk  output 940 / 0   output 940 / 0
+``scan_in[16:0]``, ``scan_out[16:0]``                 west, east  core_clk  100 / 0          4,000 / 0
+``scan_in[17]``, ``scan_out[17]``                     west, east  slow_clk  100 / 0          4,000 / 0
+``core_rst_n``                                        north       none      943 from the     943 from the
+                                                                            pin, no hold     pin, no hold
+``slow_rst_n``                                        south       none      943 from the     943 from the
+                                                                            pin, no hold     pin, no hold
+``scan_en``, ``test_mode``                            west        static    held at 0        held at 1
+====================================================  ==========  ========  ===============  ===============
+
+Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output
+to drive 10 fF. Cells and wires are derated by 5% early and late. The scan
+ports carry no data while ``scan_en`` is low, so their functional budget only
+keeps the chain ends short. The partition ports face the top only, and
+their budgets are derived in the specification (Port budgets of the
+partition).
+
+The pins of the north and south edges lie on M7 between x = 204.816 and
+413.968 um, with the inputs west of the clock pin and the outputs east of
+it. The scan pins lie on M6, between y = 162.0 and 238.6 um on the west
+edge and between y = 166.0 and 234.6 um on the east edge. These positions
+are those of the hand-off abstract of the layout of run record top_05.
+
+Bumps and supply
+----------------
+
+The block takes its supply from the chip's bump array through its own M8 and
+M9 mesh. The bumps of each rail stand 40 um apart in both directions, with
+the other rail's bumps halfway between, and only whole pads inside the die
+are counted.
+
+=================================  ============================  ============================
+Item                               VDD                           VSS
+=================================  ============================  ============================
+bump centres from the origin (um)  (20 + 40i, 20 + 40j)          (40 + 40i, 40 + 40j)
+bumps on the die                   180                           162
+pad                                16 um                         16 um
+M9 straps under each pad           three of 2.0 um, 6 um apart   three of 2.0 um, 6 um apart
+feed points in sign-off            2,700                         2,430
+=================================  ============================  ============================
+
+Sign-off feeds each net at five points along each of the three M9 straps
+under a pad, 4 um apart and centred on the pad, as ``scripts/bumps.py``
+writes them from the die of the routed top. Each of the four blocks must be
+placed so that the chip's bumps stand at these places, which in the R0
+orientation puts its origin 20 um left of and below a VDD bump.
+
+=========  ======  ============================================================
+Level      Layer   Supply shapes
+=========  ======  ============================================================
+sess_part  M1, M2  rails on every row
+sess_part  M5      straps at a 5.4 um pitch
+sess_part  M6      straps at a 10.8 um pitch, and the supply pins
+sess_top   M1, M2  rails on the rows of the spine and the channels
+sess_top   M7      0.544 um straps at a 5.4 um pitch for each net, over the
+                   whole die and on the partitions' M6 pins
+sess_top   M8      2.0 um straps every 8.4 um for each net, 2.2 um from the
+                   other net's straps
+sess_top   M9      three 2.0 um straps under each bump pad
+=========  ======  ============================================================
+
+The abstract obstructs M1 to M9 over the whole die, so the chip routes
+nothing across the block. The chip must not cut or narrow the M7 straps or
+the M8 and M9 mesh of the block, which carries most of the drop of the top,
+and must connect every bump of the array, because the drop figures below
+hold only for the whole mesh fed at every bump.
+
+The static drop limit of 3% is shared as 1% inside a partition and 2% in the
+top. The whole sign-off of both levels from a clean checkout (run record
+top_04) read 0.60% in the partition, and 1.76% on VDD and 1.78% on VSS in
+the top (1.19% and 1.12% at the cells of the top). These figures are
+estimates (see Figures on the typical memory model). The layout of run
+record top_04 predates the trunk lane of the present layout (specification,
+Clock trees), and the static drop of the layout of run record top_05 is not
+measured.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, active low, and released inside the
+block on the second edge of its own clock by the synchronizer of its domain.
+The constraints bound each reset pin to one core period (943 ps) from the
+pin, without a hold check, in both modes. The rules are those of the
+interface chapter (Resets).
+
+======================  =======================================================
+Case                    Rule
+======================  =======================================================
+power-on                Both pins must be asserted together for at least four
+                        ``slow_clk`` cycles, so that every synchronizer of the
+                        update path's reset handshake holds a value of its
+                        source before either reset ends.
+``core_rst_n`` alone    It can be asserted alone. It resets the core-side
+                        control, the rekey state and the update path, and
+                        leaves no seed loaded.
+``slow_rst_n`` alone    It can be asserted alone. It resets the update path
+                        only, and lookups, seeds and the table are kept.
+clear before ready      After ``core_rst_n`` is released the block clears
+                        every memory row in 256 core cycles, all macros
+                        together. ``req_ready`` is low from the first core
+                        edge of the reset until the clear has finished.
+update port             ``upd_ready`` and ``upd_rsp_valid`` are low from the
+                        first slow edge of a slow reset and fall within three
+                        slow edges after ``core_rst_n`` falls. ``upd_ready``
+                        rises only after both sides of the update path have
+                        released and the clear has finished.
+work in flight          Requests in flight are lost without a response, and
+                        queued updates and update responses are discarded. An
+                        update that a partition has started finishes, but its
+                        response is dropped.
+``test_mode`` high      The reset pins reach the registers past their
+                        synchronizers, so the tester drives the resets
+                        directly. The partitions take their reset from the
+                        top, so ``test_mode`` acts in the top alone.
+======================  =======================================================
+
+The four-state reset testbench holds both pins for five slow edges from power-on
+and fails any power-on reset of the block shorter than four slow cycles.
+
+Scan
+----
+
+Every flop of the block is a scan flop except the stages of the reset and
+clock-domain synchronizers. The chains are stitched in the layout, 18 in
+all, and no chain mixes clock domains. Partition p (``u_part<p>``) has two
+chains on ``core_clk`` behind ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]``,
+and the top has one chain on ``core_clk`` (bit 16) and one on ``slow_clk``
+(bit 17). The lengths below were counted by following each chain from its
+``scan_in`` to its ``scan_out`` through the scan inputs of the flops in the
+scan-stitched DEF of each level, on the layout of commit 4ff4ac8 (run record
+top_05), and agree with the counts in the stitching log.
+
+========  ============  ========  =================  ===========  ============
+Bits      Chains of     Clock     Flops              ``scan_in``  ``scan_out``
+========  ============  ========  =================  ===========  ============
+0, 1      ``u_part0``   core_clk  4,689 and 4,688    west         west
+2, 3      ``u_part1``   core_clk  4,689 and 4,688    west         west
+4, 5      ``u_part2``   core_clk  4,689 and 4,688    east         east
+6, 7      ``u_part3``   core_clk  4,689 and 4,688    east         east
+8, 9      ``u_part4``   core_clk  4,689 and 4,688    west         west
+10, 11    ``u_part5``   core_clk  4,689 and 4,688    west         west
+12, 13    ``u_part6``   core_clk  4,689 and 4,688    east         east
+14, 15    ``u_part7``   core_clk  4,689 and 4,688    east         east
+16        top           core_clk  6,057              west         east
+17        top           slow_clk  579                west         east
+========  ============  ========  =================  ===========  ============
+
+The two chains of a partition hold all of its 9,377 registers. The longest
+chain, that of the top on ``core_clk``, sets the number of shift cycles of a
+load at 6,057.
+
+In shift both clocks run at 10 ns (100 MHz). The scan ports have 4 ns of
+budget and the other ports keep their functional budgets. ``scan_en`` high
+selects the scan input of every flop and opens every clock gate.
+``test_mode`` is held high for the whole test (Resets). The scan shift simulation passed 2 of 2 chains in the
+partition and 18 of 18 in the block (``make scan-part scan-top``, run record
+top_04).
+
+Figures on the typical memory model
+-----------------------------------
+
+The block contains 128 instances of the kit's ``fakeram_256x64`` (16 in each
+partition) and none of the withdrawn ``fakeram_256x128`` (Rebank note,
+Shapes and counts). The memory has a typical Liberty view only. The
+constraints therefore derate its delays to 0.90 early and 1.10 late and
+lengthen its setup and hold checks by 10% at every corner, and the sign-off
+counts each memory at 3 mW, for one access per cycle. Every figure that depends on the timing or the current of
+the memory is an estimate.
+
+=====================================  ==============================  ===========================================
+Figure (estimate)                      Value                           Made by
+=====================================  ==============================  ===========================================
+flat block, functional, SS             setup 43.3 ps, hold 9.5 ps      ``make flat-timing``, layout of run record
+                                                                       top_05
+flat block, functional, FF             setup 265.7 ps, hold 15.0 ps    as above
+flat block, shift, SS                  setup 111.8 ps, hold 9.5 ps     as above
+flat block, shift, FF                  setup 471.4 ps, hold 15.0 ps    as above
+netlist slack over all paths           see Views against the netlists  ``make handoff`` at commit ``a82c68f``
+static drop, partition                 0.60% (limit 1%)                sign-off, run record top_04
+static drop, top                       1.76% VDD, 1.78% VSS            sign-off, run record top_04
+                                       (limit 2%)
+power of the block                     not measured
+worst slack through the memories       not measured
+=====================================  ==============================  ===========================================
+
+The worst slacks are taken over all paths, and the paths that start or end
+at a memory are among them. The paths across the partition boundary (setup
+45.8 ps and hold 27.8 ps at SS, 427.7 ps and 24.1 ps at FF, functional mode)
+and the port paths of the views run between registers and ports, so they do
+not rest on the memory model. The drop rests on the 3 mW of each memory,
+which is an assumption of the sign-off rather than a figure of the memory's
+views.
+
+Open items
+----------
+
+The open items of this release are listed in the README.
