@@ -789,6 +789,7 @@
     key_t present[$];
     key_t absent[$];
     key_t others[$];
+    key_t bystanders[8][$];
     int partition = 2;
     int ticket;
     logic [31:0] word;
@@ -803,6 +804,12 @@
       absent.push_back(key_in(partition));
     end
     fill_random(64, others);
+    for (int i = 0; i < 24; i++) begin
+      for (int p = 0; p < 8; p++) begin
+        bystanders[p].push_back(key_in(p));
+        void'(insert_key(bystanders[p][i], random_handle()));
+      end
+    end
     wait_updates();
     void'(seed_load(0, seeds[2]));
     ticket = rekey_start();
@@ -833,6 +840,21 @@
     $display("burst during the rekey: %0d taken in %0d cycles offered, %0d stalled", taken_edges, offered_edges,
              stalled_edges);
     $display("FIGURE credits_rekey_req_per_kcycle %0d", (taken_edges * 1000) / offered_edges);
+
+    // A shorter burst into each other partition, each of which has credits of
+    // its own. Hits with their own handles show a lost or repeated lookup.
+    for (int p = 0; p < 8; p++) begin
+      if (p != partition) begin
+        for (int i = 0; i < 48; i++) begin
+          void'(lookup_key(i % 2 ? bystanders[p][i / 2] : key_in(p)));
+        end
+      end
+    end
+    wait_requests();
+    block_status(word);
+    if (!rekey_running) begin
+      fail("the rekey ended before the bursts into the other partitions");
+    end
     wait_rekey_over();
 
     // the same burst outside a rekey
@@ -852,8 +874,8 @@
 
   task automatic run_stash();
     key_t colliders[$];
-    key_t movers[$];
-    int partition = 6;
+    key_t movers[8][$];
+    key_t all_movers[$];
     int ticket;
     int bucket_0 = 8'h21;
     int bucket_1 = 8'h9e;
@@ -897,8 +919,14 @@
       check_all_keys(colliders);
       partition_status(target, word);
 
+      // The retry moves the first stash entry into the freed way, and lookups
+      // of that key in every cycle meet its table write and its release.
+      for (int i = 0; i < 160; i++) begin
+        void'(lookup_key(colliders[2 * 4]));
+      end
       void'(delete_key(colliders.pop_front()));
       wait_updates();
+      wait_requests();
       core_wait(16);
       partition_status(target, word);
       if (part_stash(word) != HOST_STASH - 1) begin
@@ -935,13 +963,16 @@
     ticket = rekey_start();
     wait_response(ticket);
 
-    // Keys spread under A that share one bucket pair under B: the mover fills
-    // the pair and the whole stash, and the last entry finds no place, so the
-    // mover pauses until a delete.
+    // In every partition, keys spread under A that share one bucket pair under
+    // B: the mover fills the pair and the whole stash, and the last entry
+    // finds no place, so the mover pauses until a delete.
     for (int i = 0; i < 2 * 4 + STASH_DEPTH + 1; i++) begin
-      key_t key = key_at(partition, 2, bucket_1, bucket_0);
-      movers.push_back(key);
-      void'(insert_key(key, random_handle()));
+      for (int p = 0; p < 8; p++) begin
+        key_t key = key_at(p, 2, bucket_1, bucket_0);
+        movers[p].push_back(key);
+        all_movers.push_back(key);
+        void'(insert_key(key, random_handle()));
+      end
     end
     wait_updates();
     void'(seed_load(0, seeds[2]));
@@ -949,31 +980,44 @@
     wait_response(ticket);
     reserve_expected = -1;
     word = '0;
-    for (int poll = 0; poll < 400 && !word[8 + partition]; poll++) begin
+    for (int poll = 0; poll < 400 && word[15:8] != 8'hff; poll++) begin
       core_wait(16);
       block_status(word);
     end
-    if (!word[8 + partition] || !rekey_running) begin
-      fail($sformatf("block status %h: the mover of partition %0d did not pause with no place left", word, partition));
+    if (word[15:8] != 8'hff || !rekey_running) begin
+      fail($sformatf("block status %h: not every mover paused with no place left", word));
     end
-    partition_status(partition, word);
-    if (!word[27] || part_stash(word) != STASH_DEPTH) begin
-      fail($sformatf("partition status %h while paused: expected the pause bit and a full stash", word));
+    for (int p = 0; p < 8; p++) begin
+      partition_status(p, word);
+      if (!word[27] || part_stash(word) != STASH_DEPTH) begin
+        fail($sformatf("partition %0d status %h while paused: expected the pause bit and a full stash", p, word));
+      end
     end
-    check_all_keys(movers);
+    check_all_keys(all_movers);
+
+    // handles replaced in place, the mover's reserve entries of the stash among them
+    foreach (all_movers[i]) begin
+      void'(insert_key(all_movers[i], random_handle()));
+    end
+    wait_updates();
+    check_all_keys(all_movers);
 
     // a delete lets the paused entry go on, and the rekey ends
-    void'(delete_key(movers.pop_front()));
+    for (int p = 0; p < 8; p++) begin
+      void'(delete_key(movers[p].pop_front()));
+    end
     wait_updates();
     wait_rekey_over();
-    partition_status(partition, word);
-    if (part_stash(word) != STASH_DEPTH || !word[26] || word[27]) begin
-      fail($sformatf("partition status %h after the rekey: expected %0d stash entries, the reserve in use and no pause",
-                     word, STASH_DEPTH));
+    for (int p = 0; p < 8; p++) begin
+      partition_status(p, word);
+      if (part_stash(word) != STASH_DEPTH || !word[26] || word[27]) begin
+        fail($sformatf("partition %0d status %h after the rekey: expected %0d stash entries, the reserve in use and no pause",
+                       p, word, STASH_DEPTH));
+      end
     end
     reserve_expected = 1;
     block_status(word);
-    check_all_keys(movers);
+    check_all_keys(all_movers);
 
     // refused while the reserve is in use, and nothing changes
     void'(seed_load(0, seeds[3]));
@@ -983,21 +1027,25 @@
 
     // each delete frees a way or a stash entry, and the retry brings the stash back to the host's share
     for (int i = 0; i < STASH_DEPTH - HOST_STASH; i++) begin
-      void'(delete_key(movers.pop_front()));
+      for (int p = 0; p < 8; p++) begin
+        void'(delete_key(movers[p].pop_front()));
+      end
     end
     wait_updates();
     core_wait(16);
-    partition_status(partition, word);
-    if (part_stash(word) != HOST_STASH || word[26]) begin
-      fail($sformatf("partition status %h after the deletes: expected %0d stash entries, reserve free",
-                     word, HOST_STASH));
+    for (int p = 0; p < 8; p++) begin
+      partition_status(p, word);
+      if (part_stash(word) != HOST_STASH || word[26]) begin
+        fail($sformatf("partition %0d status %h after the deletes: expected %0d stash entries, reserve free",
+                       p, word, HOST_STASH));
+      end
     end
     reserve_expected = 0;
     ticket = rekey_start();
     wait_response(ticket);
     reserve_expected = -1;
     wait_rekey_over();
-    check_all_keys(movers);
+    check_all_keys(all_movers);
   endtask
 
   task automatic run_refusals();
