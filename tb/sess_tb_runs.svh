@@ -1757,9 +1757,9 @@
   // the stash occupancy must match the search of the specification for some
   // start of the victim counter.
   task automatic run_paths();
-    key_t group[$];
-    key_t escapes[$];
-    int partition = 0;
+    key_t group[8][$];
+    key_t escapes[8][$];
+    key_t all_keys[$];
     int t0_buckets[8];
     int t1_buckets[8];
     int outside[4];
@@ -1783,35 +1783,43 @@
       outside[i] = 128 + 32 * i + $urandom_range(15);
     end
 
-    // escapes first, each in way 0 of its T0 bucket, then the group ways
-    for (int i = 0; i < 4; i++) begin
-      key_t key = key_at(partition, 1, t0_buckets[2 * i + 1], outside[i]);
-      escapes.push_back(key);
-    end
-    for (int k = 0; k < 8; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        if (k > 0 || i % 2 == 0) begin
-          group.push_back(key_at(partition, 1, t0_buckets[i], t1_buckets[(i + k) % 8]));
+    // The same buckets in every partition, with keys of its own: escapes
+    // first, each in way 0 of its T0 bucket, then the group ways. The models
+    // follow partition 0, and every partition must answer as it does.
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        escapes[p].push_back(key_at(p, 1, t0_buckets[2 * i + 1], outside[i]));
+      end
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (k > 0 || i % 2 == 0) begin
+            group[p].push_back(key_at(p, 1, t0_buckets[i], t1_buckets[(i + k) % 8]));
+          end
         end
       end
     end
-    foreach (escapes[i]) begin
-      void'(insert_key(escapes[i], random_handle()));
+    foreach (escapes[0][i]) begin
+      for (int p = 0; p < 8; p++) begin
+        void'(insert_key(escapes[p][i], random_handle()));
+      end
       foreach (models[m]) begin
-        void'(models[m].insert(escapes[i], HOST_STASH, PATH_DEPTH));
+        void'(models[m].insert(escapes[0][i], HOST_STASH, PATH_DEPTH));
       end
     end
-    foreach (group[i]) begin
-      void'(insert_key(group[i], random_handle()));
+    foreach (group[0][i]) begin
+      for (int p = 0; p < 8; p++) begin
+        void'(insert_key(group[p][i], random_handle()));
+      end
       foreach (models[m]) begin
-        void'(models[m].insert(group[i], HOST_STASH, PATH_DEPTH));
+        void'(models[m].insert(group[0][i], HOST_STASH, PATH_DEPTH));
       end
     end
     wait_updates();
 
-    traffic_keys = group;
-    foreach (escapes[i]) begin
-      traffic_keys.push_back(escapes[i]);
+    // lookups into partition 0, whose engine then meets them for its slots
+    traffic_keys = group[0];
+    foreach (escapes[0][i]) begin
+      traffic_keys.push_back(escapes[0][i]);
     end
     traffic_on = 1;
     fork
@@ -1819,47 +1827,75 @@
     join_none
 
     for (int i = 0; i < 6; i++) begin
-      key_t key = key_at(partition, 1, t0_buckets[$urandom_range(7)], t1_buckets[$urandom_range(7)]);
-      logic [15:0] handle = random_handle();
-      int ticket = update_push(update_word(UPD_INSERT, next_tag(), key, handle),
-                               16'((1 << ST_INSERTED) | (1 << ST_FULL)), partition);
-      int outcome;
+      int bucket_0 = t0_buckets[$urandom_range(7)];
+      int bucket_1 = t1_buckets[$urandom_range(7)];
+      int tickets[8];
+      key_t keys[8];
+      logic [15:0] handles[8];
+      int outcome[8];
+      int stash[8];
       path_model kept[$];
-      wait (update_response.exists(ticket));
-      latencies = $sformatf("%s %0d", latencies, update_response_cycle[ticket] - update_taken[ticket]);
-      if (update_response[ticket][11:8] == 4'(ST_INSERTED)) begin
-        model_handle[key] = handle;
-        group.push_back(key);
-        traffic_keys.push_back(key);
+      for (int p = 0; p < 8; p++) begin
+        keys[p] = key_at(p, 1, bucket_0, bucket_1);
+        handles[p] = random_handle();
+        tickets[p] = update_push(update_word(UPD_INSERT, next_tag(), keys[p], handles[p]),
+                                 16'((1 << ST_INSERTED) | (1 << ST_FULL)), p);
       end
-      partition_status(partition, word);
-      outcome = update_response[ticket][11:8] != 4'(ST_INSERTED) ? 2 : part_stash(word) > models[0].stash ? 1 : 0;
-      outcomes = $sformatf("%s %0d", outcomes, outcome);
+      for (int p = 0; p < 8; p++) begin
+        wait (update_response.exists(tickets[p]));
+        if (update_response[tickets[p]][11:8] == 4'(ST_INSERTED)) begin
+          model_handle[keys[p]] = handles[p];
+          group[p].push_back(keys[p]);
+          if (p == 0) begin
+            traffic_keys.push_back(keys[p]);
+          end
+        end
+        partition_status(p, word);
+        stash[p] = part_stash(word);
+        outcome[p] = update_response[tickets[p]][11:8] != 4'(ST_INSERTED) ? 2 : stash[p] > models[0].stash ? 1 : 0;
+        if (p > 0 && (outcome[p] != outcome[0] || stash[p] != stash[0])) begin
+          fail($sformatf("insert %0d into the group: partition %0d gives outcome %0d with %0d stash entries, partition 0 %0d with %0d",
+                         i, p, outcome[p], stash[p], outcome[0], stash[0]));
+        end
+      end
+      latencies = $sformatf("%s %0d", latencies, update_response_cycle[tickets[0]] - update_taken[tickets[0]]);
+      outcomes = $sformatf("%s %0d", outcomes, outcome[0]);
       foreach (models[m]) begin
-        if (models[m].insert(key, HOST_STASH, PATH_DEPTH) == outcome && models[m].stash == part_stash(word)) begin
+        if (models[m].insert(keys[0], HOST_STASH, PATH_DEPTH) == outcome[0] && models[m].stash == stash[0]) begin
           kept.push_back(models[m]);
         end
       end
       models = kept;
       if (models.size() == 0) begin
         fail($sformatf("insert %0d into the group: outcome %0d with %0d stash entries, which no start of the victim counter gives",
-                       i, outcome, part_stash(word)));
+                       i, outcome[0], stash[0]));
         break;
       end
     end
     traffic_on = 0;
-    $display("paths: insert latencies%s cycles, outcomes%s (0 path, 1 stash, 2 full), %0d counter starts agree",
+    $display("paths: partition 0 insert latencies%s cycles, outcomes%s (0 path, 1 stash, 2 full), %0d counter starts agree",
              latencies, outcomes, models.size());
-    check_all_keys(group);
-    check_all_keys(escapes);
+    foreach (group[0][i]) begin
+      for (int p = 0; p < 8; p++) begin
+        if (i < group[p].size()) begin
+          all_keys.push_back(group[p][i]);
+        end
+      end
+    end
+    check_all_keys(all_keys);
+    for (int p = 0; p < 8; p++) begin
+      check_all_keys(escapes[p]);
+    end
 
     // every moved entry is found once: a delete leaves no copy behind
-    for (int i = 0; i < group.size(); i += 3) begin
-      void'(delete_key(group[i]));
+    for (int i = 0; i < all_keys.size(); i += 3) begin
+      void'(delete_key(all_keys[i]));
     end
     wait_updates();
-    check_all_keys(group);
-    check_all_keys(escapes);
+    check_all_keys(all_keys);
+    for (int p = 0; p < 8; p++) begin
+      check_all_keys(escapes[p]);
+    end
 
     reset_all();
     load_seeds(seeds[0], seeds[1]);
