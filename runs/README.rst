@@ -22,6 +22,8 @@ top_02      sess_top   detailed placement      +52.3     0         +23.0      0.
 part_04     sess_part  GDS, sign-off PASS      +55.4     0         +3.7       0.0996    0           30,741
 top_03      sess_top   GDS, sign-off           see below                                0.0986    0           301,167
 top_04      sess_top   GDS, sign-off PASS      +61.5     0         +11.8      0.0991    0           301,167
+part_05     sess_part  GDS, sign-off PASS      +55.4     0         +12.0      0.0996    0           30,741
+top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,640
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
@@ -35,5 +37,11 @@ with ``part_04_routed.png``, and ``top_03.rst`` the first routed top, its
 flat checks and its whole sign-off, with ``top_03_routed.png``.
 ``top_04.rst`` records the top on the bump-pad grid with its ECO stage, whose
 whole sign-off passed in a run of ``make signoff`` from a clean checkout,
-with ``top_04_routed.png``. Area here is
+with ``top_04_routed.png``. ``part_05.rst`` records the partition with its
+ECO stage on the routed layout, with ``part_05_routed.png``, and
+``top_05.rst`` the top with channels within 12 um and a balanced clock
+trunk, both signed off in one clean run of ``make signoff``, with
+``top_05_routed.png``. ``rekey_01.rst`` measures the rekey over many seeds
+in the model and the bench, and ``rekey_02.rst`` records three attempts at
+its bound; neither has a row in this table. Area here is
 the core area; the routed top's row counts the die, with the partitions.
