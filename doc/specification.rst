@@ -306,6 +306,26 @@ secondary (new) buckets in the next cycle, and nothing can come between the
 two reads. A dual lookup therefore does not start when the counter stands
 at 7 and the engine requests, and the engine takes that cycle instead.
 
+A single flow, every lookup into one partition at one request per cycle,
+therefore gets the rates below. The bench's single-flow run asserts each
+as a floor over whole periods of nine cycles.
+
+==========================================  ====================
+Case                                        Lookups per cycle
+==========================================  ====================
+engine idle                                 9 in 9
+engine busy with host inserts               8 in 9
+rekey walk, no host updates                 4 in 9
+rekey walk with host updates                4 in 9
+==========================================  ====================
+
+During the walk every lookup reads twice and the mover keeps the engine
+busy, so the partition completes 4 lookups in 9 cycles, short of the one
+lookup in two cycles that the requirements ask of a partition during a
+rekey (an open item, README). The block's request rate is not affected:
+spread by the shard hash, lookups take about a quarter of each partition's
+cycles during a rekey.
+
 Status, seed, rekey start and flip operations need no SRAM cycle. They
 leave the queue as soon as they reach its head and no second read is
 pending, and the engine can use the SRAMs in the same cycle. Their results
