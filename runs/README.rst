@@ -20,7 +20,7 @@ part_02     sess_part  GDS, sign-off           +65.8     0         -3.2       no
 part_03     sess_part  GDS, sign-off           +86.3     0         +4.1       0.0986    0           30,556
 top_02      sess_top   detailed placement      +52.3     0         +23.0      0.0993    not routed  298,716
 part_04     sess_part  GDS, sign-off PASS      +55.4     0         +3.7       0.0996    0           30,741
-top_03      sess_top   GDS, sign-off           see below                                0.0986    0           301,167
+top_03      sess_top   GDS, sign-off           below                          0.0986    0           301,167
 top_04      sess_top   GDS, sign-off PASS      +61.5     0         +11.8      0.0991    0           301,167
 part_05     sess_part  GDS, sign-off PASS      +55.4     0         +12.0      0.0996    0           30,741
 top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,640

@@ -37,7 +37,7 @@ gate-level runs passed                         24 of 24      24 of 24
 DRC (65 of 324 windows drawn)                  pass          pass
 clock insertion, skew (``make check-clock``)   265.7, 63.5   265.8, 63.6
 SLVT share (``make check-slvt``)               4.4%          4.2%
-start utilization (``make check-utilization``) 51.94%        51.94%
+start utilization (``check-utilization``)      51.94%        51.94%
 =============================================  ============  ============
 
 The clock, SLVT and utilization figures are the project scripts' on the

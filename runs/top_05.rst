@@ -82,6 +82,7 @@ flat shift FF hold                             +7.2 ps (gated registers      +15
 across the boundary, setup and hold            +36.1 ps, +25.0 ps            +45.8 ps, +24.1 ps
 mutants caught, all / control                  26/30, 15/20                  27/30, 16/20
 line / branch coverage                         98.8% / 99.0%                 99.1% / 99.2%
+SLVT share, top / block                        16.1% / 5.6%                  14.8% / 5.2%
 =============================================  ============================  ============================
 
 The skew is now set by the partition's own spread (its SRAM clock pins on
