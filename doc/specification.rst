@@ -733,6 +733,40 @@ Engine slots during a rekey
   lookup could start with the engine one cycle short of its limit. The rule
   in Slot arbiter, which holds such a lookup back, passes.
 
+Job results
+-----------
+
+The block is handed over with three results beside its sign-off.
+
+===============================================  ==============================================  ==========================
+Result                                           Measured                                        Check
+===============================================  ==============================================  ==========================
+no instance of the withdrawn 256x128 shape       absent from the 14 netlists and DEFs that       ``make check-withdrawn-all``
+                                                 ``make signoff`` writes at both levels          (run record top_05)
+                                                 (synthesis, detailed placement, scan
+                                                 stitching, clock tree, final)
+latency in cycles equal to the model's           9 at rest, 10 during a rekey                    bench run ``latency``
+capacity equal to the model's                    three fills of one partition refuse at the      bench run ``fill``
+                                                 model's first refused insert
+rekey at 90% fill within 30,000 cycles, no       26,261 to 32,761 cycles over 24 case sets       ``make rekey-spread``
+missed lookup                                    (mean 29,210), 7 over; 4 of 260 seeds never     (run records rekey_01 and
+                                                 flip; no present session missed                 rekey_02)
+===============================================  ==============================================  ==========================
+
+The latency comparison takes the model's figures for an isolated lookup
+(9 cycles at rest and 10 during a rekey, written by
+``model/gen_fill_cases.py`` from the model's pipeline) and requires every
+isolated lookup of the bench's latency run to take exactly that many
+cycles. It covers lookups without contention only; lookups that wait for
+the engine or the queue are held to the throughput floors instead (Slot
+arbiter). The capacity comparison fills one partition on three seeds from
+the model's keys until the model refuses an insert: every response must
+equal the model's, the first full answer must come at the model's index,
+and the partition's entries and stash occupancy at the end must equal the
+model's. It compares one partition's placement, path search and stash with
+the model key for key. The block's capacity over many fills (Capacity) is
+the model's figure alone, and the bench does not repeat it.
+
 Size
 ----
 
