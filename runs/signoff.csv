@@ -9,18 +9,18 @@ sess_part,bench_req_per_kcycle,1000
 sess_part,bench_single_flow_idle_req_per_kcycle,1000
 sess_part,bench_single_flow_rekey_req_per_kcycle,446
 sess_part,bench_single_flow_req_per_kcycle,888
-sess_part,cell_area_um2,5813.61
+sess_part,cell_area_um2,5940.05
 sess_part,core_area_um2,30741.5
 sess_part,die_area_um2,30834.4
 sess_part,excepted_endpoints,0
 sess_part,exceptions,4
-sess_part,hold_slack_ns,0.003674
+sess_part,hold_slack_ns,0.012016
 sess_part,period_ns,0.943
-sess_part,power_mw,100.574
-sess_part,setup_slack_ns,0.055368
+sess_part,power_mw,100.58
+sess_part,setup_slack_ns,0.055374
 sess_part,synth_cells,32096
 sess_part,timed_endpoints,40066
-sess_part,wire_length_um,380120
+sess_part,wire_length_um,381093
 sess_top,bench_credits_rekey_req_per_kcycle,536
 sess_top,bench_credits_req_per_kcycle,1000
 sess_top,bench_cycles,95180
@@ -31,16 +31,16 @@ sess_top,bench_req_per_kcycle,1000
 sess_top,bench_single_flow_idle_req_per_kcycle,1000
 sess_top,bench_single_flow_rekey_req_per_kcycle,446
 sess_top,bench_single_flow_req_per_kcycle,888
-sess_top,cell_area_um2,4753.47
-sess_top,core_area_um2,301168
-sess_top,die_area_um2,301168
-sess_top,excepted_endpoints,3798
+sess_top,cell_area_um2,4652.51
+sess_top,core_area_um2,300643
+sess_top,die_area_um2,300643
+sess_top,excepted_endpoints,3644
 sess_top,exceptions,16
-sess_top,hold_slack_ns,0.007717
+sess_top,hold_slack_ns,0.011165
 sess_top,max_delays_ns,0.943
 sess_top,period_ns,0.943
-sess_top,power_mw,811.132
-sess_top,setup_slack_ns,0.068923
-sess_top,synth_cells,23335
-sess_top,timed_endpoints,31918
-sess_top,wire_length_um,553458
+sess_top,power_mw,811.367
+sess_top,setup_slack_ns,0.095102
+sess_top,synth_cells,23471
+sess_top,timed_endpoints,31917
+sess_top,wire_length_um,546905

@@ -5,7 +5,8 @@ This run follows top_04. Its layout was built and signed off in one run of
 ``SIGNOFF_RECORD=1 make signoff`` in a clean clone of commit fbd2e13 (empty
 build folder; only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and an empty HOME
 set), on the partition of part_05. The clean build gave the same DEF and
-SPEF as the working build, byte for byte. Every step passed, and both
+SPEF as the working build, byte for byte. All 17 steps passed in 158
+minutes, and both
 levels' figures in ``runs/signoff.csv`` come from the whole runs of this
 layout with ``--record``::
 
@@ -26,7 +27,7 @@ failed::
     floorplan check: 6 failures
 
 The columns now stand at 183.600 um, the widest step of the grid within
-12 um: channels of 11.61 um and a die of 742.824 x 404.73 um (300,640 um2,
+12 um: channels of 11.61 um and a die of 742.824 x 404.73 um (300,643 um2,
 inside the outline goal of 300,500 to 301,800 um2).
 
 Clock trunk. The flat clock check of top_04 saw the west partitions' pins

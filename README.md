@@ -16,35 +16,58 @@ lookups keep finding every present session.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, SS, 0.63 V, 100 C, partition | 943 ps | setup +55.4 ps, hold +3.7 ps (worst corner and mode) | sign-off of the partition, SIGNOFF PASS ([runs/part_04](runs/part_04.rst)) |
-| Core clock, top | 943 ps | setup +61.5 ps, hold +11.8 ps (worst corner and mode) | sign-off of the top, SIGNOFF PASS ([runs/top_04](runs/top_04.rst)) |
-| Flat timing of the block, both modes, SS and FF | 0 ps | worst setup +36.1 ps (func, SS), worst hold +4.7 ps (func, FF); across the boundary +36.1 ps and +25.0 ps | `make flat-timing` ([runs/top_04](runs/top_04.rst)) |
-| Lookup latency, no contention | 11 cycles (12 in a rekey) | 9 (10) | bench run `latency` |
+| Core clock, SS, 0.63 V, 100 C, partition | 943 ps | setup +55.4 ps, hold +12.0 ps (worst corner and mode) | sign-off of the partition, SIGNOFF PASS ([runs/part_05](runs/part_05.rst)) |
+| Core clock, top | 943 ps | setup +95.1 ps, hold +11.2 ps (worst corner and mode) | sign-off of the top, SIGNOFF PASS ([runs/top_05](runs/top_05.rst)) |
+| Flat timing of the block, both modes, SS and FF | 0 ps | worst setup +43.3 ps (func, SS), worst hold +9.5 ps (SS); across the boundary +45.8 ps and +24.1 ps; every register clocked | `make flat-timing` ([runs/top_05](runs/top_05.rst)) |
+| Lookup latency, no contention | 11 cycles (12 in a rekey) | 9 (10), equal to the model's | bench run `latency` |
 | Requests taken per 1,000 cycles offered | 1,000 | 1,000 | bench run `workload` |
-| Full rekey at 90% fill, one request per cycle | 30,000 cycles | 29,056 | bench run `workload` |
-| Lookups of present sessions that miss | 0 | 0 of 40,000 checked | bench run `workload` |
-| Capacity | the model's | first refusal at 93.2% of 16,384 on average | `python3 model/capacity.py` (specification, Capacity) |
-| Cells, block | 217,000 planned | 280,111 (8 x 32,096 + 23,343) | synthesis (specification, Size) |
+| Lookups completed by one partition, single flow | one a cycle (one in two in a rekey) | 9 in 9 idle, 8 in 9 under host inserts, 4 in 9 while the mover runs (open) | bench run `single_flow` |
+| Full rekey at 90% fill, one request per cycle | 30,000 cycles | 26,261 to 32,761 over 24 case sets (mean 29,210, 7 over); seeds 67, 74, 82 and 125 never flip (open) | `make rekey-spread` ([runs/rekey_01](runs/rekey_01.rst), [rekey_02](runs/rekey_02.rst)) |
+| Lookups of present sessions that miss | 0 | 0 in every case set (40,000 checked in each) | `make rekey-spread` |
+| Capacity | the model's | first refusal at 93.2% of 16,384 on average; three partition fills refuse at the model's entry | `python3 model/capacity.py`, bench run `fill` |
+| Cells, block | 217,000 planned | 280,239 (8 x 32,096 + 23,471) | synthesis (specification, Size) |
+| Outlines | 30,700 to 30,900 um2, 300,500 to 301,800 um2 | 30,834 um2, 300,643 um2 | sign-off goals |
+| Channels between partitions | 12 um | 11.61 um | `make check-floorplan-top` |
 | Partition utilization at start | 52% | 51.94% | `make check-utilization` |
-| SLVT share | 28% | partition 4.4%, top 16.1%, block 5.6% | `make check-slvt-block` |
-| Clock trunk to the partition pins | 240 ps | 208.9 to 227.0 ps | `make flat-clock` |
-| Clock insertion delay, partition alone | 300 ps | 265.7 ps | `make check-clock` |
-| Flat insertion delay and skew, block | 590 ps, 100 ps | 480.7 ps, 82.0 ps over 81,219 sinks | `make flat-clock` |
-| Static IR drop | 1% in a partition, 2% in the top | partition 0.60%; top 1.76% on VDD and 1.78% on VSS | sign-off of each level |
+| SLVT share | 28% | partition 4.2%, top 14.8%, block 5.2% | `make check-slvt-block` |
+| Clock trunk to the partition pins | 240 ps | 203.7 to 209.4 ps | `make flat-clock` |
+| Clock insertion delay, partition alone | 300 ps | 265.8 ps | `make check-clock` |
+| Flat insertion delay and skew, block | 590 ps, 100 ps | 475.3 ps, 81.9 ps over 81,219 sinks | `make flat-clock` |
+| Static IR drop | 1% in a partition, 2% in the top | partition 0.60%; top 1.63% on VDD and 1.78% on VSS | sign-off of each level |
 | Scan chains shifted | every chain | 2 of 2 in the partition, 18 of 18 in the top | `make scan-part scan-top` |
 | No control output unknown after each reset, four-state | none | none at either level | `make reset-x` |
-| Withdrawn 256x128 shape | absent | absent from every netlist and DEF checked | `scripts/check_withdrawn.sh` in `make ci` |
-| Mutants caught, each level | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 at both levels | `make ci` |
-| Line and branch coverage | 90% | partition 98.4% and 98.6%, top 98.8% and 99.0% | `make ci` |
+| Withdrawn 256x128 shape | absent | absent from the 14 netlists and DEFs of every stage at both levels | `make check-withdrawn-all` in `make signoff`, `make check-withdrawn` in `make ci` |
+| Mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | sign-off of each level |
+| Line and branch coverage | 90% | partition 98.8% and 98.9%, top 99.1% and 99.2% | sign-off of each level |
 
 Both levels are routed to GDS at full size and signed off. In one run of
-`make signoff` from a clean checkout (run record top_04), the partition's
-whole sign-off gave SIGNOFF PASS (28 checks) and the top's, with the
-partitions as hardened blocks, SIGNOFF PASS (30 checks, the levels check
-among them), and every project check passed: flat timing of the whole block
-in both modes at SS and FF, the flat clock, scan shift, four-state reset,
-SLVT, utilization, floorplan and withdrawn-shape checks. `signoff/pending`
-lists no open item.
+`SIGNOFF_RECORD=1 make signoff` from a clean checkout of commit fbd2e13
+(run records part_05 and top_05), the partition's whole sign-off gave
+SIGNOFF PASS (28 checks) and the top's, with the partitions as hardened
+blocks, SIGNOFF PASS (29 checks, the levels check among them), and every
+project check passed: the exceptions listing, flat timing of the whole
+block in both modes at SS and FF, the flat clock, scan shift, four-state
+reset, SLVT, utilization, floorplan and withdrawn-shape checks. The runs
+table `runs/signoff.csv` holds the figures of those two whole runs. Later
+commits change only documents and run records.
+
+## Open items
+
+`signoff/pending` lists what is not met, with its figures:
+
+- The rekey bound is not met on every seed. Over 24 case sets of other
+  seeds and keys the bench's rekey took up to 32,761 cycles (7 over
+  30,000), and four seeds of 260 never reach the flip, with the mover
+  paused (run record rekey_01). Three attempts on the mover, the path
+  search and the slot arbiter (run record rekey_02) brought the best to 1
+  of 24 sets over and ended every rekey that had room, but not within the
+  bound; none is in this release.
+- A partition serving a single flow completes 4 lookups in 9 cycles while
+  the mover runs, short of one in two, because each lookup reads twice
+  during a rekey and the engine takes at least one cycle in nine.
+- The top's DRC check draws 615 of its 3,075 windows each run; two draws
+  passed on this layout, and the windows that neither covered are not
+  checked.
 
 RTL is frozen from commit 924b45b on: a change to `rtl/` needs a reason from
 a report, a review or a failing test, named in its commit. Both outlines
@@ -92,6 +115,10 @@ and only a SIGNOFF PASS counts as a pass of a level.
 | `make flat-timing`, `make flat-clock` | flat timing and clock figures of the routed block |
 | `make scan-part`, `make scan-top`, `make reset-x` | scan shift and four-state reset simulations |
 | `make model` | the two protocol models (outside CI) |
+| `make rekey-spread` | the bench's workload on 24 case sets of other seeds, with each rekey's cycles (outside CI) |
+| `make exceptions` | every exception of the top with its endpoints, against the top's sign-off |
+| `make starve-lookups` | the single-flow floors shown failing on a patched slot arbiter |
+| `make handoff` | the hand-off views of both levels from the routed databases (integration notes, Hand-off views) |
 | `python3 model/capacity.py` | the capacity figures of the specification |
 | `python3 model/gen_cases.py` | the testbench's case files in `tests/cases` |
 
