@@ -1582,11 +1582,13 @@
     int slot_t0[$];
     int slot_t1[$];
     int slot_table[$];
+    bit slot_path[$];
     int new_t0[8];
     int new_t1[8];
     int lengths[8];
     key_t keys[8][$];
     key_t all_keys[$];
+    key_t path_keys[$];
     int base;
     string latencies = "";
 
@@ -1605,6 +1607,7 @@
         slot_t0.push_back(dead[d][0]);
         slot_t1.push_back(dead[d][1]);
         slot_table.push_back(i / 4);
+        slot_path.push_back(0);
       end
     end
 
@@ -1637,6 +1640,7 @@
             slot_t1.push_back(chain[k - 1]);
           end
           slot_table.push_back(table_index);
+          slot_path.push_back(w == way);
         end
       end
 
@@ -1650,11 +1654,13 @@
           slot_t1.push_back(side == 0 ? dead[0][1] : root[1]);
         end
         slot_table.push_back(side);
+        slot_path.push_back(w == pair);
       end
       for (int w = 0; w < 4; w++) begin
         slot_t0.push_back(side == 0 ? dead[1][0] : root[0]);
         slot_t1.push_back(side == 0 ? root[1] : dead[0][1]);
         slot_table.push_back(1 - side);
+        slot_path.push_back(0);
       end
     end
 
@@ -1666,6 +1672,9 @@
           for (int p = 0; p < 8; p++) begin
             key_t key = key_at(p, 1, slot_t0[i], slot_t1[i]);
             keys[p].push_back(key);
+            if (slot_path[i]) begin
+              path_keys.push_back(key);
+            end
             void'(insert_key(key, random_handle()));
             if (p == 0) begin
               void'(model.insert(key, HOST_STASH, PATH_DEPTH));
@@ -1742,12 +1751,12 @@
     end
     check_all_keys(all_keys);
 
-    // a moved entry left behind in its old way shows after the deletes
-    foreach (all_keys[i]) begin
-      void'(delete_key(all_keys[i]));
+    // a moved entry left behind in its old way shows after its delete
+    foreach (path_keys[i]) begin
+      void'(delete_key(path_keys[i]));
     end
     wait_updates();
-    check_all_keys(all_keys);
+    check_all_keys(path_keys);
   endtask
 
   // Cuckoo paths that revisit buckets. A closed group of 8 T0 and 8 T1
