@@ -23,7 +23,7 @@ part_04     sess_part  GDS, sign-off PASS      +55.4     0         +3.7       0.
 top_03      sess_top   GDS, sign-off           below                          0.0986    0           301,167
 top_04      sess_top   GDS, sign-off PASS      +61.5     0         +11.8      0.0991    0           301,167
 part_05     sess_part  GDS, sign-off PASS      +55.4     0         +12.0      0.0996    0           30,741
-top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,640
+top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,643
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
