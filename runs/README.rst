@@ -43,5 +43,7 @@ ECO stage on the routed layout, with ``part_05_routed.png``, and
 trunk, both signed off in one clean run of ``make signoff``, with
 ``top_05_routed.png``. ``rekey_01.rst`` measures the rekey over many seeds
 in the model and the bench, and ``rekey_02.rst`` records three attempts at
-its bound; neither has a row in this table. Area here is
+its bound; neither has a row in this table. ``release_1_0.rst`` records the
+release run of commit 9937e3d (the layouts of part_05 and top_05) with its
+release verdicts, the hand-off views and the top's further DRC draws. Area here is
 the core area; the routed top's row counts the die, with the partitions.

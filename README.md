@@ -10,7 +10,7 @@ partition (128 in the block). The hash seed can be replaced in service: the
 partitions then move every entry to its place under the new seed while
 lookups keep finding every present session.
 
-![routed top, eight partitions in two rows about the spine](runs/top_04_routed.png)
+![routed top, eight partitions in two rows about the spine](runs/top_05_routed.png)
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ lookups keep finding every present session.
 | Scan chains shifted | every chain | 2 of 2 in the partition, 18 of 18 in the top | `make scan-part scan-top` |
 | No control output unknown after each reset, four-state | none | none at either level | `make reset-x` |
 | Withdrawn 256x128 shape | absent | absent from the 14 netlists and DEFs of every stage at both levels | `make check-withdrawn-all` in `make signoff`, `make check-withdrawn` in `make ci` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | sign-off of each level |
+| Mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 and 18 of 20, top 27 of 30 and 16 of 20 | sign-off of each level in the release run ([runs/release_1_0](runs/release_1_0.rst)) |
 | Line and branch coverage | 90% | partition 98.8% and 98.9%, top 99.1% and 99.2% | sign-off of each level |
 
 Both levels are routed to GDS at full size and signed off. In one run of
@@ -50,6 +50,36 @@ block in both modes at SS and FF, the flat clock, scan shift, four-state
 reset, SLVT, utilization, floorplan and withdrawn-shape checks. The runs
 table `runs/signoff.csv` holds the figures of those two whole runs. Later
 commits change only documents and run records.
+
+## Release 1.0
+
+Release 1.0 is commit 9937e3d, tagged `v1.0`. In a clean clone of it,
+`make signoff` passed all 17 steps, and the release bars of the sign-off
+command then gave SIGNOFF PASS at both levels (partition 28 checks, top 29
+checks), after which `make handoff` built the 28 views of both levels with
+their manifest (run record release_1_0).
+
+| Figure | sess_part | sess_top |
+|---|---|---|
+| Release verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Setup and hold slack, worst corner and mode | +55.4 ps, +12.0 ps | +95.1 ps, +11.2 ps |
+| Static IR drop | 0.60% | 1.78% |
+| Mutants caught, all and control | 29 of 30, 18 of 20 | 27 of 30, 16 of 20 |
+| Line and branch coverage | 98.8%, 98.9% | 99.1%, 99.2% |
+| Die area | 30,834 um2 | 300,643 um2 |
+
+Across the block, flat timing met setup by 43.3 ps and hold by 9.5 ps, the
+clock's insertion delay is 475.3 ps with 81.9 ps of skew, and the SLVT
+share is 5.2%. The job results are those of the targets table: no instance
+of the withdrawn shape in any netlist or DEF, lookup latency of 9 cycles
+(10 in a rekey) as in the model, and fills that refuse at the model's entry.
+
+Closed in this release are every sign-off check of both levels and every
+project check. Three items of the requirements stay open, each listed
+under Open items with its figures: the rekey bound on every seed, the
+single-flow lookup rate while the mover runs, and the top's DRC windows
+that no draw has covered. The release therefore does not meet the rekey
+and single-flow rate targets of the requirements.
 
 ## Open items
 
@@ -65,9 +95,10 @@ commits change only documents and run records.
 - A partition serving a single flow completes 4 lookups in 9 cycles while
   the mover runs, short of one in two, because each lookup reads twice
   during a rekey and the engine takes at least one cycle in nine.
-- The top's DRC check draws 615 of its 3,075 windows each run; two draws
-  passed on this layout, and the windows that neither covered are not
-  checked.
+- The top's DRC check draws 615 of its 3,075 windows each run. Four
+  draws passed on this layout; three of them, located from their windows'
+  shapes, cover 1,262 windows (41%), and the rest of the die is not
+  checked (run record release_1_0).
 
 RTL is frozen from commit 924b45b on: a change to `rtl/` needs a reason from
 a report, a review or a failing test, named in its commit. Both outlines
