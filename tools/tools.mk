@@ -19,20 +19,21 @@ define layout_stage
 endef
 
 # equivalence of a placed netlist with the RTL: $(1) level, $(2) file list, $(3) netlist without scan
-# outputs, $(4) stages folder of its synthesis, $(5) clocks. The checker refuses paths through links and
-# inputs in its own folder, so it runs in the real folder of the build, with its inputs one folder below.
+# outputs, $(4) stages folder of its synthesis, $(5) clocks, $(6) work folder (build/LEVEL/equivalence if
+# not given). The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder of the build, with its inputs one folder below.
 define equivalence
-	rm -rf build/$(1)/equivalence
-	mkdir -p build/$(1)/equivalence/in
+	rm -rf $(or $(6),build/$(1)/equivalence)
+	mkdir -p $(or $(6),build/$(1)/equivalence)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(shell cat $(KIT)/lib_ss.list),--lib $(lib)) --ignore-assertions \
-	  --remove-port scan_out --findings build/$(1)/equivalence/findings.txt \
-	  -o build/$(1)/equivalence/in/reference.v $$(cat $(2)) > build/$(1)/equivalence/ref.log 2>&1 \
-	  || { tail -5 build/$(1)/equivalence/ref.log; exit 1; }
-	grep -h SV-276 build/$(1)/equivalence/ref.log || true
-	cp $(3) build/$(1)/equivalence/in/netlist.v
-	cp -r $(4) build/$(1)/equivalence/in/stages
-	tools/equivalence_job.sh $(1) "$(5)" build/$(1)/equivalence/findings.txt > build/$(1)/equivalence/job.yaml
-	cd $$(realpath build/$(1)/equivalence) && status=0 && { $(EQUIV) --config job.yaml > check.log 2>&1 || status=$$?; }; \
+	  --remove-port scan_out --findings $(or $(6),build/$(1)/equivalence)/findings.txt \
+	  -o $(or $(6),build/$(1)/equivalence)/in/reference.v $$(cat $(2)) > $(or $(6),build/$(1)/equivalence)/ref.log 2>&1 \
+	  || { tail -5 $(or $(6),build/$(1)/equivalence)/ref.log; exit 1; }
+	grep -h SV-276 $(or $(6),build/$(1)/equivalence)/ref.log || true
+	cp $(3) $(or $(6),build/$(1)/equivalence)/in/netlist.v
+	cp -r $(4) $(or $(6),build/$(1)/equivalence)/in/stages
+	tools/equivalence_job.sh $(1) "$(5)" $(or $(6),build/$(1)/equivalence)/findings.txt > $(or $(6),build/$(1)/equivalence)/job.yaml
+	cd $$(realpath $(or $(6),build/$(1)/equivalence)) && status=0 && { $(EQUIV) --config job.yaml > check.log 2>&1 || status=$$?; }; \
 	  grep Verdict check.log || true; exit $$status
 endef
 
@@ -53,15 +54,16 @@ export BENCH_SIM = bench_sim() { folder=$$1; shift; mkdir -p "$$folder" && \
   -Wno-fatal -Wno-lint -Wno-style --Mdir "$$folder" --top-module sess_tb -Itb "$$@" > "$$folder.build.log" 2>&1 \
   || { tail -20 "$$folder.build.log"; return 1; }; }; bench_sim
 
-# four-state reset run of one level: $(1) level, $(2) bench top. The bench ends on a line
+# four-state reset run of one level: $(1) level, $(2) bench top, $(3) folder whose sources it reads (the
+# project's if not given), $(4) folder of its log (build/reset_x if not given). The bench ends on a line
 # "RESET level: PASS" or "RESET level: FAIL", and a run that stops without it fails.
 RESET_X_DEFINES ?=
 define reset_x
-	mkdir -p build/reset_x
-	status=0; $(SIM) sim -f tb/reset_x/$(1).f --top $(2) --seed 1 --threads 3 --build-threads 3 \
-	  --timescale 1ns/1ps $(RESET_X_DEFINES) > build/reset_x/$(1).log 2>&1 || status=$$?; \
-	grep -E '^(RESET|ERROR)' build/reset_x/$(1).log || true; \
-	if ! grep -q '^RESET $(1): PASS$$' build/reset_x/$(1).log; then tail -3 build/reset_x/$(1).log; exit 1; fi; \
+	mkdir -p $(or $(4),build/reset_x)
+	status=0; ( cd $(or $(3),.) && $(SIM) sim -f tb/reset_x/$(1).f --top $(2) --seed 1 --threads 3 --build-threads 3 \
+	  --timescale 1ns/1ps $(RESET_X_DEFINES) ) > $(or $(4),build/reset_x)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(RESET|ERROR)' $(or $(4),build/reset_x)/$(1).log || true; \
+	if ! grep -q '^RESET $(1): PASS$$' $(or $(4),build/reset_x)/$(1).log; then tail -3 $(or $(4),build/reset_x)/$(1).log; exit 1; fi; \
 	exit $$status
 endef
 
