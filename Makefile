@@ -12,7 +12,7 @@ include tools/tools.mk
 include model/murphi/model.mk
 include model/rekey_spread.mk
 
-.PHONY: all kit ci signoff ci-part part top synth-part place-part timing-part picture-part equivalence-part \
+.PHONY: all kit ci signoff signoff-1.0 ci-part part top synth-part place-part timing-part picture-part equivalence-part \
 	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
 	timing-top picture-top cts-top route-top gds-top views-part cts-part route-part gds-part check-clock check-slvt check-utilization FORCE
 
@@ -58,11 +58,13 @@ $(KIT)/macros.list:
 # dates every file anew while the build folder may be kept.
 src = $(addprefix build/stamps/,$(addsuffix .sha,$(1)))
 
+# A file is written only when its content changes. The temporary file is the shell's own, since several
+# makes may run at once.
+update_file = $(1) > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm -f $@.$$$$.new || mv $@.$$$$.new $@; }
+
 build/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha1sum $* > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@$(call update_file,sha1sum $*)
 
 # partition
 
@@ -71,9 +73,7 @@ PART := build/sess_part
 
 $(PART)/files.list: $(PART_RTL) FORCE
 	mkdir -p $(@D)
-	printf '%s\n' $(PART_RTL) > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	$(call update_file,printf '%s\n' $(PART_RTL))
 
 $(PART)/synth/netlist.v: $(PART)/files.list $(call src,$(PART_RTL) constraints/sess_part.func.sdc tools/synth.tcl) $(KIT)/lib_ss.list $(KIT)/lef.list
 	rm -rf $(@D)
@@ -158,9 +158,14 @@ ci-part: $(PART)/checks.ok equivalence-part check-withdrawn check-floorplan
 ci:
 	scripts/ci.sh
 
-# every level from its sources to GDS, the sign-off of each level and the project's own checks
+# release 1.1: the 1.0 levels as the start, the ECO levels, the sign-off of each ECO level and the
+# project's own checks on the ECO layout
 signoff:
 	scripts/signoff.sh
+
+# release 1.0: every level from its sources to GDS, the sign-off of each level and the project's own checks
+signoff-1.0:
+	scripts/signoff.sh 1.0
 
 FORCE:
 
@@ -223,9 +228,7 @@ TOP := build/sess_top
 
 $(TOP)/files.list: $(TOP_RTL) FORCE
 	mkdir -p $(@D)
-	printf '%s\n' $(TOP_RTL) > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	$(call update_file,printf '%s\n' $(TOP_RTL))
 
 $(TOP)/synth/netlist.v: $(TOP)/files.list $(call src,$(TOP_RTL) constraints/sess_top.func.sdc tools/synth.tcl) $(PART)/views/sess_part_ss.lib $(PART)/views/sess_part_tt.lib $(PART)/views/sess_part_ff.lib
 	rm -rf $(@D)
@@ -316,3 +319,4 @@ check-slvt-block: $(TOP)/final.odb $(PART)/final.odb
 
 include scripts/exceptions.mk
 include flow/handoff.mk
+include flow/eco.mk

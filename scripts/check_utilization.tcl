@@ -45,6 +45,11 @@ lassign $core_box x0 y0 x1 y1
 set core [expr {double($x1 - $x0) * ($y1 - $y0) / $units / $units}]
 set start [expr {$area / $core}]
 puts [format "utilization at start %.2f%% (%.0f um2 of cells and macros in %.0f um2)" [expr {100 * $start}] $area $core]
+# An ECO fills the outline fixed at freeze, so its figure is reported and not held to the start figure.
+if {[info exists ::env(REPORT_ONLY)]} {
+  puts "utilization reported only"
+  exit 0
+}
 if {abs($start - $utilization) > $utilization_tolerance} {
   puts [format "FAIL utilization at start is not %.0f%%" [expr {100 * $utilization}]]
   exit 1

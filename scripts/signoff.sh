@@ -1,7 +1,12 @@
 #!/usr/bin/env bash
-# rebuilds both levels to GDS, runs the sign-off of each level and the project's own checks, and counts them
+# usage: scripts/signoff.sh [1.0]
+# Without an argument: rebuilds the 1.0 levels as the start of the ECO, builds the ECO levels, runs the
+# whole sign-off of the ECO partition and then of the ECO top, and the project's own checks on the ECO
+# layout. With 1.0: both 1.0 levels to GDS, their sign-off and the project's checks, as in release 1.0.
+# Either counts its steps.
 set -u
 cd "$(dirname "$0")/.."
+release=${1:-1.1}
 mkdir -p build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
@@ -9,6 +14,7 @@ record=${SIGNOFF_RECORD:+--record}
 passed=0
 failed=0
 failures=()
+started=()
 
 step() {
   local name=$1
@@ -26,36 +32,106 @@ step() {
   fi
 }
 
+# steps in the background, one after the other, each given as NAME=COMMAND; collect prints their lines
+chain() {
+  local names=()
+  local entry
+  for entry in "$@"; do
+    names+=("${entry%%=*}")
+    rm -f "build/signoff-run/${entry%%=*}.status"
+  done
+  (
+    for entry in "$@"; do
+      name=${entry%%=*}
+      start=$SECONDS
+      status=0
+      bash -c "${entry#*=}" > "build/signoff-run/$name.log" 2>&1 || status=$?
+      echo "$status $((SECONDS - start))" > "build/signoff-run/$name.status"
+    done
+  ) &
+  started+=("${names[@]}")
+}
+
+# waits for the background steps and prints their lines in the order they started
+collect() {
+  wait
+  local name status seconds
+  for name in "${started[@]}"; do
+    read -r status seconds < "build/signoff-run/$name.status" || { status=1; seconds=0; }
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name  ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name  ($seconds s), last lines of build/signoff-run/$name.log:"
+      tail -8 "build/signoff-run/$name.log" | sed 's/^/      /'
+    fi
+  done
+  started=()
+}
+
 # Only SIGNOFF PASS signs a level off; OPEN, which exits 0, counts as a failure here.
 signoff_level() {
   signoff run "signoff/$1.toml" -j "$jobs" $record
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
 
-step build make gds-part views-part gds-top
-if [ "$failed" -ne 0 ]; then
-  # Without a finished build every later step would judge stale or missing layouts.
-  echo "FAIL  all later steps, not run after the failed build"
-  echo "$passed passed, $((failed + 16)) failed"
-  exit 1
-fi
-step signoff-part signoff_level sess_part
-step signoff-top signoff_level sess_top
-step exceptions make exceptions
-step utilization make check-utilization
-step floorplan-part make check-floorplan
-step floorplan-top make check-floorplan-top
-step withdrawn make check-withdrawn-all
-step clock-part make check-clock
-step slvt-part make check-slvt
-step scan-part make scan-part
-step scan-top make scan-top
-step reset-part make reset-x-part
-step reset-top make reset-x-top
-step flat-timing make flat-timing
-step flat-clock make flat-clock
-step slvt-block make check-slvt-block
+finish() {
+  echo "failed steps: ${failures[*]:-none}"
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+}
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# Without a finished build every later step would judge stale or missing layouts.
+stop_after_build() {
+  echo "FAIL  all later steps, not run after the failed build"
+  echo "$passed passed, $((failed + $1)) failed"
+  exit 1
+}
+
+if [ "$release" = 1.0 ]; then
+  step build make gds-part views-part gds-top
+  [ "$failed" -eq 0 ] || stop_after_build 16
+  step signoff-part signoff_level sess_part
+  step signoff-top signoff_level sess_top
+  step exceptions make exceptions
+  step utilization make check-utilization
+  step floorplan-part make check-floorplan
+  step floorplan-top make check-floorplan-top
+  step withdrawn make check-withdrawn-all
+  step clock-part make check-clock
+  step slvt-part make check-slvt
+  step scan-part make scan-part
+  step scan-top make scan-top
+  step reset-part make reset-x-part
+  step reset-top make reset-x-top
+  step flat-timing make flat-timing
+  step flat-clock make flat-clock
+  step slvt-block make check-slvt-block
+  finish
+fi
+
+[ "$release" = 1.1 ] || { echo "usage: scripts/signoff.sh [1.0]" >&2; exit 2; }
+
+# the 1.0 databases, which the ECO starts from, then the ECO levels
+step build-1.0 make gds-part views-part gds-top
+[ "$failed" -eq 0 ] || stop_after_build 17
+step build-eco make gds-part-eco views-part-eco gds-top-eco
+[ "$failed" -eq 0 ] || stop_after_build 16
+
+# Beside the partition's sign-off run flat timing and clock, two timer sessions of about 6 GB at a time,
+# and the light checks one after the other. The top's sign-off, which can take 36 GB, runs alone.
+export -f signoff_level
+export jobs record
+chain "signoff-part=signoff_level sess_part_eco"
+chain "flat-timing=make -j 2 flat-timing-eco" "flat-clock=make flat-clock-eco"
+chain "utilization=make check-utilization-eco" "floorplan-part=make check-floorplan-eco" \
+  "floorplan-top=make check-floorplan-top-eco" "withdrawn=make check-withdrawn-eco" "clock-part=make check-clock-eco" \
+  "slvt-part=make check-slvt-eco" "slvt-block=make check-slvt-block-eco" "scan-part=make scan-part-eco" \
+  "scan-top=make scan-top-eco" "reset-part=make reset-x-part-eco" "reset-top=make reset-x-top-eco"
+collect
+step signoff-top signoff_level sess_top_eco
+step exceptions make exceptions-eco
+finish
