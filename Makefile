@@ -285,10 +285,6 @@ reset-x-top:
 
 # the single flow's lookup floors against a partition whose slot arbiter starves the lookups
 STARVE_WORK ?= build/starve
-.PHONY: starve-lookups
-
-starve-lookups:
-	tests/patches/starve_lookups.sh $(STARVE_WORK)
 
 # flat timing of the whole block, each mode and corner in a timer session of its own (about 6 GB)
 FLAT := build/flat

@@ -6,7 +6,10 @@ alone, by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets. The floorplan arithmetic, the cell
 estimates, the port and boundary timing, the SRAM read and address paths,
 the SLVT share and the latency of 9 and 10 cycles were recomputed and held.
-A second reading of the architecture added cases 14 to 17. Each row gives
+A second reading of the architecture added cases 14 to 17. The slot arbiter
+and read order of release 1.1 were reviewed the same way against the
+requirements, the specification and the change, whose RTL was written by
+then, and gave rows 20 to 24. Each row gives
 the failing case, its severity, the fix now in the design, and the test or
 run that covers it. The testbench runs are named by their plusarg
 (``+test=NAME``).
@@ -179,3 +182,50 @@ run that covers it. The testbench runs are named by their plusarg
        ``slow_clk`` cycles (interface, resets). The message model starts
        from all 512 values of the unreset registers and their copies.
      - message model, bench power-on check
+   * - 20
+     - A flow that sends every lookup to one partition, one each cycle (one
+       in two cycles with dual reads during a rekey), keeps that partition's
+       engine off the SRAMs for as long as it lasts. The first update for
+       that partition then holds every later update of the block in the
+       top's dispatch register, and the rekey cannot reach its flip.
+     - serious
+     - None in the block. The rates that a partition must keep are floors,
+       and under such a flow they leave the engine no cycle. Nothing is
+       lost, and updates and the mover go on in the first free cycle. The
+       interface (Latency and rate) and the integration notes state the
+       limit, and release 1.0's guaranteed cycle in nine is the alternative
+       that misses the floors.
+     - bench run ``single_flow`` (no update answered during the flow, every
+       update answered after it), pipeline model (engine finishes from every
+       state)
+   * - 21
+     - After bucket 255 the cursor reads 0 while the final stash retry runs,
+       so every lookup reads its old buckets again until walk done.
+     - minor
+     - The old read is also left out while the final stash retry runs
+       (``walk_final`` from the engine).
+     - pipeline model (skip during the final retry reached), bench run
+       ``latency``
+   * - 22
+     - An isolated lookup that let the engine go first for two cycles took
+       11 cycles outside a rekey and 12 during it, exactly at the limits.
+     - minor
+     - A lookup lets the engine go first for one cycle at most, so an
+       isolated lookup takes 9 to 10 cycles outside a rekey and 9 to 11
+       during it.
+     - bench run ``latency``, pipeline model (head wait of one cycle)
+   * - 23
+     - The interface's table of requests that meet still said that a
+       lookup reads its old buckets no later than its new ones.
+     - document
+     - The row gives the new order and the rule for leaving out the old
+       read.
+     - pipeline model (a lookup found only by its old read, and one found
+       with its old read left out)
+   * - 24
+     - The job results, the single-flow period of the bench and the rekey
+       figures still gave release 1.0's arbiter.
+     - document
+     - Job results and Rekey time give the figures of release 1.1, and the
+       bench checks periods of ten cycles.
+     - bench runs ``single_flow`` and ``latency``, ``make rekey-spread``

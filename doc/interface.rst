@@ -206,22 +206,34 @@ Latency is counted in core cycles from the cycle in which a request is
 taken to the cycle in which its response is on ``rsp_data``. A request taken
 at edge 0 whose response is driven by edge 9 has a latency of 9.
 
-================================================  ======  =====
+================================================  ======  ==========
 Case                                              Limit   Built
-================================================  ======  =====
-lookup, no contention, outside a rekey            11      9
-lookup, no contention, during a rekey             12      10
-================================================  ======  =====
+================================================  ======  ==========
+lookup, no contention, outside a rekey            11      9 to 10
+lookup, no contention, during a rekey             12      9 to 11
+================================================  ======  ==========
+
+A lookup takes the lower figure when the partition's update engine is idle.
+A lookup that arrives alone lets a busy engine go first for at most one
+cycle. During a rekey a lookup takes 10 cycles while it reads its old
+buckets too, and 9 once the partition's mover has passed them.
 
 The block takes one request each cycle when the shard hash spreads the
 keys. A partition serves one lookup each cycle outside a rekey and one in
-two cycles during it. While a partition's update engine has an operation in
-progress, it takes at least one SRAM cycle in nine however many lookups
-wait, so every update and every mover step finishes under any lookup
-stream. A stream that sends every lookup to one partition gets at most
-eight lookups in nine cycles there while the engine works, and one each
-cycle in the cycles between its operations, and ``req_ready`` falls when
-that partition's credits run out.
+two cycles during it, or one each cycle once the mover has passed the
+lookup's old buckets. Lookups that reach a partition in consecutive cycles
+keep its SRAMs, so a stream that sends every lookup to one partition gets
+its full rate there, and that partition's update engine waits until the
+stream leaves a gap. Updates go to the partitions one at a time and in
+order, so the first update for that partition holds every later update of
+the block, ``upd_ready`` falls when the update queue is full, and a rekey
+cannot reach its flip. No update or mover step is lost, and each goes on in
+the first cycle that the stream leaves free. ``req_ready`` falls when that
+partition's credits run out. The rate that a partition must keep leaves its
+engine no cycle under such a stream, so updates and rekeys make progress
+only while no partition receives a lookup in every cycle (every second
+cycle during a rekey, until the mover has passed the stream's old
+buckets).
 
 Seeds and rekey
 ---------------
@@ -272,8 +284,10 @@ lookup and update of one key                     order free: the lookup sees the
                                                  left ``upd_rsp_data`` sees the update.
 lookup of a key that the engine is moving        hit with the key's handle; the new copy is
 (cuckoo path, mover, stash)                      written before the old copy is cleared,
-                                                 and a lookup reads old buckets no later
-                                                 than new ones
+                                                 a lookup reads its old buckets in the
+                                                 cycle after its new ones, and it leaves
+                                                 them out only once the mover has cleared
+                                                 every old copy there
 two updates of one key                           in order of acceptance
 insert of a present key                          handle replaced in place (status 1)
 update and mover on one bucket                   one at a time in the partition's engine;

@@ -43,10 +43,9 @@ Update engine
 Each partition has one update engine, which runs host inserts, host
 deletes, stash retries and mover steps one at a time. An operation reads
 every way that it writes, and no result of a read is used after the
-operation that made it has ended. The engine reaches the SRAMs in the
-cycles that lookups leave free. Once 8 cycles have passed since its last
-SRAM cycle, a requesting engine takes the next cycle while the lookups wait,
-so it gets at least one cycle in nine.
+operation that made it has ended. The engine reaches the SRAMs by the
+rules of the slot arbiter: ahead of a lookup that arrives alone, and after
+lookups that follow each other.
 
 An engine read reads one bucket of T0 and one of T1 in the same cycle. For
 each of the eight ways it returns whether the way is empty and whether its
@@ -254,9 +253,11 @@ Edge   Register                                                        Level
 9      ``rsp_valid`` and ``rsp_data`` driven                           top
 =====  ==============================================================  ===========
 
-During a rekey a lookup reads its primary (old) buckets at edge 4 and its
-secondary (new) buckets at edge 5, and its result leaves the partition one
-cycle later. The stash compare of a lookup uses the stash as it stands in the
+During a rekey a lookup reads its secondary (new) buckets at edge 4 and
+its primary (old) buckets at edge 5, and its result leaves the partition one
+cycle later. Once the mover has passed both old buckets the lookup reads
+only its new buckets, with the edges of a lookup outside a rekey (Slot
+arbiter). The stash compare of a lookup uses the stash as it stands in the
 lookup's compare cycle, two cycles after its last SRAM read. An entry that
 leaves the stash for a table is therefore freed no earlier than three cycles
 after its table write, and an entry that enters the stash is written there
@@ -267,9 +268,8 @@ holds up to twelve results of each partition in that partition's result
 queue. An operation is issued to a partition only against a credit, one for
 each free result queue entry. Twelve credits keep the request port open at
 one request per cycle during a rekey: with eight, a burst of spread keys into
-one partition, whose lookups then take two cycles each and whose engine
-takes one cycle in nine, stopped ``req_ready`` for two cycles in the
-workload run. Seed loads into a slot, the rekey start and
+one partition, whose lookups then take two cycles each, stopped
+``req_ready`` for two cycles in the workload run of release 1.0. Seed loads into a slot, the rekey start and
 the flip go to all eight partitions and need a credit from each. The merge
 takes the result at the head of the order queue as soon as it is there.
 Requests keep issuing while the flip waits for its credits, and the flip
@@ -293,38 +293,42 @@ In every cycle the 16 macros serve at most one user, chosen in this order:
 
 1. the table clear after reset,
 2. the second read of a dual lookup,
-3. the engine, once 8 cycles have passed since its last grant,
-4. the lookup at the head of the queue,
-5. the engine.
+3. the lookup at the head of the queue, if a lookup read took the previous
+   cycle or the lookup has waited a cycle at the head,
+4. the engine,
+5. the lookup at the head of the queue.
 
-The wait counter counts every cycle since the engine's last grant, whether
-the engine requests or waits for a read result, and stops at 8. A chain of
-dependent engine reads therefore gets one cycle in nine however many
-lookups wait, and a single flow into one partition gets at most eight
-lookups in nine cycles while the engine has work. A dual lookup reads its primary (old) buckets and then its
-secondary (new) buckets in the next cycle, and nothing can come between the
-two reads. A dual lookup therefore does not start when the counter stands
-at 7 and the engine requests, and the engine takes that cycle instead.
+A lookup that arrives alone therefore lets a requesting engine go first for
+at most one cycle, so the engine's chain of dependent reads is not held up
+by lookups spread over the partitions. Lookups that follow each other keep
+the macros, so a flow that saturates a partition gets its full rate and the
+engine gets no cycle until the flow leaves a gap. While that lasts, host
+updates into the partition wait in the engine (the top's update queue then
+fills and ``upd_ready`` falls), and the mover stops where it is. Neither
+loses an operation, and both go on in the first cycle that the flow leaves
+free.
+
+A dual lookup reads its new (secondary) buckets first and its old
+(primary) buckets in the next cycle, and nothing can come between the two
+reads. The old read is left out when the mover has passed both old buckets
+(cursor above both bucket indices), and during the stash retry that ends
+the walk and after it, because every entry there is then in its new place. Such a lookup reads once, like a lookup
+outside a rekey. The decision is taken in the cycle of the first read,
+from the cursor as it stands then.
 
 A single flow, every lookup into one partition at one request per cycle,
 therefore gets the rates below. The bench's single-flow run asserts each
-as a floor over whole periods of nine cycles.
+as a floor over whole periods of ten cycles.
 
-==========================================  ====================
-Case                                        Lookups per cycle
-==========================================  ====================
-engine idle                                 9 in 9
-engine busy with host inserts               8 in 9
-rekey walk, no host updates                 4 in 9
-rekey walk with host updates                4 in 9
-==========================================  ====================
-
-During the walk every lookup reads twice and the mover keeps the engine
-busy, so the partition completes 4 lookups in 9 cycles, short of the one
-lookup in two cycles that the requirements ask of a partition during a
-rekey (an open item, README). The block's request rate is not affected:
-spread by the shard hash, lookups take about a quarter of each partition's
-cycles during a rekey.
+===========================================  ====================
+Case                                         Lookups per cycle
+===========================================  ====================
+engine idle                                  10 in 10
+engine busy with host inserts                10 in 10
+rekey walk, old buckets not yet passed       5 in 10
+rekey walk with host updates                 5 in 10
+rekey walk, old buckets passed               10 in 10
+===========================================  ====================
 
 Status, seed, rekey start and flip operations need no SRAM cycle. They
 leave the queue as soon as they reach its head and no second read is
@@ -336,7 +340,7 @@ in operation order.
 Operation           SRAM reads (edge)             Result edge
 ==================  ============================  ===========
 lookup              4                             6
-dual lookup         4 (primary), 5 (secondary)    7
+dual lookup         4 (secondary), 5 (primary)    7
 control operation   none                          6
 ==================  ============================  ===========
 
@@ -728,10 +732,21 @@ Stash release
   cycles of margin. A delete frees a stash copy of its key at once, also
   while that copy waits for its release.
 
-Engine slots during a rekey
-  The check that the engine never waits past its limit failed while a dual
-  lookup could start with the engine one cycle short of its limit. The rule
-  in Slot arbiter, which holds such a lookup back, passes.
+Engine slots
+  In release 1.0 the check that the engine never waits past its limit
+  failed while a dual lookup could start with the engine one cycle short of
+  its limit, and the rule that held such a lookup back passed. The arbiter
+  of release 1.1 gives the engine no such limit. The model checks instead
+  that a lookup waits at most one cycle at the head of the queue, that the
+  engine waits only in cycles that a lookup read takes, and that the engine
+  can finish its operation from every state. It does not bound how long the
+  engine waits while lookups follow each other.
+
+Old read left out
+  A lookup that leaves out its old read once the cursor has passed only one
+  of its two old buckets missed a present key in the model: an entry
+  inserted under the seed of the previous rekey still stood in the other
+  old bucket. The rule of Slot arbiter, both old buckets passed, passes.
 
 Job results
 -----------

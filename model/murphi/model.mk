@@ -1,4 +1,5 @@
-MODEL_DIR := build/murphi
+MODEL_DIR ?= build/murphi
+MODEL_SOURCE ?= model/murphi
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODELS := sess_messages sess_pipeline
@@ -7,14 +8,14 @@ MODELS := sess_messages sess_pipeline
 MODEL_DEADLOCK_sess_messages := stuck
 MODEL_DEADLOCK_sess_pipeline := off
 
-.PHONY: model model-tools
+.PHONY: model-run model-tools
 
-model: $(foreach name,$(MODELS),$(MODEL_DIR)/$(name).pass)
+model-run: $(foreach name,$(MODELS),$(MODEL_DIR)/$(name).pass)
 
 model-tools:
 	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 
-$(MODEL_DIR)/%.c: model/murphi/%.m | model-tools
+$(MODEL_DIR)/%.c: $(MODEL_SOURCE)/%.m | model-tools
 	mkdir -p $(@D)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
 
