@@ -9,12 +9,49 @@ ordering rules are given in the interface chapter, and the floorplan and its
 budgets are derived in the specification (Floorplan and budgets). Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of the partition. Its slot arbiter lets a
+lookup that arrives alone wait one cycle for the update engine, and keeps
+the SRAMs for lookups that follow each other, and a lookup during a rekey
+reads its old buckets only until the mover has passed them (specification,
+Slot arbiter). The partition's outline, pins and pin order, macros, power
+grid and clock entry are those of release 1.0, and so are the top's layout,
+ports and logic. What the chip sees:
+
+===============================================  ================  ================
+Figure                                           Release 1.0       Release 1.1
+===============================================  ================  ================
+isolated lookup latency, engine idle             9                 9
+isolated lookup latency, engine busy             9 or 10           9 or 10
+isolated lookup latency during a rekey           10 or 11          9 to 11
+single flow into one partition, engine busy      8 in 9 cycles     every cycle
+single flow during a rekey, old buckets ahead    4 in 9 cycles     one in two
+updates and mover while one partition takes a    one SRAM cycle    wait for the
+lookup in every cycle                            in nine           first gap
+===============================================  ================  ================
+
+A stream that gives one partition a lookup in every cycle (in every second
+cycle during a rekey, until the mover has passed its old buckets) now holds
+that partition's engine off the SRAMs for as long as it lasts. Updates go to
+the partitions one at a time, so the first update for that partition holds
+every later update of the block, ``upd_ready`` falls when the update queue
+is full, and a rekey does not reach its flip. Nothing is lost, and updates
+and the mover go on in the first cycle that the stream leaves free. The
+chip must therefore leave such gaps if updates have to make progress under
+a single heavy flow.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into
-``build/handoff/sess_part`` and ``build/handoff/sess_top`` from each level's
+``make handoff`` writes the views of release 1.0 into ``build/handoff`` and
+those of release 1.1 into ``build/handoff-1.1``, each with the levels
+``sess_part`` and ``sess_top`` in folders of their own, from each level's
 routed files (``final.def``, ``final.v``, ``final.spef`` and ``final.gds``).
+The 1.1 views are written from the ECO levels (``build/sess_part_eco`` and
+``build/sess_top_eco``) under the design names of 1.0, so the two sets are
+exchangeable.
 No layout file is a prerequisite of its rules, so it never starts a layout
 stage, and it stops when one of them is missing or empty. Every step is a
 single-threaded OpenROAD or OpenSTA session. From an empty folder ``make -j3

@@ -39,8 +39,13 @@ specification (Floorplan and budgets).
 Checks
 ------
 
+The shapes and counts above hold for releases 1.0 and 1.1. The ECO of
+release 1.1 keeps the macros of every partition in their 1.0 places and
+adds none.
+
 The technology setup of the flow builds its lists of kit views without any
 view of ``fakeram_256x128``, so no step of the flow can read one.
 ``scripts/check_withdrawn.sh`` fails on any instance of that shape in a
 netlist or DEF, and runs in continuous integration on the partition's
-synthesized netlist and placed DEF and on the top's netlist.
+synthesized netlist and placed DEF and on the top's netlist. ``make signoff`` looks for it in every netlist and DEF of both
+levels of release 1.0 and of the ECO levels.

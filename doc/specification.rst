@@ -468,43 +468,48 @@ Rekey time
 ~~~~~~~~~~
 
 A rekey at 90% fill must end within 30,000 cycles at one request per cycle.
-``python3 model/rekey_study.py --rekeys 1000`` (four processes, 191 s) runs
-1,000 rekeys of that kind with random keys and seeds and counts the engine
-slots of each partition. An engine slot is one SRAM cycle taken by an
-engine read or write.
+``python3 model/rekey_study.py --rekeys 2000 --variant base`` (six
+processes, 291 s) runs 2,000 rekeys of that kind with random keys and
+seeds and counts the engine slots of each partition. An engine slot is one
+SRAM cycle taken by an engine read or write. ``make rekey-spread`` runs the
+bench's workload on the case sets of seeds 1 to 204 and checks every
+response against the model. The figures below are those of release 1.1
+(run record rekey_03), whose engine is that of release 1.0.
 
 ==========================================================  ======================
-Model figure                                                Value
+Figure                                                      Value
 ==========================================================  ======================
-rekeys that did not reach the flip                          35 of 1,000
-busiest partition's engine slots, min, mean, max            12,529, 14,440, 20,179
-busiest partition's engine slots, 90th and 99th percentile  15,999, 17,722
-finished rekeys over 30,000 cycles at 2.02 cycles per slot  278 of 965
+model: rekeys that did not reach the flip                   77 of 2,000
+model: busiest partition's engine slots, min, mean, max     12,529, 14,456, 20,179
+model: 90th, 99th and 99.9th percentile                     16,013, 17,906, 19,164
+model: finished rekeys over 30,000 cycles at 1.925 cycles   294 of 1,923
+per slot
+bench: cycles per slot of the busiest partition             1.925 (1.896 to 1.957)
+bench: rekey cycles over 194 finished sets, slowest, mean   33,021, 27,721
+bench: sets over 30,000 cycles, sets not finished           25, 10 of 204
 ==========================================================  ======================
 
 Every rekey that did not reach the flip stopped with the mover paused in
-one partition that held 1,916 to 1,990 entries. The stash was full, and all
-eight walks of the last search had reached 32 victims. The pauses came early
-in the walk (cursor 9 to 207, 42 at the median), when the free ways have
-gathered in the buckets behind the cursor. In 32 of the 35 the same entries
-fit into an empty partition under the new seed, so the pause comes from the
-order of the moves, not from the capacity of the partition. With a stash of
-8, 10 of 500 rekeys still stopped, so the stash is not the cause.
+one partition that held about 1,920 to 1,990 entries. The stash was full,
+and all eight walks of the last search had reached 32 victims. The pauses
+come early in the walk, when the free ways have gathered in the buckets
+behind the cursor, and most of those entries fit into an empty partition
+under the new seed (run record rekey_01). The sets of the bench that did not
+finish stop at the model's paused partition. No lookup of a present session
+missed in any set.
 
-``make rekey-spread`` runs the bench's workload on case sets of other seeds
-and keys and checks every response against the model. Over 24 sets (seeds 1
-to 24) the rekey took 26,261 to 32,761 cycles, 29,210 on average, and 7 sets
-went over 30,000 cycles. The sets of seeds 67, 74, 82 and 125, which stop in
-the model, stop in the bench too, with the model's paused partition in the
-status word. No lookup of a present session missed in any set. The rekey
-takes 2.02 core cycles per slot of the busiest partition (1.998 to 2.040
-over the 24 sets), and 1.62 without the lookup stream, so the model's slot
-count predicts the bench's rekey time to about 2%. Path searches take 53%
-of the busiest partition's slots, the moves' own reads and clears 22%, and
-carrying out paths 21%, because three moves in four find both new buckets
-full. The rekey bound is therefore not met on every seed; the specification
-of the mover and the search stands as above until a change is measured and
-reviewed, and the miss is listed as open (README).
+Path searches take about half of the busiest partition's slots, because
+three moves in four find both new buckets full. The engine waits for its
+own read results in about a third of its cycles (1.62 cycles per slot with
+no lookups), and lookups add the rest. In release 1.0 they added 0.40 cycles
+per slot (2.02). The old reads that release 1.1 leaves out bring that to
+0.30. What limits the rekey is the partition that the shard hash fills to 96
+or 97%, near the load at which the tables stop taking entries. Three engine
+designs measured in the model (laps with a search budget, laps with a deep
+second search, one deep walk pair for every search) end almost every rekey
+but still miss the bound, or trade the slots they save for engine cycles
+(run record rekey_03). The rekey bound is therefore not met on every seed,
+and the miss is listed as open (README).
 
 Resets
 ------
@@ -760,21 +765,27 @@ no instance of the withdrawn 256x128 shape       absent from the 14 netlists and
                                                  ``make signoff`` writes at both levels          (run record top_05)
                                                  (synthesis, detailed placement, scan
                                                  stitching, clock tree, final)
-latency in cycles equal to the model's           9 at rest, 10 during a rekey                    bench run ``latency``
+latency in cycles equal to the model's           9 at rest with the engine idle, 9 to 10 with    bench run ``latency``
+                                                 the engine busy, 9 to 11 during a rekey
 capacity equal to the model's                    three fills of one partition refuse at the      bench run ``fill``
                                                  model's first refused insert
-rekey at 90% fill within 30,000 cycles, no       26,261 to 32,761 cycles over 24 case sets       ``make rekey-spread``
-missed lookup                                    (mean 29,210), 7 over; 4 of 260 seeds never     (run records rekey_01 and
-                                                 flip; no present session missed                 rekey_02)
+rekey at 90% fill within 30,000 cycles, no       up to 33,021 cycles over 204 case sets (mean    ``make rekey-spread``
+missed lookup                                    27,721), 25 over, 10 never flip; no present     (run record rekey_03)
+                                                 session missed
 ===============================================  ==============================================  ==========================
 
 The latency comparison takes the model's figures for an isolated lookup
-(9 cycles at rest and 10 during a rekey, written by
-``model/gen_fill_cases.py`` from the model's pipeline) and requires every
-isolated lookup of the bench's latency run to take exactly that many
-cycles. It covers lookups without contention only; lookups that wait for
-the engine or the queue are held to the throughput floors instead (Slot
-arbiter). The capacity comparison fills one partition on three seeds from
+(9 cycles at rest, 10 during a rekey while the lookup reads its old buckets
+too, and up to one more while the engine goes first, written by
+``model/gen_fill_cases.py`` from the model's pipeline). Every isolated
+lookup at rest with the engine idle must take exactly 9 cycles. During a
+rekey each lookup is classed by the partition's status before and after
+it. It must take 9 cycles with the walk done or the mover paused past its
+old buckets, 9 to 10 once the running mover has passed them, and 10 to 11
+while it reads them, and at least one lookup that reads its old buckets
+must take exactly 10. It covers lookups without contention only; lookups that wait
+for other lookups or the queue are held to the throughput floors instead
+(Slot arbiter). The capacity comparison fills one partition on three seeds from
 the model's keys until the model refuses an insert: every response must
 equal the model's, the first full answer must come at the model's index,
 and the partition's entries and stash occupancy at the end must equal the

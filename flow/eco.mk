@@ -214,8 +214,9 @@ ECO_WITHDRAWN_ALL := $(addprefix $(ECO_PART)/,synth/netlist.v detail_place.v det
 check-withdrawn-ci-eco: $(ECO_WITHDRAWN_CI)
 	scripts/check_withdrawn.sh $^
 
-check-withdrawn-eco: $(ECO_PART)/final.odb $(ECO_TOP)/final.odb $(ECO_TOP)/synth/netlist.v
-	scripts/check_withdrawn.sh $(ECO_WITHDRAWN_ALL)
+# the 1.0 levels, which the ECO starts from, and the ECO levels
+check-withdrawn-eco: $(PART)/final.odb $(TOP)/final.odb $(ECO_PART)/final.odb $(ECO_TOP)/final.odb $(ECO_TOP)/synth/netlist.v
+	scripts/check_withdrawn.sh $(WITHDRAWN_ALL) $(ECO_WITHDRAWN_ALL)
 
 check-floorplan-eco: $(ECO_PART)/scan_stitch.odb
 	LEVEL=sess_part DEF=$(ECO_PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -2,6 +2,9 @@
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS := sess_part sess_top
+# the build folder of each level's routed layout
+HANDOFF_SOURCE_sess_part := build/sess_part
+HANDOFF_SOURCE_sess_top := build/sess_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_BLOCKS_sess_part :=
@@ -12,9 +15,19 @@ HANDOFF_PORTS_sess_top := req_valid req_data[0] upd_valid upd_data[0] req_ready 
 # levels whose netlist timing also reads the netlists and extraction of the blocks inside
 HANDOFF_FLAT := sess_top
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.1
 
-handoff: $(HANDOFF)/inputs/commit.txt $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
+# the views of release 1.0 and of the ECO levels of release 1.1, each in a folder of its own
+handoff: handoff-1.0 handoff-1.1
+
+handoff-1.0:
+	$(MAKE) handoff-views
+
+handoff-1.1:
+	$(MAKE) handoff-views HANDOFF=build/handoff-1.1 HANDOFF_SOURCE_sess_part=build/sess_part_eco \
+	  HANDOFF_SOURCE_sess_top=build/sess_top_eco
+
+handoff-views: $(HANDOFF)/inputs/commit.txt $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
 
 handoff_src = $(addprefix $(HANDOFF)/stamps/,$(addsuffix .sha,$(1)))
 
@@ -29,7 +42,7 @@ $(HANDOFF)/stamps/%.sha: FORCE
 # missing file.
 $(HANDOFF)/inputs/%.list: FORCE
 	@mkdir -p $(@D)
-	@scripts/handoff_inputs.sh $* > $@.new
+	@SOURCE=$(HANDOFF_SOURCE_$*) scripts/handoff_inputs.sh $* > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -42,7 +55,7 @@ $(HANDOFF)/inputs/commit.txt: FORCE
 # one session of the layout tool or the timer: $(1) level, $(2) log, $(3) command
 define handoff_session
 	mkdir -p $(dir $(2)) $(HANDOFF)/$(1)
-	LEVEL=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(1))" PORTS="$(HANDOFF_PORTS_$(1))" HANDOFF=$(HANDOFF) \
+	LEVEL=$(1) SOURCE=$(HANDOFF_SOURCE_$(1)) BLOCKS="$(HANDOFF_BLOCKS_$(1))" PORTS="$(HANDOFF_PORTS_$(1))" HANDOFF=$(HANDOFF) \
 	  $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
@@ -55,18 +68,18 @@ $(1)_inputs := $(HANDOFF)/inputs/$(1).list $(call handoff_src,flow/handoff_setup
 $(HANDOFF)/work/$(1)/$(1).gds.check: $(HANDOFF)/inputs/$(1).list $(call handoff_src,scripts/handoff_gds_check.py flow/gds.py) \
 	  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block).gds)
 	mkdir -p $$(@D)
-	$(PYTHON_EXE) scripts/handoff_gds_check.py $(1) $$(@D) \
-	  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef build/$(block)/final.gds) > $$@.new
+	SOURCE=$(HANDOFF_SOURCE_$(1)) $(PYTHON_EXE) scripts/handoff_gds_check.py $(1) $$(@D) \
+	  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef $(HANDOFF_SOURCE_$(block))/final.gds) > $$@.new
 	mv $$@.new $$@
 	cat $$@
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/work/$(1)/$(1).gds.check
 	mkdir -p $$(@D)
-	cp build/$(1)/final.gds $$@
+	cp $(HANDOFF_SOURCE_$(1))/final.gds $$@
 
 $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/inputs/$(1).list
 	mkdir -p $$(@D)
-	cp build/$(1)/final.spef $$@
+	cp $(HANDOFF_SOURCE_$(1))/final.spef $$@
 
 # abstract, netlists and the black-box wrapper
 $(HANDOFF)/$(1)/$(1).lef: $$($(1)_inputs) $(call handoff_src,flow/handoff_layout.tcl)

@@ -7,7 +7,7 @@ source scripts/handoff_figures.tcl
 set constraints $work/$level.liberty.$corner.sdc
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-read_spef build/$level/final.spef
+read_spef $source/final.spef
 
 # timing of the routed level under the same constraints, for the comparison with its view
 write_figures $work/$level.routed.$corner.txt $constraints $::env(PORTS)
@@ -17,5 +17,5 @@ write_figures $work/$level.routed.$corner.txt $constraints $::env(PORTS)
 # every output arc of the partition read about 65 ps late at SS. The extraction is read again to time
 # the new loads.
 set_load 0 [all_outputs]
-read_spef build/$level/final.spef
+read_spef $source/final.spef
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

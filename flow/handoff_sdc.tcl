@@ -5,10 +5,10 @@ set name $level.$mode.$corner
 # sign-off constraints on extracted wires
 # The port budgets count from the register nearest the mean clock arrival, which is measured when the
 # SDC is read, so the extraction goes in first and again after the SDC's loads.
-read_spef build/$level/final.spef
+read_spef $source/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
-read_spef build/$level/final.spef
+read_spef $source/final.spef
 
 # slack that the written constraints must reproduce
 set channel [open $work/$name.slack w]

@@ -3,6 +3,7 @@ set kit $::env(KIT)
 set handoff $::env(HANDOFF)
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "build/$level"}]
 set views $handoff/$level
 set work $handoff/work/$level
 file mkdir $views $work
@@ -22,7 +23,7 @@ foreach lef [read_list $kit/lef.list] {
 foreach block $blocks {
   read_lef $handoff/$block/$block.lef
 }
-read_def build/$level/final.def
+read_def $source/final.def
 
 # cells and blocks at one corner
 if {$corner ne ""} {

@@ -9,7 +9,8 @@ import klayout.db as db
 level, work = sys.argv[1:3]
 blocks = [os.path.abspath(path) for path in sys.argv[3:]]
 root = os.getcwd()
-final = f"build/{level}/final.gds"
+source = os.environ.get("SOURCE", f"build/{level}")
+final = f"{source}/final.gds"
 
 
 def fail(text):
@@ -23,7 +24,7 @@ def fail(text):
 stream = os.path.join(work, "gds")
 shutil.rmtree(stream, ignore_errors=True)
 os.makedirs(os.path.join(stream, "build", level))
-os.symlink(os.path.join(root, "build", level, "final.def"), os.path.join(stream, "build", level, "final.def"))
+os.symlink(os.path.join(root, source, "final.def"), os.path.join(stream, "build", level, "final.def"))
 environment = dict(os.environ, KIT=os.path.abspath(os.environ.get("KIT", "build/kit")))
 with open(os.path.join(work, "gds.log"), "w") as log:
     merge = subprocess.run([sys.executable, os.path.join(root, "flow", "gds.py"), level, *blocks],
@@ -34,8 +35,8 @@ if merge.returncode != 0:
 signed = db.Layout()
 signed.read(final)
 fresh = db.Layout()
-fresh.read(os.path.join(stream, final))
+fresh.read(os.path.join(stream, "build", level, "final.gds"))
 if not db.LayoutDiff().compare(signed, fresh, db.LayoutDiff.Silent):
-    fail(f"{final} differs from the GDS merge of build/{level}/final.def")
+    fail(f"{final} differs from the GDS merge of {source}/final.def")
 shutil.rmtree(stream)
-print(f"gds {level}: PASS, {final} equals the GDS merge of build/{level}/final.def")
+print(f"gds {level}: PASS, {final} equals the GDS merge of {source}/final.def")

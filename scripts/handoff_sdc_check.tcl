@@ -19,13 +19,13 @@ foreach line $lines {
 }
 
 # fresh session, the written SDC on extracted wires
-read_spef build/$level/final.spef
+read_spef $source/final.spef
 sta::redirect_string_begin
 set status [catch {read_sdc $sdc} error]
 set messages [string trim [sta::redirect_string_end]]
 if {$status} { fail "$sdc does not read: $error" }
 if {$messages ne ""} { fail "$sdc reads with messages:\n$messages" }
-read_spef build/$level/final.spef
+read_spef $source/final.spef
 
 # same worst slack as the sign-off constraints
 set channel [open $work/$name.slack]

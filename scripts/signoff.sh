@@ -9,8 +9,9 @@ cd "$(dirname "$0")/.."
 release=${1:-1.1}
 mkdir -p build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
-# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
-record=${SIGNOFF_RECORD:+--record}
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges each
+# level by the release bars
+record="${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}"
 passed=0
 failed=0
 failures=()

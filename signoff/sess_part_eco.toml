@@ -63,8 +63,39 @@ names = ["test_mode"]
 reason = "the partition's reset arrives synchronized from the top, whose reset synchronizers take test_mode; the port keeps the partition's test interface the same as the top's"
 
 # goals of release 1.1
-# >>> functional goals of the ECO go here (figures of the bench on the patched RTL)
-# <<<
+# the single-flow floors of the specification (Slot arbiter), per 1,000 cycles
+[[goal]]
+figure = "bench_single_flow_idle_req_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_single_flow_req_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_single_flow_rekey_req_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_single_flow_rekey_alone_req_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_single_flow_rekey_passed_req_per_kcycle"
+min = 1000
+
+# isolated lookups against the latency limits, and the rekey of the workload's own case set
+[[goal]]
+figure = "bench_lookup_latency"
+max = 11
+
+[[goal]]
+figure = "bench_rekey_lookup_latency"
+max = 12
+
+[[goal]]
+figure = "bench_rekey_cycles"
+max = 30000
 
 # what the ECO changed against the 1.0 layout, recorded
 [[goal]]

@@ -107,8 +107,39 @@ modes = ["func"]
 reason = "assertion of the core reset: the synchronizer's last stage clears at once and the core registers, reset synchronously, enter reset on the next edges while the reset is held for the cycles that the interface gives; release comes from the synchronized edge"
 
 # goals of release 1.1
-# >>> functional goals of the ECO go here (figures of the bench on the patched RTL)
-# <<<
+# the single-flow floors of the specification (Slot arbiter), per 1,000 cycles
+[[goal]]
+figure = "bench_single_flow_idle_req_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_single_flow_req_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_single_flow_rekey_req_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_single_flow_rekey_alone_req_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_single_flow_rekey_passed_req_per_kcycle"
+min = 1000
+
+# isolated lookups against the latency limits, and the rekey of the workload's own case set
+[[goal]]
+figure = "bench_lookup_latency"
+max = 11
+
+[[goal]]
+figure = "bench_rekey_lookup_latency"
+max = 12
+
+[[goal]]
+figure = "bench_rekey_cycles"
+max = 30000
 
 # what the ECO changed against the 1.0 layout, recorded
 [[goal]]
