@@ -485,7 +485,9 @@ model: 90th, 99th and 99.9th percentile                     16,013, 17,906, 19,1
 model: finished rekeys over 30,000 cycles at 1.925 cycles   294 of 1,923
 per slot
 bench: cycles per slot of the busiest partition             1.925 (1.896 to 1.957)
-bench: rekey cycles over 194 finished sets, slowest, mean   33,021, 27,721
+bench: rekey cycles over 194 finished sets, slowest, mean,  33,021, 27,721, 31,981
+99th percentile
+model at 1.925 cycles per slot: slowest, mean, 99th         38,845, 27,828, 34,469
 bench: sets over 30,000 cycles, sets not finished           25, 10 of 204
 ==========================================================  ======================
 

@@ -25,6 +25,11 @@ flipped, each response checked against the model::
     rekey spread: 204 sets, slowest 33021, mean 27721, 25 over 30000 cycles, 10 failed or not finished: FAIL
     rekey cycles per slot of the busiest partition: mean 1.925, min 1.896, max 1.957
 
+Over the 194 sets that finished, the rekey took 27,721 cycles on average,
+31,981 at the 99th percentile and 33,021 at most. The model's slot counts
+below, at 1.925 cycles per slot, predict 27,828, 34,469 and 38,845 cycles
+over its 1,923 finished rekeys.
+
 The ten sets that did not finish (seeds 67, 74, 82, 125, 131, 135, 137,
 144, 157 and 185) stopped at the bench's watchdog with the model's paused
 partition, as in release 1.0. No response differed from the model's in

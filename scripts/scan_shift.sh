@@ -33,6 +33,7 @@ done
 
 # cell models from the slow Liberty, shared between levels
 models=build/scan/cells.v
+mkdir -p "$(dirname "$models")"
 if [[ ! -s $models || $models -ot scripts/scan_shift_models.py || $models -ot $kit/lib_ss.list ]]; then
   python3 scripts/scan_shift_models.py "$kit/lib_ss.list" "$kit/lef.list" "$models.$$" || fail "cell models not written"
   mv "$models.$$" "$models"

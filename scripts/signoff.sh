@@ -10,7 +10,8 @@ release=${1:-1.1}
 mkdir -p build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges each
-# level by the release bars
+# level by the release bars. The sign-off takes only one of them in a run, because the release bars
+# compare the figures with the record.
 record="${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}"
 passed=0
 failed=0
