@@ -21,6 +21,30 @@ sess_part,setup_slack_ns,0.055374
 sess_part,synth_cells,32096
 sess_part,timed_endpoints,40066
 sess_part,wire_length_um,381093
+sess_part_eco,bench_credits_rekey_req_per_kcycle,590
+sess_part_eco,bench_credits_req_per_kcycle,1000
+sess_part_eco,bench_cycles,95179
+sess_part_eco,bench_lookup_latency,10
+sess_part_eco,bench_rekey_cycles,27691
+sess_part_eco,bench_rekey_lookup_latency,11
+sess_part_eco,bench_req_per_kcycle,1000
+sess_part_eco,bench_single_flow_idle_req_per_kcycle,1000
+sess_part_eco,bench_single_flow_rekey_alone_req_per_kcycle,500
+sess_part_eco,bench_single_flow_rekey_passed_req_per_kcycle,1000
+sess_part_eco,bench_single_flow_rekey_req_per_kcycle,500
+sess_part_eco,bench_single_flow_req_per_kcycle,1000
+sess_part_eco,cell_area_um2,5840.73
+sess_part_eco,core_area_um2,30741.5
+sess_part_eco,die_area_um2,30834.4
+sess_part_eco,excepted_endpoints,0
+sess_part_eco,exceptions,4
+sess_part_eco,hold_slack_ns,0.013511
+sess_part_eco,period_ns,0.943
+sess_part_eco,power_mw,100.316
+sess_part_eco,setup_slack_ns,0.068438
+sess_part_eco,synth_cells,32365
+sess_part_eco,timed_endpoints,40054
+sess_part_eco,wire_length_um,374071
 sess_top,bench_credits_rekey_req_per_kcycle,536
 sess_top,bench_credits_req_per_kcycle,1000
 sess_top,bench_cycles,95180
@@ -44,3 +68,28 @@ sess_top,setup_slack_ns,0.095102
 sess_top,synth_cells,23471
 sess_top,timed_endpoints,31917
 sess_top,wire_length_um,546905
+sess_top_eco,bench_credits_rekey_req_per_kcycle,590
+sess_top_eco,bench_credits_req_per_kcycle,1000
+sess_top_eco,bench_cycles,95179
+sess_top_eco,bench_lookup_latency,10
+sess_top_eco,bench_rekey_cycles,27691
+sess_top_eco,bench_rekey_lookup_latency,11
+sess_top_eco,bench_req_per_kcycle,1000
+sess_top_eco,bench_single_flow_idle_req_per_kcycle,1000
+sess_top_eco,bench_single_flow_rekey_alone_req_per_kcycle,500
+sess_top_eco,bench_single_flow_rekey_passed_req_per_kcycle,1000
+sess_top_eco,bench_single_flow_rekey_req_per_kcycle,500
+sess_top_eco,bench_single_flow_req_per_kcycle,1000
+sess_top_eco,cell_area_um2,4652.51
+sess_top_eco,core_area_um2,300643
+sess_top_eco,die_area_um2,300643
+sess_top_eco,excepted_endpoints,3644
+sess_top_eco,exceptions,16
+sess_top_eco,hold_slack_ns,0.010126
+sess_top_eco,max_delays_ns,0.943
+sess_top_eco,period_ns,0.943
+sess_top_eco,power_mw,6.73926
+sess_top_eco,setup_slack_ns,0.026345
+sess_top_eco,synth_cells,23305
+sess_top_eco,timed_endpoints,31917
+sess_top_eco,wire_length_um,546905
