@@ -88,7 +88,7 @@ sess_top_eco,exceptions,16
 sess_top_eco,hold_slack_ns,0.010126
 sess_top_eco,max_delays_ns,0.943
 sess_top_eco,period_ns,0.943
-sess_top_eco,power_mw,6.73926
+sess_top_eco,power_mw,809.27
 sess_top_eco,setup_slack_ns,0.026345
 sess_top_eco,synth_cells,23305
 sess_top_eco,timed_endpoints,31917
