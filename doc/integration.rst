@@ -162,6 +162,15 @@ sess_top   ``rsp_valid``    +0.4 / +23.1   +0.4 / +15.7   +0.4 / +11.8
 sess_top   ``upd_ready``    +0.4 / +14.6   +0.4 / +10.1   +0.4 / +7.1
 =========  ===============  =============  =============  =============
 
+The views of release 1.1 (``make handoff`` at commit ab2c90e, folder
+``build/handoff-1.1``) compare in the same way. The ECO partition's port
+paths read 87.3 ps of setup slack in the netlist and 124.3 ps in the view at
+SS (view optimistic by 37.1 ps), and 25.5 and 39.3 ps of hold (13.8 ps).
+The top's rows equal those above. Over all paths the worst setup slack of
+the whole block at SS falls to 9.4 ps, at the partition's update-word input
+that the ECO's placement drove through more cells (run record eco_01), so
+the chip keeps less margin on that port in release 1.1.
+
 The output arcs agree with the netlist to 0.4 ps for setup. For hold they
 are 15 to 23 ps optimistic at SS, because the view keeps one delay for each
 arc, that of the late analysis with its slower slews (at SS without derates

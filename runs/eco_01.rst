@@ -37,6 +37,10 @@ setup and hold, flow (SS, FF)     +55.5, +15.1    +51.5, +15.0
 clock insertion and skew alone    265.8, 63.6 ps  271.6, 62.5 ps
 ================================  ==============  ==============
 
+.. image:: part_06_routed.png
+   :width: 400
+   :alt: routed ECO partition
+
 The start utilization is reported and not held to the 52% of the freeze,
 because the outline is fixed (``make check-utilization-eco``).
 
