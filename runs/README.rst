@@ -24,6 +24,8 @@ top_03      sess_top   GDS, sign-off           below                          0.
 top_04      sess_top   GDS, sign-off PASS      +61.5     0         +11.8      0.0991    0           301,167
 part_05     sess_part  GDS, sign-off PASS      +55.4     0         +12.0      0.0996    0           30,741
 top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,643
+eco_01      sess_part  ECO, sign-off PASS      +68.4     0         +13.5      0.0995    0           30,741
+eco_01      sess_top   ECO, sign-off PASS      +26.3     0         +10.1      not run   0           300,643
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
@@ -45,5 +47,11 @@ trunk, both signed off in one clean run of ``make signoff``, with
 in the model and the bench, and ``rekey_02.rst`` records three attempts at
 its bound; neither has a row in this table. ``release_1_0.rst`` records the
 release run of commit 9937e3d (the layouts of part_05 and top_05) with its
-release verdicts, the hand-off views and the top's further DRC draws. Area here is
+release verdicts, the hand-off views and the top's further DRC draws.
+``rekey_03.rst`` measures the slot arbiter of release 1.1 in the bench over
+204 case sets and three engine designs in the model. ``eco_01.rst``
+records the ECO layouts of release 1.1 on the 1.0 databases, with
+``part_06_routed.png``, whose rows give the figures of the ECO levels'
+release run, and ``release_1_1.rst`` the release run of commit ab2c90e.
+Area here is
 the core area; the routed top's row counts the die, with the partitions.

@@ -28,7 +28,13 @@ keeps its 1.0 layout and takes the ECO partition's views (run record
 eco_01). Each ECO level is signed off by its own configuration
 (`signoff/sess_part_eco.toml`, `signoff/sess_top_eco.toml`) with the locked
 limits of its level and a [frozen] table against the 1.0 routed database.
-The release run is recorded in run record release_1_1.
+In a clean clone of commit ab2c90e with an empty build folder,
+`SIGNOFF_RELEASE=1 make signoff` passed all 18 steps in 119 minutes: the
+release bars gave SIGNOFF PASS at both ECO levels (partition 29 checks, top
+30 checks, the levels check among them), and every project check passed on
+the ECO layout. `make handoff` then wrote the views of both releases (run
+record release_1_1). Release 1.1 meets the single-flow lookup rates, which
+1.0 missed, but not the rekey bound (Open items).
 
 ## Targets and results
 
@@ -56,8 +62,9 @@ named).
 | Scan chains shifted | every chain | every chain of both ECO levels | `make scan-part-eco scan-top-eco` |
 | No control output unknown after each reset, four-state | none | none at either level | `make reset-x-eco` |
 | Withdrawn 256x128 shape | absent | absent from every netlist and DEF of the 1.0 start and the ECO levels | `make check-withdrawn-eco` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 and 17 of 20 | sign-off of the ECO partition |
-| Line and branch coverage | 90% | see run record release_1_1 | sign-off of each ECO level |
+| Mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 and 17 of 20, top 28 of 30 and 16 of 20 | sign-off of each ECO level |
+| Line and branch coverage | 90% | partition 98.8% and 98.9%, top 99.1% and 99.2% | sign-off of each ECO level |
+| Static IR drop | 1% in a partition, 2% in the top | partition 0.60%, top 1.77% | sign-off of each ECO level |
 
 ## Release 1.0
 
