@@ -108,5 +108,8 @@ the layouts as done (for example ``make -o``) or find the rule that sees
 them out of date.
 
 The lock check had nothing to compare in the clone, which stood outside the
-project's folder. The sign-off of the 1.0 configurations was not run on
-this commit.
+project's folder; ``signoff lock`` in the working checkout gave LOCK PASS.
+On the 1.0 databases of the same build, ``signoff run
+signoff/sess_part.toml --release`` gave ``SIGNOFF PASS sess_part: 28
+passed`` (after the hand-off, about 36 minutes). The whole sign-off of the
+1.0 top configuration was not run on this commit.
