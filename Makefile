@@ -169,7 +169,12 @@ signoff-1.0:
 
 FORCE:
 
-.SECONDARY:
+# No file is intermediate, so that none is deleted after a build and no layout stage that pattern rules
+# reach is redone: with files left intermediate (.SECONDARY), GNU make redid a level's synthesis and
+# every stage after it when a content stamp had been brought up to date earlier in the same run, as when
+# the ECO's build reaches the 1.0 databases.
+$(if $(filter notintermediate,$(.FEATURES)),,$(error GNU make 4.4 or later is needed, for .NOTINTERMEDIATE))
+.NOTINTERMEDIATE:
 
 # project checks
 # The withdrawn shape is looked for in every netlist and DEF: those of continuous integration, and
