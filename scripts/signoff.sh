@@ -7,83 +7,19 @@
 set -u
 cd "$(dirname "$0")/.."
 release=${1:-1.1}
-mkdir -p build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges each
 # level by the release bars. The sign-off takes only one of them in a run, because the release bars
 # compare the figures with the record.
 record="${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}"
-passed=0
-failed=0
-failures=()
-started=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/signoff-run/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -8 "$log" | sed 's/^/      /'
-  fi
-}
-
-# steps in the background, one after the other, each given as NAME=COMMAND; collect prints their lines
-chain() {
-  local names=()
-  local entry
-  for entry in "$@"; do
-    names+=("${entry%%=*}")
-    rm -f "build/signoff-run/${entry%%=*}.status"
-  done
-  (
-    for entry in "$@"; do
-      name=${entry%%=*}
-      start=$SECONDS
-      status=0
-      bash -c "${entry#*=}" > "build/signoff-run/$name.log" 2>&1 || status=$?
-      echo "$status $((SECONDS - start))" > "build/signoff-run/$name.status"
-    done
-  ) &
-  started+=("${names[@]}")
-}
-
-# waits for the background steps and prints their lines in the order they started
-collect() {
-  wait
-  local name status seconds
-  for name in "${started[@]}"; do
-    read -r status seconds < "build/signoff-run/$name.status" || { status=1; seconds=0; }
-    if [ "$status" -eq 0 ]; then
-      passed=$((passed + 1))
-      echo "PASS  $name  ($seconds s)"
-    else
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "FAIL  $name  ($seconds s), last lines of build/signoff-run/$name.log:"
-      tail -8 "build/signoff-run/$name.log" | sed 's/^/      /'
-    fi
-  done
-  started=()
-}
+STEP_LOGS=build/signoff-run
+STEP_TAIL=8
+source scripts/steps.sh
 
 # Only SIGNOFF PASS signs a level off; OPEN, which exits 0, counts as a failure here.
 signoff_level() {
   signoff run "signoff/$1.toml" -j "$jobs" $record
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
-}
-
-finish() {
-  echo "failed steps: ${failures[*]:-none}"
-  echo "$passed passed, $failed failed"
-  [ "$failed" -eq 0 ]
-  exit
 }
 
 # Without a finished build every later step would judge stale or missing layouts.
