@@ -94,22 +94,48 @@ against the netlists).
 Noticed
 -------
 
-The project checks that run side by side in ``make signoff`` started
-layout stages of both releases again in this run (the partition's
-synthesis at 03:08 and its layout after it, the ECO partition at 03:15 and
-the 1.0 top at 03:34, all while the sign-off of the ECO partition ran), as
-the file times show, although no source had changed. The rewritten DEF and
-SPEF files equal those of the first clean build of the same inputs byte for
-byte, and the GDS files differ only in their dates, so the verdicts hold,
-but a hand-off started beside them failed its manifest check ("final.odb
-changed while the views were written from it") and was run again once they
-had ended. The cause was not found; a later run should give each parallel step
-the layouts as done (for example ``make -o``) or find the rule that sees
-them out of date.
+The ECO build and the project checks that run side by side in ``make
+signoff`` started layout stages of release 1.0 again in this run (the
+build log of the ECO shows the 1.0 partition synthesized and laid out again
+after the ECO partition's synthesis, and the flat-timing and floorplan
+steps' logs show the 1.0 top and partition built again while the sign-off
+of the ECO partition ran), although no source had changed. The rewritten
+DEF and SPEF files equal those of the first clean build of the same inputs
+byte for byte, and the GDS files differ only in their dates, so the
+verdicts hold, but a hand-off started beside them failed its manifest check
+("final.odb changed while the views were written from it") and was run
+again once they had ended.
+
+Cause and fix (commit a8f1b9b, after the release): the Makefile marked
+every file secondary (``.SECONDARY:``), so the layout stages that only
+pattern rules reach (floorplan to detailed route) were intermediate files,
+and GNU make 4.4.1 then remade the synthesis below them whenever a content
+stamp of that synthesis had been brought up to date by an earlier target of
+the same run, without a newer prerequisite. A ten-line makefile of the same
+shape shows it, and ``.NOTINTERMEDIATE:`` in its place stops it. In a
+scratch clone of commit 66d51f6 built with ``make gds-part views-part
+gds-top``, the ECO build (``make --debug=b gds-part-eco views-part-eco
+gds-top-eco``) remade the 1.0 partition from synthesis and the 1.0 top
+after it; with the change, the same build from the same 1.0 databases and
+five project checks run at once remade only the file lists that are
+rewritten when their content changes.
 
 The lock check had nothing to compare in the clone, which stood outside the
 project's folder; ``signoff lock`` in the working checkout gave LOCK PASS.
 On the 1.0 databases of the same build, ``signoff run
 signoff/sess_part.toml --release`` gave ``SIGNOFF PASS sess_part: 28
 passed`` (after the hand-off, about 36 minutes). The whole sign-off of the
-1.0 top configuration was not run on this commit.
+1.0 top configuration ran later on the same databases, in a session of its
+own (``signoff run signoff/sess_top.toml --release -j 10``, 61 minutes)::
+
+    PASS  slack        36 of 36 items passed, 1623 s
+    PASS  ir           2 of 2 items passed, 1856 s
+    PASS  drc          3 of 3 items passed, 3561 s
+            note: the deck ran on 615 of the die's 3075 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS sess_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with setup +95.1 ps and hold +11.2 ps, the figures of release 1.0. Both 1.0
+configurations therefore give SIGNOFF PASS under the release bars on the
+release commit's 1.0 databases.

@@ -78,7 +78,9 @@ under host inserts, 4 in 9 during the walk), nor the rekey bound (7 of 24
 case sets over 30,000 cycles, four seeds of 260 never flip). Its databases
 are still built by `make gds-part views-part gds-top` and judged by
 `make signoff-1.0` and the configurations `signoff/sess_part.toml` and
-`signoff/sess_top.toml`.
+`signoff/sess_top.toml`. On the 1.0 databases of the clean build of
+release 1.1's commit, both configurations gave SIGNOFF PASS under the
+release bars again (partition 28 checks, top 29; run record release_1_1).
 
 ## Open items
 
@@ -126,7 +128,9 @@ command at both ECO levels with line and branch coverage and mutants, the
 testbench of the 1.0 configurations, the ECO partition's flow through
 global placement and scan stitching with its checks and the equivalence of
 that netlist with the patched RTL, and the early sign-off of both ECO
-levels, and ends with a count of passed and failed steps.
+levels, and ends with a count of passed and failed steps. After the copy it
+runs four chains side by side: the mutants of each ECO level, the benches
+and coverage, and the model's self-check with the flow and early runs.
 
 `make signoff` rebuilds the 1.0 databases from the frozen sources, builds
 the ECO levels on them, runs the whole sign-off of the ECO partition and
