@@ -139,3 +139,31 @@ own (``signoff run signoff/sess_top.toml --release -j 10``, 61 minutes)::
 with setup +95.1 ps and hold +11.2 ps, the figures of release 1.0. Both 1.0
 configurations therefore give SIGNOFF PASS under the release bars on the
 release commit's 1.0 databases.
+
+Repeat on commit 638dbfb
+------------------------
+
+After the fix above, ``SIGNOFF_RELEASE=1 make signoff`` ran again from a
+clean clone of commit 638dbfb with an empty build folder. Its layout inputs
+equal the release commit's. All 18 steps passed in 102 minutes::
+
+    PASS  build-1.0  (322 s)
+    PASS  build-eco  (252 s)
+    PASS  signoff-part  (1773 s)
+    PASS  flat-timing  (1163 s)
+    ...
+    PASS  signoff-top  (3681 s)
+    PASS  exceptions  (90 s)
+    failed steps: none
+    18 passed, 0 failed
+
+    SIGNOFF PASS sess_part_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sess_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The ECO build took 252 s here and 478 s in the release run. By their logs,
+neither it nor any later step built a layout stage again. The project
+checks called only their own scripts. The final DEF and SPEF of all four
+levels, the ECO partition's synthesis netlist and the views compared equal
+byte for byte with those of the release build. The figures equal the
+release run's: top setup +26.3 ps and hold +10.1 ps, flat timing func SS
+setup +9.5 ps and hold +12.5 ps, and flat clock 475.3 ps with 80.0 ps of skew.

@@ -33,8 +33,12 @@ In a clean clone of commit ab2c90e with an empty build folder,
 release bars gave SIGNOFF PASS at both ECO levels (partition 29 checks, top
 30 checks, the levels check among them), and every project check passed on
 the ECO layout. `make handoff` then wrote the views of both releases (run
-record release_1_1). Release 1.1 meets the single-flow lookup rates, which
-1.0 missed, but not the rekey bound (Open items).
+record release_1_1). On the same commit's 1.0 databases both 1.0
+configurations gave SIGNOFF PASS under the release bars. A repeat of `make
+signoff` on commit 638dbfb gave the same verdicts and layouts in 102
+minutes. That commit no longer builds the 1.0 layouts again during the
+ECO's build. Release 1.1 meets the single-flow lookup rates, which 1.0
+missed, but not the rekey bound (Open items).
 
 ## Targets and results
 
@@ -130,7 +134,9 @@ global placement and scan stitching with its checks and the equivalence of
 that netlist with the patched RTL, and the early sign-off of both ECO
 levels, and ends with a count of passed and failed steps. After the copy it
 runs four chains side by side: the mutants of each ECO level, the benches
-and coverage, and the model's self-check with the flow and early runs.
+and coverage, and the model's self-check with the flow and early runs. In
+a clean clone of commit 638dbfb with an empty HOME it took 19 minutes (13
+passed, 0 failed).
 
 `make signoff` rebuilds the 1.0 databases from the frozen sources, builds
 the ECO levels on them, runs the whole sign-off of the ECO partition and
