@@ -158,7 +158,7 @@ ci-part: $(PART)/checks.ok equivalence-part check-withdrawn check-floorplan
 ci:
 	scripts/ci.sh
 
-# release 1.1: the 1.0 levels as the start, the ECO levels, the sign-off of each ECO level and the
+# release 1.2: the 1.0 levels as the start, the ECO levels, the sign-off of each ECO level and the
 # project's own checks on the ECO layout
 signoff:
 	scripts/signoff.sh

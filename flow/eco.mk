@@ -1,4 +1,4 @@
-# release 1.1: the functional ECO on the 1.0 layouts
+# releases 1.1 and 1.2: the functional ECO on the 1.0 layouts
 # The sources are copied with the patches of eco/ applied, and the ECO levels build from that copy and
 # from the 1.0 databases, which stay as the 1.0 rules build them.
 
@@ -144,7 +144,8 @@ equivalence-part-eco: $(ECO_PART)/scan_stitch.compare.v
 	$(call equivalence,sess_part,$(ECO_PART)/files.list,$<,$(ECO_PART)/synth/stages,'core_clk',$(ECO_PART)/equivalence)
 
 # ECO top
-# The 1.0 routed top stays, and takes the ECO partition's views: same LEF and pins, new Liberty.
+# The top is laid out again in its 1.0 frame and takes the ECO partition's views: same LEF and pins, new
+# Liberty.
 ECO_PART_VIEWS := $(ECO_PART)/views/sess_part_eco.lef $(foreach corner,ss tt ff,$(ECO_PART)/views/sess_part_eco_$(corner).lib)
 ECO_TOP_INPUTS := $(call stage_inputs,sess_top) $(call src,flow/sess_top_eco.settings.tcl)
 
@@ -165,15 +166,50 @@ $(ECO_TOP)/synth_box/netlist.v: $(ECO_TOP)/files.list $(ECO_TOP)/files.sha $(cal
 
 synth-top-eco: $(ECO_TOP)/synth/netlist.v
 
-# timing of the routed 1.0 top with the new views in both modes at SS and FF, and repair where it fails
-$(ECO_TOP)/detail_route.odb: $(TOP)/final.odb $(ECO_PART_VIEWS) $(call src,flow/eco_top.tcl) $(ECO_TOP_INPUTS)
+# layout of the ECO top
+# As for the partition: the frame of the 1.0 routed top (outline, rows and the trunk's rows, tracks, pins,
+# partitions, taps and supply grid) with the new netlist in it, the registers and clock gates starting
+# from their 1.0 places, and the 1.0 stages after the scan swap, each from the checkpoint of the one before.
+$(ECO_TOP)/frame.def: $(TOP)/final.odb $(call src,flow/eco_frame.tcl) $(ECO_TOP_INPUTS)
 	mkdir -p $(@D)
-	$(call layout_stage,sess_top_eco,flow/eco_top.tcl)
-	grep -E '^(before|after|failing)' $(ECO_TOP)/eco_top.timing.rpt
+	$(call layout_stage,sess_top_eco,flow/eco_frame.tcl)
+	grep '^frame:' $(ECO_TOP)/eco_frame.log
+
+$(ECO_TOP)/floorplan.odb: $(ECO_TOP)/synth/netlist.v $(ECO_TOP)/frame.def $(ECO_PART_VIEWS) $(KIT)/lib_ss.list $(KIT)/lib_tt.list \
+	  $(KIT)/lib_ff.list $(KIT)/lef.list $(KIT)/gds.list $(call src,flow/eco_floorplan.tcl) $(ECO_TOP_INPUTS)
+	$(call layout_stage,sess_top_eco,flow/eco_floorplan.tcl)
+
+# $(1) stage, $(2) stage before, $(3) script
+define eco_top_stage
+$(ECO_TOP)/$(1).odb: $(ECO_TOP)/$(2).odb $(call src,$(3)) $(ECO_TOP_INPUTS)
+	$$(call layout_stage,sess_top_eco,$(3))
+endef
+
+$(eval $(call eco_top_stage,scan_swap,floorplan,flow/scan_swap.tcl))
+$(eval $(call eco_top_stage,global_place,scan_swap,flow/eco_global_place.tcl))
+$(eval $(call eco_top_stage,scan_stitch,global_place,flow/scan_stitch.tcl))
+$(eval $(call eco_top_stage,detail_place,scan_stitch,flow/detail_place.tcl))
+$(eval $(call eco_top_stage,cts,detail_place,flow/sess_top.cts.tcl))
+
+$(ECO_TOP)/global_place.odb: $(ECO_TOP)/frame.def
+
+$(ECO_TOP)/global_route.odb: $(ECO_TOP)/cts.odb $(call src,flow/global_route.tcl) $(ECO_TOP_INPUTS)
+	$(call layout_stage,sess_top_eco,flow/global_route.tcl)
+	head -3 $(ECO_TOP)/global_route.timing.rpt
+
+$(ECO_TOP)/detail_route.odb: $(ECO_TOP)/global_route.odb $(call src,flow/detail_route.tcl flow/eco.tcl) $(ECO_TOP_INPUTS)
+	$(call layout_stage,sess_top_eco,flow/detail_route.tcl)
+	mv $@ $(ECO_TOP)/routed.odb
+	$(call layout_stage,sess_top_eco,flow/eco.tcl)
+	head -4 $(ECO_TOP)/eco.timing.rpt
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/detail_route.odb $(call src,flow/finish.tcl) $(ECO_TOP_INPUTS)
 	$(call layout_stage,sess_top_eco,flow/finish.tcl)
 	head -4 $(ECO_TOP)/final.timing.rpt
+
+$(ECO_TOP)/detail_place.timing.rpt: $(ECO_TOP)/detail_place.odb $(call src,flow/timing.tcl) $(ECO_TOP_INPUTS)
+	STAGE=detail_place $(call layout_stage,sess_top_eco,flow/timing.tcl)
+	head -4 $@
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(call src,flow/gds.py) $(KIT)/gds.list $(ECO_PART)/final.gds $(ECO_PART)/views/sess_part_eco.lef
 	$(call eco_gds,sess_top,$(ECO_TOP),$(ECO_PART)/views/sess_part_eco.lef $(ECO_PART)/final.gds)
@@ -183,14 +219,9 @@ $(ECO_TOP)/bumps.toml: $(ECO_TOP)/final.odb $(call src,scripts/bumps.py flow/ses
 	$(PYTHON_EXE) scripts/bumps.py flow/sess_top.settings.tcl $(ECO_TOP)/final.def $@
 	cmp $@ signoff/sess_top.bumps.toml
 
-# The sign-off refuses a start equal to the final layout, which the top's is where nothing needs repair,
-# so its frozen check starts from the 1.0 routed top without fill.
-$(ECO_TOP)/start.def: $(TOP)/final.odb $(call src,flow/eco_start.tcl) $(ECO_TOP_INPUTS)
-	mkdir -p $(@D)
-	$(call layout_stage,sess_top_eco,flow/eco_start.tcl)
-
 route-top-eco: $(ECO_TOP)/final.odb
-gds-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/bumps.toml $(ECO_TOP)/synth/netlist.v $(ECO_TOP)/start.def
+place-top-eco: $(ECO_TOP)/detail_place.timing.rpt
+gds-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/bumps.toml
 
 eco: gds-part-eco views-part-eco gds-top-eco
 
@@ -209,7 +240,8 @@ early-top-eco: $(ECO_TOP)/synth_box/netlist.v
 ECO_WITHDRAWN_CI := $(ECO_PART)/synth/netlist.v $(ECO_PART)/scan_stitch.def $(ECO_PART)/scan_stitch.compare.v \
 	$(ECO_TOP)/synth_box/netlist.v
 ECO_WITHDRAWN_ALL := $(addprefix $(ECO_PART)/,synth/netlist.v detail_place.v detail_place.def scan_stitch.def cts.def \
-	final.def final.v) $(addprefix $(ECO_TOP)/,synth/netlist.v final.def final.v)
+	final.def final.v) $(addprefix $(ECO_TOP)/,synth/netlist.v detail_place.v detail_place.def scan_stitch.def cts.def final.def \
+	final.v)
 
 check-withdrawn-ci-eco: $(ECO_WITHDRAWN_CI)
 	scripts/check_withdrawn.sh $^
@@ -221,10 +253,10 @@ check-withdrawn-eco: $(PART)/final.odb $(TOP)/final.odb $(ECO_PART)/final.odb $(
 check-floorplan-eco: $(ECO_PART)/scan_stitch.odb
 	LEVEL=sess_part DEF=$(ECO_PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The ECO top keeps the 1.0 floorplan, scan chains and placement (its [frozen] holds it to them), so its
-# floorplan is checked where 1.0 checks it, at scan stitching; the routed DEF has port buffers in the chains.
-check-floorplan-top-eco: $(TOP)/scan_stitch.odb $(ECO_TOP)/final.odb
-	LEVEL=sess_top DEF=$(TOP)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
+# The top's floorplan is checked where 1.0 checks it, at scan stitching, since the routed DEF has port
+# buffers in the chains.
+check-floorplan-top-eco: $(ECO_TOP)/scan_stitch.odb
+	LEVEL=sess_top DEF=$(ECO_TOP)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-utilization-eco: $(ECO_PART)/scan_stitch.odb
 	REPORT_ONLY=1 LEVEL=sess_part NETLIST=$(ECO_PART)/synth/netlist.v DEF=$(ECO_PART)/scan_stitch.def \
@@ -258,9 +290,9 @@ reset-x-top-eco: $(ECO)/tree.ok
 # flat timing and clock of the ECO block, each mode and corner in a timer session of its own
 ECO_FLAT := $(ECO)/flat
 ECO_FLAT_ENV = PART_NETLIST=$(ECO_PART)/final.v PART_SPEF=$(ECO_PART)/final.spef TOP_NETLIST=$(ECO_TOP)/final.v \
-	TOP_SPEF=$(ECO_TOP)/final.spef OUT=$(@D)
+	TOP_SPEF=$(ECO_TOP)/final.spef EXTRA_SDC=constraints/sess_top_eco.func.sdc OUT=$(@D)
 ECO_FLAT_INPUTS := $(ECO_PART)/final.odb $(ECO_TOP)/final.odb $(KIT)/lib_ss.list $(KIT)/lib_ff.list \
-	$(call src,scripts/flat_timing.tcl constraints/sess_top.func.sdc constraints/sess_top.shift.sdc)
+	$(call src,scripts/flat_timing.tcl constraints/sess_top.func.sdc constraints/sess_top.shift.sdc constraints/sess_top_eco.func.sdc)
 
 $(ECO_FLAT)/timing/%/timing.log: $(ECO_FLAT_INPUTS)
 	mkdir -p $(@D)
@@ -282,9 +314,10 @@ flat-clock-eco: $(ECO_FLAT)/clock/func/ss/clock.log
 # exceptions of the ECO top, against its own sign-off
 exceptions-eco: $(ECO_TOP)/final.odb $(ECO_PART_VIEWS)
 	$(MAKE) --no-print-directory exceptions EXCEPTIONS=$(ECO)/exceptions EXCEPTIONS_REPORT=build/signoff/sess_top_eco/report.json \
+	  EXCEPTIONS_EXTRA_SDC=constraints/sess_top_eco.func.sdc \
 	  TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final.spef PART_LIB=$(ECO_PART)/views/sess_part_eco_ss.lib
 
-# the protocol models, the rekey spread and the starved arbiter of release 1.1, from the patched copy; the
+# the protocol models, the rekey spread and the starved arbiter of release 1.2, from the patched copy; the
 # 1.0 targets keep the sources as they are
 .PHONY: model model-1.0 rekey-spread rekey-spread-1.0 starve-lookups starve-lookups-1.0
 

@@ -41,5 +41,21 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "frame: $kept macros and taps kept, $removed cells left out, $seeds register places"
+
+# Routing rules belong to the wires, not the frame, and the clock tree scripts create theirs anew. The
+# database has no way to delete a rule, so the frame's DEF is written without its section of them.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 write_def $out/frame.def
+set channel [open $out/frame.def]
+set text [read $channel]
+close $channel
+set rules [regsub {\nNONDEFAULTRULES \d+ ;.*?\nEND NONDEFAULTRULES\n} $text "\n" text]
+set channel [open $out/frame.def w]
+puts -nonewline $channel $text
+close $channel
+unset text
+puts "frame: $kept macros and taps kept, $removed cells left out, $seeds register places, $rules section of routing rules left out"

@@ -15,16 +15,16 @@ HANDOFF_PORTS_sess_top := req_valid req_data[0] upd_valid upd_data[0] req_ready 
 # levels whose netlist timing also reads the netlists and extraction of the blocks inside
 HANDOFF_FLAT := sess_top
 
-.PHONY: handoff handoff-views handoff-1.0 handoff-1.1
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.2
 
-# the views of release 1.0 and of the ECO levels of release 1.1, each in a folder of its own
-handoff: handoff-1.0 handoff-1.1
+# the views of release 1.0 and of the ECO levels of release 1.2, each in a folder of its own
+handoff: handoff-1.0 handoff-1.2
 
 handoff-1.0:
 	$(MAKE) handoff-views
 
-handoff-1.1:
-	$(MAKE) handoff-views HANDOFF=build/handoff-1.1 HANDOFF_SOURCE_sess_part=build/sess_part_eco \
+handoff-1.2:
+	$(MAKE) handoff-views HANDOFF=build/handoff-1.2 HANDOFF_SOURCE_sess_part=build/sess_part_eco \
 	  HANDOFF_SOURCE_sess_top=build/sess_top_eco
 
 handoff-views: $(HANDOFF)/inputs/commit.txt $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt

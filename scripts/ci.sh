@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # runs every continuous-integration step, even after a failure, and counts them
-# CI judges release 1.1: the ECO levels on the patched copy of the sources, and the 1.0 benches.
+# CI judges release 1.2: the ECO levels on the patched copy of the sources, and the 1.0 benches.
 # After the copy, four chains run side by side on the machine's 15 cores: the mutants of each ECO level,
 # the benches and coverage, and the model's self-check, the ECO partition's flow through placement and the
 # early runs. Only the last chain runs make, so no two makes build the same files at once.

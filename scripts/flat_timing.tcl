@@ -133,6 +133,14 @@ if {!$top_unannotated} {
 if {[catch {read_sdc constraints/sess_top.$mode.sdc} message]} {
   fail "constraints/sess_top.$mode.sdc: $message"
 }
+# constraints of the functional mode that a release adds to the level's own
+if {$mode eq "func" && [info exists ::env(EXTRA_SDC)]} {
+  foreach extra $::env(EXTRA_SDC) {
+    if {[catch {read_sdc $extra} message]} {
+      fail "$extra: $message"
+    }
+  }
+}
 if {!$top_unannotated} {
   set_propagated_clock [all_clocks]
 }

@@ -2,7 +2,7 @@ proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 set mode [setting MODE func]
-set sdc [setting SDC constraints/sess_top.$mode.sdc]
+set sdcs [setting SDC constraints/sess_top.$mode.sdc]
 set top_netlist [setting TOP_NETLIST build/sess_top/final.v]
 set top_spef [setting TOP_SPEF build/sess_top/final.spef]
 set part_lib [setting PART_LIB build/sess_part/views/sess_part_ss.lib]
@@ -21,7 +21,9 @@ proc elapsed {} {
 }
 
 proc relative {path} {
-  if {[file normalize $path] eq [file normalize $::sdc]} { return $::sdc }
+  foreach sdc $::sdcs {
+    if {[file normalize $path] eq [file normalize $sdc]} { return $sdc }
+  }
   set root [file normalize [pwd]]/
   set path [file normalize $path]
   expr {[string first $root $path] == 0 ? [string range $path [string length $root] end] : $path}
@@ -30,7 +32,7 @@ proc relative {path} {
 # inputs
 if {$mode ni {func shift}} { fail "mode $mode is neither func nor shift" }
 if {![info exists ::env(KIT)]} { fail "KIT is not set" }
-foreach path [list $::env(KIT)/lib_ss.list $part_lib $top_netlist $top_spef $sdc] {
+foreach path [list $::env(KIT)/lib_ss.list $part_lib $top_netlist $top_spef {*}$sdcs] {
   if {![file readable $path] || [file size $path] == 0} { fail "$path is missing or empty" }
 }
 file mkdir $out
@@ -97,8 +99,10 @@ foreach command [concat $path_exceptions $other_exceptions $undoing] {
 # constraints
 # The port budgets take the mean arrival at the registers, which counts only once the tree is built.
 set ::clock_tree_built 1
-if {[catch {source $sdc} message]} {
-  fail "$sdc: $message"
+foreach sdc $sdcs {
+  if {[catch {source $sdc} message]} {
+    fail "$sdc: $message"
+  }
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
@@ -106,7 +110,7 @@ foreach clock [all_clocks] {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-puts "read $sdc, [llength $calls] exception calls ([elapsed])"
+puts "read [join $sdcs {, }], [llength $calls] exception calls ([elapsed])"
 
 # lines of the constraints
 set sources {}
@@ -143,7 +147,7 @@ foreach call $calls {
   if {$command in $undoing} { lappend unparsed "$site: $command takes back earlier constraints, which this listing does not follow" }
 }
 set pattern "(^|\[^\\w\])([join [concat $path_exceptions $other_exceptions $undoing] |])(\[^\\w\]|\$)"
-set files [lsort -unique [concat [list [relative $sdc]] [lmap call $calls { regsub {:\d+$} [lindex $call 1] {} }]]]
+set files [lsort -unique [concat [lmap sdc $sdcs { relative $sdc }] [lmap call $calls { regsub {:\d+$} [lindex $call 1] {} }]]]
 foreach file $files {
   set number 0
   set continued 0

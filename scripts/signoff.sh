@@ -6,7 +6,7 @@
 # Either counts its steps.
 set -u
 cd "$(dirname "$0")/.."
-release=${1:-1.1}
+release=${1:-1.2}
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges each
 # level by the release bars. The sign-off takes only one of them in a run, because the release bars
@@ -51,7 +51,7 @@ if [ "$release" = 1.0 ]; then
   finish
 fi
 
-[ "$release" = 1.1 ] || { echo "usage: scripts/signoff.sh [1.0]" >&2; exit 2; }
+[ "$release" = 1.2 ] || { echo "usage: scripts/signoff.sh [1.0]" >&2; exit 2; }
 
 # the 1.0 databases, which the ECO starts from, then the ECO levels
 step build-1.0 make gds-part views-part gds-top

@@ -1,4 +1,4 @@
-# release 1.1: the partition's ECO, built from the patched sources in build/eco/tree and the 1.0 layout
+# release 1.2: the partition's ECO, built from the patched sources in build/eco/tree and the 1.0 layout
 include = "signoff/sess_part.limits.toml"
 design = "designs/sess_part_eco.json"
 
@@ -62,7 +62,7 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset arrives synchronized from the top, whose reset synchronizers take test_mode; the port keeps the partition's test interface the same as the top's"
 
-# goals of release 1.1
+# goals since release 1.1
 # the single-flow floors of the specification (Slot arbiter), per 1,000 cycles
 [[goal]]
 figure = "bench_single_flow_idle_req_per_kcycle"
