@@ -290,9 +290,9 @@ reset-x-top-eco: $(ECO)/tree.ok
 # flat timing and clock of the ECO block, each mode and corner in a timer session of its own
 ECO_FLAT := $(ECO)/flat
 ECO_FLAT_ENV = PART_NETLIST=$(ECO_PART)/final.v PART_SPEF=$(ECO_PART)/final.spef TOP_NETLIST=$(ECO_TOP)/final.v \
-	TOP_SPEF=$(ECO_TOP)/final.spef EXTRA_SDC=constraints/sess_top_eco.func.sdc OUT=$(@D)
+	TOP_SPEF=$(ECO_TOP)/final.spef EXTRA_SDC=constraints/sess_top_eco.resets.sdc OUT=$(@D)
 ECO_FLAT_INPUTS := $(ECO_PART)/final.odb $(ECO_TOP)/final.odb $(KIT)/lib_ss.list $(KIT)/lib_ff.list \
-	$(call src,scripts/flat_timing.tcl constraints/sess_top.func.sdc constraints/sess_top.shift.sdc constraints/sess_top_eco.func.sdc)
+	$(call src,scripts/flat_timing.tcl constraints/sess_top.func.sdc constraints/sess_top.shift.sdc constraints/sess_top_eco.resets.sdc)
 
 $(ECO_FLAT)/timing/%/timing.log: $(ECO_FLAT_INPUTS)
 	mkdir -p $(@D)
@@ -314,7 +314,7 @@ flat-clock-eco: $(ECO_FLAT)/clock/func/ss/clock.log
 # exceptions of the ECO top, against its own sign-off
 exceptions-eco: $(ECO_TOP)/final.odb $(ECO_PART_VIEWS)
 	$(MAKE) --no-print-directory exceptions EXCEPTIONS=$(ECO)/exceptions EXCEPTIONS_REPORT=build/signoff/sess_top_eco/report.json \
-	  EXCEPTIONS_EXTRA_SDC=constraints/sess_top_eco.func.sdc \
+	  EXCEPTIONS_EXTRA_SDC=constraints/sess_top_eco.resets.sdc \
 	  TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final.spef PART_LIB=$(ECO_PART)/views/sess_part_eco_ss.lib
 
 # the protocol models, the rekey spread and the starved arbiter of release 1.2, from the patched copy; the

@@ -1,6 +1,6 @@
 EXCEPTIONS := build/exceptions
 EXCEPTIONS_REPORT ?= build/signoff/sess_top/report.json
-# constraints of the functional mode that a release adds to the level's own
+# constraints of both modes that a release adds to the level's own
 EXCEPTIONS_EXTRA_SDC ?=
 
 .PHONY: exceptions
@@ -10,7 +10,7 @@ exceptions: $(KIT)/lib_ss.list
 	mkdir -p $(EXCEPTIONS)
 	status=0; \
 	for mode in func shift; do \
-	  sdc="constraints/sess_top.$$mode.sdc"; [ $$mode = shift ] || sdc="$$sdc $(EXCEPTIONS_EXTRA_SDC)"; \
+	  sdc="constraints/sess_top.$$mode.sdc $(EXCEPTIONS_EXTRA_SDC)"; \
 	  SDC="$$sdc" MODE=$$mode OUT=$(EXCEPTIONS)/$$mode sta -no_splash -threads 2 -exit scripts/list_exceptions.tcl \
 	    > $(EXCEPTIONS)/$$mode.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|NOTE|exceptions)' $(EXCEPTIONS)/$$mode.log || status=1; \

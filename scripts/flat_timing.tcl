@@ -99,14 +99,28 @@ proc level_of {pin} {
   set head [lindex [split $pin /] 0]
   expr {$head in $::partitions ? "part" : "top"}
 }
+# An output that drives nothing (a full adder's unused carry, say) has no wire to annotate and no path.
+proc loaded {pin} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} { return 0 }
+  expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}
+}
 set unannotated {part 0 boundary 0 top 0}
+set unloaded 0
 set driver ""
 foreach line [concat $lines {{}}] {
   if {[regexp {^ (\S+)$} $line -> pin] || [regexp {^Found \d+ (partially )?unannotated drivers} $line] || $line eq ""} {
     if {$driver ne ""} {
       dict incr unannotated $driver
     }
-    set driver [expr {[info exists pin] ? [level_of $pin] : ""}]
+    set driver ""
+    if {[info exists pin]} {
+      if {[loaded $pin]} {
+        set driver [level_of $pin]
+      } else {
+        incr unloaded
+      }
+    }
     unset -nocomplain pin
   } elseif {[regexp {^  (\S+)$} $line -> load] && $driver ne ""} {
     if {[level_of $load] ne $driver} { set driver boundary }
@@ -114,8 +128,8 @@ foreach line [concat $lines {{}}] {
     fail "unexpected line in the annotation report: $line"
   }
 }
-puts [format "unannotated drivers: %d inside the partitions, %d across the boundary, %d at the top (%s)" \
-  [dict get $unannotated part] [dict get $unannotated boundary] [dict get $unannotated top] [elapsed]]
+puts [format "unannotated drivers: %d inside the partitions, %d across the boundary, %d at the top, %d without loads left out (%s)" \
+  [dict get $unannotated part] [dict get $unannotated boundary] [dict get $unannotated top] $unloaded [elapsed]]
 if {[dict get $unannotated part] > 0} {
   lappend failures "[dict get $unannotated part] drivers inside the partitions have no parasitics"
 }
@@ -133,8 +147,8 @@ if {!$top_unannotated} {
 if {[catch {read_sdc constraints/sess_top.$mode.sdc} message]} {
   fail "constraints/sess_top.$mode.sdc: $message"
 }
-# constraints of the functional mode that a release adds to the level's own
-if {$mode eq "func" && [info exists ::env(EXTRA_SDC)]} {
+# constraints of both modes that a release adds to the level's own
+if {[info exists ::env(EXTRA_SDC)]} {
   foreach extra $::env(EXTRA_SDC) {
     if {[catch {read_sdc $extra} message]} {
       fail "$extra: $message"

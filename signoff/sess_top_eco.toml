@@ -15,11 +15,11 @@ keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sess_top.func.sdc", "constraints/sess_top_eco.func.sdc"]
+sdc = ["constraints/sess_top.func.sdc", "constraints/sess_top_eco.resets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sess_top.shift.sdc"]
+sdc = ["constraints/sess_top.shift.sdc", "constraints/sess_top_eco.resets.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
