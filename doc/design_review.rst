@@ -9,7 +9,9 @@ the SLVT share and the latency of 9 and 10 cycles were recomputed and held.
 A second reading of the architecture added cases 14 to 17. The slot arbiter
 and read order of release 1.1 were reviewed the same way against the
 requirements, the specification and the change, whose RTL was written by
-then, and gave rows 20 to 24. Each row gives
+then, and gave rows 20 to 24. Rows 25 to 27 are faults of releases 1.0
+and 1.1 found after release 1.1, each worked through the RTL the same way,
+and mended in release 1.2. Each row gives
 the failing case, its severity, the fix now in the design, and the test or
 run that covers it. The testbench runs are named by their plusarg
 (``+test=NAME``).
@@ -185,8 +187,9 @@ run that covers it. The testbench runs are named by their plusarg
    * - 20
      - A flow that sends every lookup to one partition, one each cycle (one
        in two cycles with dual reads during a rekey), keeps that partition's
-       engine off the SRAMs for as long as it lasts. The first update for
-       that partition then holds every later update of the block in the
+       engine off the SRAMs for as long as it lasts. The engine takes the
+       first update for that partition, which then waits, and the next one
+       for that partition holds every later update of the block in the
        top's dispatch register, and the rekey cannot reach its flip.
      - serious
      - None in the block. The rates that a partition must keep are floors,
@@ -229,3 +232,43 @@ run that covers it. The testbench runs are named by their plusarg
      - Job results and Rekey time give the figures of release 1.1, and the
        bench checks periods of ten cycles.
      - bench runs ``single_flow`` and ``latency``, ``make rekey-spread``
+   * - 25
+     - A stream of host updates into one partition during a rekey, one
+       offered at every slow edge. The engine takes a waiting host update
+       before a mover step, and the dispatch register always has the next
+       one waiting, so the cursor stays at 0 for as long as the stream
+       lasts and the rekey never ends.
+     - serious
+     - After a host update taken during a walk that is not paused, the
+       mover has a turn: the engine takes no host update until the mover
+       has started a step or moved its cursor (specification, Update engine
+       implementation).
+     - bench run ``update_stream`` (cursor progress under the stream at
+       full and at a quarter rate, the rekey's end after it)
+   * - 26
+     - A reset pulse that holds no edge of its clock. ``req_ready`` and
+       ``upd_ready`` come from flops reset synchronously, so they stay high
+       at the first edge after the pulse, and the request or update taken
+       there is cleared by the stretched reset and never answered.
+     - serious
+     - Each ready output is its flop ANDed with the synchronized reset of
+       its own domain, which the pulse asserts at once.
+     - bench run ``reset_pulse`` (both ports, several phases, the other
+       port idle and busy)
+   * - 27
+     - A reset asserted just before an edge. The slow reset entered the
+       update queue's write strobe, and the core reset the core side's hold,
+       which drives the update queue's pop and the response queue's push.
+       Both reach a queue pointer and the entry clock gates, which the reset
+       does not clear, by paths of different depth, so a pointer can advance
+       over an entry that was not written, and an old update runs again or
+       an old response reaches the host.
+     - serious
+     - The update queue writes an entry at every edge at which the port's
+       flop is open, with a taken bit that holds the synchronized slow
+       reset, and the core side drops an entry without it. The core side's
+       hold takes the reset only through ``core_request``. No pointer or
+       entry gate takes a reset's assertion (specification, Resets).
+     - sign-off crossing check, whose entry for the core reset's assertion
+       lists the registers that its reason covers (it fails on the 1.1
+       netlist at the update queue's read pointer)

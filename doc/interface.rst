@@ -93,6 +93,8 @@ Bits 31:28  Name            Other bits
 4           status          27:0 status word (below)
 ==========  ==============  =================================================
 
+Until a shard seed is loaded, the partition field of a miss is undefined.
+
 ====  ==========================================================
 Kind  Completed operation
 ====  ==========================================================
@@ -125,7 +127,7 @@ Bits    Field
 25      walk done: the cursor has passed bucket 255 in this rekey
 24:17   cursor, the next bucket index that the walk examines
 16:12   stash occupancy
-11:0    entries held, in the tables and the stash
+11:0    keys held, in the tables and the stash (a key under move counts once)
 ======  ============================================================
 
 Block status word (status read with argument 8):
@@ -216,7 +218,8 @@ lookup, no contention, during a rekey             12      9 to 11
 A lookup takes the lower figure when the partition's update engine is idle.
 A lookup that arrives alone lets a busy engine go first for at most one
 cycle. During a rekey a lookup takes 10 cycles while it reads its old
-buckets too, and 9 once the partition's mover has passed them.
+buckets too, and 9 once the partition's mover has passed them. A lookup
+that meets the flip's issue cycle takes one cycle more.
 
 The block takes one request each cycle when the shard hash spreads the
 keys. A partition serves one lookup each cycle outside a rekey and one in
@@ -225,8 +228,9 @@ lookup's old buckets. Lookups that reach a partition in consecutive cycles
 keep its SRAMs, so a stream that sends every lookup to one partition gets
 its full rate there, and that partition's update engine waits until the
 stream leaves a gap. Updates go to the partitions one at a time and in
-order, so the first update for that partition holds every later update of
-the block, ``upd_ready`` falls when the update queue is full, and a rekey
+order, so the engine takes the first update for that partition, which then
+waits, and the next one for that partition holds every later update of the
+block, ``upd_ready`` falls when the update queue is full, and a rekey
 cannot reach its flip. No update or mover step is lost, and each goes on in
 the first cycle that the stream leaves free. ``req_ready`` falls when that
 partition's credits run out. The rate that a partition must keep leaves its
@@ -235,6 +239,13 @@ only while no partition receives a lookup in every cycle (every second
 cycle during a rekey, until the mover has passed the stream's old
 buckets).
 
+Updates never stop a rekey. While a partition's walk runs and is not
+paused, the partition takes a host update only after its mover has started
+a step or moved its cursor since the previous one. A stream of updates into
+one partition therefore slows both: at one update offered in every slow
+cycle, the updates for that partition run at about one for each mover step,
+and its walk still ends.
+
 Seeds and rekey
 ---------------
 
@@ -242,10 +253,10 @@ The block holds a shard seed, two lookup seed slots and a current-slot
 pointer. The shard seed can be loaded only while the table is empty. The
 table counts as non-empty from the first update that the core side sends to
 a partition, and stays non-empty until a core reset. An update answered with
-status 5 or 6 is sent to no partition. In a cycle in which the
-request path takes a shard seed load or a current-slot seed load, the update
-path sends nothing, so every update is hashed under the seeds it will be
-placed with.
+status 5 or 6 is sent to no partition. While any seed load request, refused
+ones too, is in the hash stage, and in the cycle after, the update path
+sends nothing, so every update is hashed under the seeds it will be placed
+with.
 
 ============================  ===========================================
 Lookup seed load              Outcome
@@ -263,6 +274,10 @@ and updates wait for that.
 A rekey start is refused while a rekey runs (reason 3), without a loaded next
 seed (reason 2), or while a partition's stash reserve is in use (reason 5).
 Where several apply, the reason is the first of 3, 2 and 5 in that order.
+Reason 5 is judged from the flags of block status bit 6 when the rekey
+start leaves the hash stage. The stash retry that a delete starts runs
+after the delete's response, so the reserve can still read in use just
+after it.
 Otherwise the current seed becomes the old seed and the next seed the new
 one. Every partition then walks its tables and moves each entry to its
 place under the new seed. When every partition has finished its walk the
@@ -309,12 +324,22 @@ Each reset is asynchronous at its pin and is released inside the block on
 the second edge of its own clock.
 
 ``core_rst_n`` resets the core-side control state, the rekey state and the
-update path, and leaves no seed loaded. After release the block clears every
-SRAM row (256 cycles, all macros together). ``req_ready`` is low from the
-first core edge of the reset until the clear has finished. Requests in flight
+update path, leaves no seed loaded, and sets the current-slot pointer to 0.
+After release the block clears every SRAM row (256 cycles, all macros
+together). ``req_ready`` falls with the pin and stays low until the clear has
+finished. It rises within 261 core cycles of the release. Requests in flight
 are lost without a response, and no response appears from the first core
-edge of the reset on. A request taken at the first edge after a reset pulse
-that held no core edge is lost like a request in flight.
+edge of the reset on.
+
+A pulse shorter than a cycle is legal, also one that holds no edge of its
+clock. The block stretches it, and ``req_ready`` and ``upd_ready`` are low at
+the first edge after it, so a request or update offered there waits and is
+taken once the port opens. This holds for a pulse that falls at least 0.8 ns
+(``core_rst_n``) or 1.4 ns (``slow_rst_n``) before that edge, which covers the
+port's output budget. A pulse that falls later can leave the port open at
+that edge, and a transfer taken there is lost. A response shown at the first core edge after a
+core pulse that held no core edge belongs to a request taken before it and
+is delivered.
 
 ``slow_rst_n`` resets the update path alone: the slow-side port logic and
 both crossing queues. Lookups, seeds and the table are not touched.
@@ -322,14 +347,15 @@ both crossing queues. Lookups, seeds and the table are not touched.
 Either reset discards the updates and update responses queued in the update
 path, without a response. An update that a partition has started always
 finishes, so a table never holds half a relocation, but its response is
-dropped. ``upd_ready`` and ``upd_rsp_valid`` are low from the first slow
-edge of a slow reset, also at power-on when every register starts unknown,
-and fall within three slow edges after ``core_rst_n`` falls. An update taken in that window
-is discarded without a response. An update response can still leave in
-that window, and none leaves after it until the next update is taken. After either reset both sides of the update
-path release together, and ``upd_ready`` rises only after that and after the
-SRAM clear. The first update taken after ``upd_ready`` rises is served
-normally.
+dropped. ``upd_ready`` falls with ``slow_rst_n`` and ``upd_rsp_valid`` is
+low from the first slow edge of a slow reset, also at power-on when every
+register starts unknown. Both fall within three slow edges after
+``core_rst_n`` falls. An update taken in that window is discarded without a
+response. An update response can still leave in that window, and none
+leaves after it until the next update is taken. After either reset both
+sides of the update path release together, and ``upd_ready`` rises only
+after that and after the SRAM clear. The first update taken after
+``upd_ready`` rises is served normally.
 
 At power-on both resets must be asserted together for at least four slow
 cycles, so that the reset handshake of the update path starts from values

@@ -83,8 +83,8 @@ Cuckoo path search
   ends in the lowest empty way. Otherwise the walk's next victim is the
   first way of that bucket, counting upwards (modulo 4) from way
   (v + w + s) mod 4, that is neither on the walk's path nor the way of the
-  entry under move. Here v is the partition's two-bit victim counter and s
-  the number of victims that the walk has. A walk stops when no way
+  entry under move. Here v is the partition's two-bit victim counter, which
+  resets to 0, and s the number of victims that the walk has. A walk stops when no way
   qualifies, or when its ``PATH_DEPTH`` (32) victims have found no path.
 
   Walks (0, w) and (1, w) always read opposite sub-tables, so one read
@@ -225,9 +225,20 @@ clear of the running step's old copy is granted after it. No such read is
 issued while a host update waits, so a waiting update runs after at most one
 further mover step.
 
+The mover also has a turn that host updates can't take. When the engine
+takes a host update during a walk that is not paused, the mover's turn
+begins, and it ends when the mover starts a step or moves its cursor, or
+when the walk ends or pauses. During the turn the engine takes no host
+update and the mover ignores a waiting one. Under any update stream the
+mover so starts at least one step or moves to the next bucket for each host
+update taken, and every walk that is not paused ends. Under one update in
+every slow cycle into one partition the bench's ``update_stream`` run
+measures the cursor's progress and the updates answered.
+
 A stash entry that moves to a table is freed on the third clock edge after
 its table write is granted. A host update is taken only while the engine is
-idle, no stash retry is pending, and the previous response has been taken.
+idle, no stash retry is pending, the mover has no turn, and the previous
+response has been taken.
 ``mover_fail`` clears when the cursor passes the bucket at which the mover
 paused, and a paused mover tries again after the stash retry that follows a
 delete. A rekey start that arrives while an operation runs lets that
@@ -521,7 +532,14 @@ Each clock domain has its own reset synchronizer behind the wrapper
 other registers reset synchronously or not at all, because the kit's scan
 flops have no asynchronous reset. The reset of the other domain reaches each
 side of the update path through a two-flop synchronizer on both edges, so
-it never changes a register inside its setup window. Both sides of the
+it never changes a register inside its setup window. A domain's own reset
+can fall at any time before an edge. It reaches registers that it clears,
+which it holds for at least two edges, and of the registers that it does
+not clear only single flops whose value the next edge reads: ``core_request``
+on the core side and each update queue entry's taken bit on the slow side
+(Update path and its resets). No queue pointer or entry clock gate takes it,
+so a pointer advances at an edge exactly over an entry written at that
+edge. Both sides of the
 update path are held until each has seen the other leave reset, and
 ``upd_ready`` rises only after that.
 
@@ -540,7 +558,7 @@ slow clock, where ``upd_rsp_valid`` and ``upd_rsp_data`` are driven.
 =====================  ==========  ===================================================
 Register or queue      Clock       Contents
 =====================  ==========  ===================================================
-update queue           slow, core  4 update words of 136 bits
+update queue           slow, core  4 update words of 136 bits, each with a taken bit
 update register        core        one update word and its shard
 dispatch register      core        one update, with ``up_valid`` of its partition
 response buffers       core        one response of each partition (status, tag, epoch)
@@ -636,8 +654,15 @@ therefore known from the first slow edge of the power-on reset, and
 is known. A simulator mode that merges both branches of an unknown
 condition still shows them as unknown.
 
-The core side is held while its reset, ``core_request``, ``core_ack`` or
-the synchronized ``slow_hold`` is high. It clears its pointers of both
+The core side is held while ``core_request``, ``core_ack`` or the
+synchronized ``slow_hold`` is high. Its reset clears the update register,
+the dispatch register and the local answer at once, but the hold takes the
+reset only through ``core_request``, which the reset sets on the core clock's
+edge, so that the update queue's pop and the response queue's push never see
+the reset change inside their setup window. They stop at the first or
+second core edge after the reset falls. An update popped there is dropped,
+and a response pushed there is the answer of an update that ran before the
+reset. It clears its pointers of both
 queues while ``core_ack`` is high, which is only the case while the slow
 side is in hold or release. A pointer is therefore cleared only while the
 side that reads it is held and, because each side stays held for at least
@@ -657,11 +682,16 @@ side stays in hold until the core side has acknowledged it.
 with ``core_ready`` seen, no core reset or ``core_request`` seen, no
 ``pending`` and room in the update queue. Update responses leave under the
 same conditions, without ``core_ready``. The synchronized slow reset also
-enters the ``upd_ready`` flop directly, so ``upd_ready`` is low from the
-first slow edge of the slow reset whatever the state of the handshake, and
-no update is written at an edge where the synchronized slow reset is
-asserted. It rises only after both sides have released and the SRAM clear
-has finished. ``upd_rsp_valid`` also comes from a slow flop. After a core
+enters the flop directly, and the port's ``upd_ready`` is the flop ANDed
+with the synchronized slow reset, so the port closes when the pin falls,
+also at the first edge after a pulse that held no slow edge. It rises only
+after both sides have released and the SRAM clear has finished. The update
+queue writes an entry at every slow edge at which ``upd_valid`` and the flop
+are high, and the entry's taken bit holds the synchronized slow reset at
+that edge, so an update offered while the port is closed by the reset is
+written with its bit low. The core side pops such an entry and drops it.
+``req_ready`` is made the same way from its core flop and the synchronized
+core reset. ``upd_rsp_valid`` also comes from a slow flop. After a core
 reset both stop within three slow edges, and a response shown in those
 edges belongs to an update that had finished before the reset.
 
