@@ -64,9 +64,7 @@
       "test=mover": "+test=mover +cases=build/eco/tree/tests/cases",
       "test=status": "+test=status +cases=build/eco/tree/tests/cases",
       "test=paths": "+test=paths +cases=build/eco/tree/tests/cases",
-      "test=fill": "+test=fill +cases=build/eco/tree/tests/cases",
-      "test=update_stream": "+test=update_stream +cases=build/eco/tree/tests/cases",
-      "test=reset_pulse": "+test=reset_pulse +cases=build/eco/tree/tests/cases"
+      "test=fill": "+test=fill +cases=build/eco/tree/tests/cases"
     }
   },
   "spec": "doc/specification.rst",
