@@ -243,7 +243,7 @@ run that covers it. The testbench runs are named by their plusarg
        mover has a turn: the engine takes no host update until the mover
        has started a step or moved its cursor (specification, Update engine
        implementation).
-     - bench run ``update_stream`` (cursor progress under the stream at
+     - bench run ``mover`` (cursor progress under an update stream at
        full and at a quarter rate, the rekey's end after it)
    * - 26
      - A reset pulse that holds no edge of its clock. ``req_ready`` and
@@ -253,7 +253,7 @@ run that covers it. The testbench runs are named by their plusarg
      - serious
      - Each ready output is its flop ANDed with the synchronized reset of
        its own domain, which the pulse asserts at once.
-     - bench run ``reset_pulse`` (both ports, several phases, the other
+     - bench run ``reset_core`` (pulses on both ports, several phases, the other
        port idle and busy)
    * - 27
      - A reset asserted just before an edge. The slow reset entered the

@@ -9,6 +9,33 @@ ordering rules are given in the interface chapter, and the floorplan and its
 budgets are derived in the specification (Floorplan and budgets). Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
 
+Release 1.2
+-----------
+
+Release 1.2 mends three faults of releases 1.0 and 1.1 at both levels, in
+the outline, pins and pin order, macros, partitions and supply grid of
+release 1.0, so the chip's floorplan, bumps and port budgets are unchanged.
+What the chip sees:
+
+==========================================  ==================================  ==================================
+Case                                        Releases 1.0 and 1.1                Release 1.2
+==========================================  ==================================  ==================================
+host updates into one partition at one a    the rekey walk stops until the      the walk goes on at about one
+slow cycle during a rekey                   stream ends                         bucket for every three updates
+request or update at the first edge after   taken and never answered            port closed; taken and answered
+a reset pulse that held no edge                                                 once the port opens
+reset asserted just before an edge          a queue can publish an entry that   no queue pointer or entry gate
+                                            was not written                     takes the reset
+==========================================  ==================================  ==================================
+
+The ports close at the first edge after such a pulse when the pin falls at
+least 0.8 ns (``core_rst_n``) or 1.4 ns (``slow_rst_n``) before that edge,
+which includes the ports' output budgets (interface, Resets). A pulse that
+falls later can leave the port open for that edge, and the transfer taken
+there is lost, so the chip should give its reset pulses at least these
+margins to the next edge. The latency, rate and rekey figures below are
+those of release 1.1.
+
 Release 1.1
 -----------
 
@@ -35,7 +62,8 @@ lookup in every cycle                            in nine           first gap
 A stream that gives one partition a lookup in every cycle (in every second
 cycle during a rekey, until the mover has passed its old buckets) now holds
 that partition's engine off the SRAMs for as long as it lasts. Updates go to
-the partitions one at a time, so the first update for that partition holds
+the partitions one at a time, so the engine takes the first update for that
+partition, which then waits, and the next one for that partition holds
 every later update of the block, ``upd_ready`` falls when the update queue
 is full, and a rekey does not reach its flip. Nothing is lost, and updates
 and the mover go on in the first cycle that the stream leaves free. The
@@ -46,10 +74,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.0 into ``build/handoff`` and
-those of release 1.1 into ``build/handoff-1.1``, each with the levels
+those of release 1.2 into ``build/handoff-1.2``, each with the levels
 ``sess_part`` and ``sess_top`` in folders of their own, from each level's
 routed files (``final.def``, ``final.v``, ``final.spef`` and ``final.gds``).
-The 1.1 views are written from the ECO levels (``build/sess_part_eco`` and
+The 1.2 views are written from the ECO levels (``build/sess_part_eco`` and
 ``build/sess_top_eco``) under the design names of 1.0, so the two sets are
 exchangeable.
 No layout file is a prerequisite of its rules, so it never starts a layout
@@ -162,8 +190,9 @@ sess_top   ``rsp_valid``    +0.4 / +23.1   +0.4 / +15.7   +0.4 / +11.8
 sess_top   ``upd_ready``    +0.4 / +14.6   +0.4 / +10.1   +0.4 / +7.1
 =========  ===============  =============  =============  =============
 
-The views of release 1.1 (``make handoff`` at commit ab2c90e, folder
-``build/handoff-1.1``) compare in the same way. The ECO partition's port
+The table above is that of release 1.0. The views of release 1.1 (``make
+handoff`` at commit ab2c90e, folder ``build/handoff-1.1``) compare in the
+same way. The ECO partition's port
 paths read 87.3 ps of setup slack in the netlist and 124.3 ps in the view at
 SS (view optimistic by 37.1 ps), and 25.5 and 39.3 ps of hold (13.8 ps).
 The top's rows equal those above. Over all paths the worst setup slack of
@@ -186,7 +215,8 @@ port paths of the top do not enter the partitions, so its figures are the
 same whether the partitions are flat or taken as their views.
 
 The figures were made at commit ``a82c68f`` by ``make -j3 handoff``, which
-writes the table to ``build/handoff/comparison.txt``.
+writes the table to ``build/handoff/comparison.txt``. The views of release
+1.2 (``build/handoff-1.2``) have not been made or compared.
 
 Clocks
 ------
@@ -215,32 +245,31 @@ across corners (specification, Clock trees). The block's budget is 590 ps
 from the ``core_clk`` pin to its latest flop or memory clock pin, with at
 most 100 ps of skew over all of them.
 
-The flat clock check (``make flat-clock``) timed the routed block in
-functional mode with the extraction of both levels, on the layout of commit
-4ff4ac8 (run record top_05). ``core_clk`` reaches 81,219 sinks, 128 of them
-memory clock pins. The latest sink is a register of the top
-(``u_update.up_delete``) at 475.3 ps, and the skew is 81.9 ps, counted from
-the earliest sink, a memory clock pin of ``u_part3``. Times are in ps from
-the ``core_clk`` pin.
+The flat clock check (``make flat-clock-eco``) timed the routed block of
+release 1.2 in functional mode with the extraction of both levels (run
+record eco_02). ``core_clk`` reaches 81,203 sinks, 128 of them memory clock
+pins. The latest sink is a register of the top (``u_update.up_entry[68]``)
+at 465.6 ps, and the skew is 84.7 ps, counted from the earliest sink, a
+memory clock pin of ``u_part3``. Times are in ps from the ``core_clk`` pin.
 
 =================  =====  ======  ======  =========  ========  ======  =====
 Level              Row    Column  Sinks   Clock pin  Earliest  Latest  Skew
 =================  =====  ======  ======  =========  ========  ======  =====
-``u_part0``        north  0       9,393   208.1      397.9     461.5   63.6
-``u_part1``        north  1       9,393   209.3      399.4     462.9   63.6
-``u_part2``        north  2       9,393   205.7      395.6     459.1   63.6
-``u_part3``        north  3       9,393   203.7      393.5     457.0   63.6
-``u_part4``        south  0       9,393   208.1      397.9     461.5   63.6
-``u_part5``        south  1       9,393   209.4      399.4     463.0   63.6
-``u_part6``        south  2       9,393   205.7      395.6     459.2   63.6
-``u_part7``        south  3       9,393   203.7      393.5     457.1   63.6
-top registers                     6,075              441.6     475.3   33.7
-whole block                       81,219                       475.3   81.9
+``u_part0``        north  0       9,391   207.4      383.9     451.6   67.7
+``u_part1``        north  1       9,391   209.4      386.2     453.9   67.7
+``u_part2``        north  2       9,391   207.0      383.6     451.3   67.7
+``u_part3``        north  3       9,391   204.4      380.9     448.6   67.7
+``u_part4``        south  0       9,391   207.4      383.9     451.7   67.7
+``u_part5``        south  1       9,391   209.3      386.0     453.7   67.7
+``u_part6``        south  2       9,391   207.1      383.7     451.4   67.7
+``u_part7``        south  3       9,391   204.5      380.9     448.7   67.7
+top registers                     6,075              433.3     465.6   32.2
+whole block                       81,203                       465.6   84.7
 =================  =====  ======  ======  =========  ========  ======  =====
 
 The request, response and update ports start and end at registers of the
 top, so a pipeline neighbour balances its own registers against the range
-of the top registers, 441.6 to 475.3 ps after the ``core_clk`` pin. The check
+of the top registers, 433.3 to 465.6 ps after the ``core_clk`` pin. The check
 does not report the mean arrival from which the port budgets count. It
 covers ``core_clk`` only, so the insertion delay of ``slow_clk`` in the routed
 block is not measured.
@@ -431,14 +460,14 @@ the memory is an estimate.
 =====================================  ==============================  ===========================================
 Figure (estimate)                      Value                           Made by
 =====================================  ==============================  ===========================================
-flat block, functional, SS             setup 43.3 ps, hold 9.5 ps      ``make flat-timing``, layout of run record
-                                                                       top_05
-flat block, functional, FF             setup 265.7 ps, hold 15.0 ps    as above
-flat block, shift, SS                  setup 111.8 ps, hold 9.5 ps     as above
-flat block, shift, FF                  setup 471.4 ps, hold 15.0 ps    as above
-netlist slack over all paths           see Views against the netlists  ``make handoff`` at commit ``a82c68f``
-static drop, partition                 0.60% (limit 1%)                sign-off, run record top_04
-static drop, top                       1.76% VDD, 1.78% VSS            sign-off, run record top_04
+flat block, functional, SS             setup 9.7 ps, hold 13.3 ps      ``make flat-timing-eco``, release 1.2
+                                                                       (run record eco_02)
+flat block, functional, FF             setup 198.4 ps, hold 15.0 ps    as above
+flat block, shift, SS                  setup 66.1 ps, hold 13.3 ps     as above
+flat block, shift, FF                  setup 197.6 ps, hold 15.0 ps    as above
+netlist slack over all paths           see Views against the netlists  ``make handoff``, releases 1.0 and 1.1
+static drop, partition                 0.60% (limit 1%)                sign-off, release 1.2
+static drop, top                       «IRTOP»                         sign-off, release 1.2
                                        (limit 2%)
 power of the block                     not measured
 worst slack through the memories       not measured
@@ -446,7 +475,7 @@ worst slack through the memories       not measured
 
 The worst slacks are taken over all paths, and the paths that start or end
 at a memory are among them. The paths across the partition boundary (setup
-45.8 ps and hold 27.8 ps at SS, 427.7 ps and 24.1 ps at FF, functional mode)
+9.7 ps and hold 34.8 ps at SS, 410.4 ps and 31.2 ps at FF, functional mode)
 and the port paths of the views run between registers and ports, so they do
 not rest on the memory model. The drop rests on the 3 mW of each memory,
 which is an assumption of the sign-off rather than a figure of the memory's

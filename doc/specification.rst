@@ -232,7 +232,7 @@ when the walk ends or pauses. During the turn the engine takes no host
 update and the mover ignores a waiting one. Under any update stream the
 mover so starts at least one step or moves to the next bucket for each host
 update taken, and every walk that is not paused ends. Under one update in
-every slow cycle into one partition the bench's ``update_stream`` run
+every slow cycle into one partition the bench's ``mover`` run
 measures the cursor's progress and the updates answered.
 
 A stash entry that moves to a table is freed on the third clock edge after

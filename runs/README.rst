@@ -26,6 +26,8 @@ part_05     sess_part  GDS, sign-off PASS      +55.4     0         +12.0      0.
 top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,643
 eco_01      sess_part  ECO, sign-off PASS      +68.4     0         +13.5      0.0995    0           30,741
 eco_01      sess_top   ECO, sign-off PASS      +26.3     0         +10.1      not run   0           300,643
+eco_02      sess_part  ECO, sign-off PASS      +48.9    0         +13.4     0.0998   0           30,741
+eco_02      sess_top   ECO, sign-off OPEN      «TS»     0         «TH»      0.0978   «TDRC»           300,643
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
@@ -53,5 +55,8 @@ release verdicts, the hand-off views and the top's further DRC draws.
 records the ECO layouts of release 1.1 on the 1.0 databases, with
 ``part_06_routed.png``, whose rows give the figures of the ECO levels'
 release run, and ``release_1_1.rst`` the release run of commit ab2c90e.
+``eco_02.rst`` records release 1.2, both levels laid out again in their 1.0
+frames with three mends, signed off in a clean run of ``make signoff``,
+with ``part_07_routed.png`` and ``top_06_routed.png``.
 Area here is
 the core area; the routed top's row counts the die, with the partitions.
