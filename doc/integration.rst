@@ -467,7 +467,7 @@ flat block, shift, SS                  setup 66.1 ps, hold 13.3 ps     as above
 flat block, shift, FF                  setup 197.6 ps, hold 15.0 ps    as above
 netlist slack over all paths           see Views against the netlists  ``make handoff``, releases 1.0 and 1.1
 static drop, partition                 0.60% (limit 1%)                sign-off, release 1.2
-static drop, top                       «IRTOP»                         sign-off, release 1.2
+static drop, top                       1.62% VDD, 1.77% VSS            sign-off, release 1.2
                                        (limit 2%)
 power of the block                     not measured
 worst slack through the memories       not measured

@@ -104,6 +104,34 @@ fall and still close the port there. The slow bound is over the
 specification's bound on asynchronous inputs, so the sign-off's ``sdc``
 check fails on it in both modes, and both items stand in signoff/pending.
 
+Results
+-------
+
+========================================  =====================  =====================
+Figure                                    Release 1.1            Release 1.2
+========================================  =====================  =====================
+cells after synthesis, partition and top  32,365 and 23,305      33,441 and 23,256
+partition setup and hold, sign-off        +68.4, +13.5 ps        +48.9, +13.4 ps
+top setup and hold, sign-off              +26.3, +10.1 ps        +44.2, +11.9 ps
+flat block, functional, SS                +9.5, +12.5 ps         +9.7, +13.3 ps
+flat clock insertion and skew             475.3, 80.0 ps         465.6, 84.7 ps
+SLVT share, partition, top, block         5.6, 14.8, 6.5%        10.8, 26.8, 12.2%
+start utilization of the partition        51.91%                 52.30%
+static drop, partition and top            0.60%, 1.77%           0.60%, 1.77% (VSS)
+mutants caught, partition                 29 of 30, 17 of 20     29 of 30, 17 of 20
+mutants caught, top                       28 of 30, 16 of 20     27 of 30, 16 of 20
+========================================  =====================  =====================
+
+The partition's sign-off gave SIGNOFF PASS (28 checks). The top's gave
+SIGNOFF OPEN, with 28 checks passed and the ``sdc`` check open on the slow
+reset bound (pending). Its DRC check drew 615 of its windows, as in the
+earlier releases. The run took 197 minutes beside a CI run, and 16 of its
+18 steps passed: the top's sign-off step counts OPEN as a failure, and the
+exceptions listing counted the exceptions of the file that both modes read
+twice (20 against the sign-off's 18). Counted once each, as the sign-off
+counts them, the listing of the same build gave 18 exceptions with 3,388
+endpoints.
+
 Not done: ``make handoff`` was not run for release 1.2, ``make
 rekey-spread`` was not run again (the workload issues no update during the
 walk, and its rekey figure is the same in both releases), and the protocol

@@ -33,18 +33,21 @@ sess_part_eco,bench_single_flow_rekey_alone_req_per_kcycle,500
 sess_part_eco,bench_single_flow_rekey_passed_req_per_kcycle,1000
 sess_part_eco,bench_single_flow_rekey_req_per_kcycle,500
 sess_part_eco,bench_single_flow_req_per_kcycle,1000
-sess_part_eco,cell_area_um2,5840.73
+sess_part_eco,bench_update_stream_cursor_advance,128
+sess_part_eco,bench_update_stream_deletes_answered,371
+sess_part_eco,bench_update_stream_quarter_cursor_advance,148
+sess_part_eco,cell_area_um2,5963.13
 sess_part_eco,core_area_um2,30741.5
 sess_part_eco,die_area_um2,30834.4
 sess_part_eco,excepted_endpoints,0
 sess_part_eco,exceptions,4
-sess_part_eco,hold_slack_ns,0.013511
+sess_part_eco,hold_slack_ns,0.013372
 sess_part_eco,period_ns,0.943
-sess_part_eco,power_mw,100.316
-sess_part_eco,setup_slack_ns,0.068438
-sess_part_eco,synth_cells,32365
-sess_part_eco,timed_endpoints,40054
-sess_part_eco,wire_length_um,374071
+sess_part_eco,power_mw,100.384
+sess_part_eco,setup_slack_ns,0.048871
+sess_part_eco,synth_cells,33441
+sess_part_eco,timed_endpoints,40058
+sess_part_eco,wire_length_um,383059
 sess_top,bench_credits_rekey_req_per_kcycle,536
 sess_top,bench_credits_req_per_kcycle,1000
 sess_top,bench_cycles,95180
@@ -80,16 +83,19 @@ sess_top_eco,bench_single_flow_rekey_alone_req_per_kcycle,500
 sess_top_eco,bench_single_flow_rekey_passed_req_per_kcycle,1000
 sess_top_eco,bench_single_flow_rekey_req_per_kcycle,500
 sess_top_eco,bench_single_flow_req_per_kcycle,1000
-sess_top_eco,cell_area_um2,4652.51
+sess_top_eco,bench_update_stream_cursor_advance,128
+sess_top_eco,bench_update_stream_deletes_answered,371
+sess_top_eco,bench_update_stream_quarter_cursor_advance,148
+sess_top_eco,cell_area_um2,4626.99
 sess_top_eco,core_area_um2,300643
 sess_top_eco,die_area_um2,300643
-sess_top_eco,excepted_endpoints,3644
-sess_top_eco,exceptions,16
-sess_top_eco,hold_slack_ns,0.010126
-sess_top_eco,max_delays_ns,0.943
+sess_top_eco,excepted_endpoints,3388
+sess_top_eco,exceptions,18
+sess_top_eco,hold_slack_ns,0.011872
+sess_top_eco,max_delays_ns,3.143
 sess_top_eco,period_ns,0.943
-sess_top_eco,power_mw,809.27
-sess_top_eco,setup_slack_ns,0.026345
-sess_top_eco,synth_cells,23305
-sess_top_eco,timed_endpoints,31917
-sess_top_eco,wire_length_um,546905
+sess_top_eco,power_mw,809.728
+sess_top_eco,setup_slack_ns,0.044188
+sess_top_eco,synth_cells,23256
+sess_top_eco,timed_endpoints,31932
+sess_top_eco,wire_length_um,542198

@@ -17,7 +17,8 @@ exceptions: $(KIT)/lib_ss.list
 	done; \
 	exit $$status
 	test -s $(EXCEPTIONS_REPORT) || { echo "FAIL $(EXCEPTIONS_REPORT) is missing"; exit 1; }
-	read exceptions endpoints < <(awk -F'\t' '{ count++; endpoints += $$4 } END { print count, endpoints }' \
+	# An exception of a file that both modes read counts once, as the sign-off counts it, and its endpoints in each mode.
+	read exceptions endpoints < <(awk -F'\t' '!seen[$$3]++ { count++ } { endpoints += $$4 } END { print count, endpoints }' \
 	  $(EXCEPTIONS)/func/exceptions.tsv $(EXCEPTIONS)/shift/exceptions.tsv); \
 	read signoff_exceptions signoff_endpoints < <($(PYTHON_EXE) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; print(figures["exceptions"], figures["excepted_endpoints"])' $(EXCEPTIONS_REPORT)); \
 	echo "exceptions: $$exceptions with $$endpoints endpoints, sign-off $$signoff_exceptions with $$signoff_endpoints"; \
