@@ -26,8 +26,8 @@ part_05     sess_part  GDS, sign-off PASS      +55.4     0         +12.0      0.
 top_05      sess_top   GDS, sign-off PASS      +95.1     0         +11.2      0.0991    0           300,643
 eco_01      sess_part  ECO, sign-off PASS      +68.4     0         +13.5      0.0995    0           30,741
 eco_01      sess_top   ECO, sign-off PASS      +26.3     0         +10.1      not run   0           300,643
-eco_02      sess_part  ECO, sign-off PASS      +48.9    0         +13.4     0.0998   0           30,741
-eco_02      sess_top   ECO, sign-off OPEN      +44.2    0         +11.9     0.0978   0           300,643
+eco_02      sess_part  ECO, sign-off PASS      +48.9     0         +13.4      0.0998    0           30,741
+eco_02      sess_top   ECO, sign-off OPEN      +44.2     0         +11.9      0.0978    0           300,643
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
