@@ -12,9 +12,8 @@ include tools/tools.mk
 include model/murphi/model.mk
 include model/rekey_spread.mk
 
-.PHONY: all kit ci signoff signoff-1.0 ci-part part top synth-part place-part timing-part picture-part equivalence-part \
-	early early-part early-top check-floorplan check-floorplan-top check-withdrawn synth-top place-top \
-	timing-top picture-top cts-top route-top gds-top views-part cts-part route-part gds-part check-clock check-slvt check-utilization FORCE
+.PHONY: all kit ci signoff part top synth-part place-part timing-part picture-part synth-top place-top \
+	timing-top picture-top cts-top route-top gds-top views-part cts-part route-part gds-part FORCE
 
 all: part top
 
@@ -147,13 +146,7 @@ cts-part: $(PART)/cts.odb
 route-part: $(PART)/final.odb
 gds-part: $(PART)/final.gds $(PART)/final.png
 
-equivalence-part: $(PART)/scan_stitch.compare.v
-	$(call equivalence,sess_part,$(PART)/files.list,$<,$(PART)/synth/stages,'core_clk')
-
 part: timing-part picture-part
-
-# continuous integration: the partition through global placement, its checks and its equivalence
-ci-part: $(PART)/checks.ok equivalence-part check-withdrawn check-floorplan
 
 ci:
 	scripts/ci.sh
@@ -162,10 +155,6 @@ ci:
 # project's own checks on the ECO layout
 signoff:
 	scripts/signoff.sh
-
-# release 1.0: every level from its sources to GDS, the sign-off of each level and the project's own checks
-signoff-1.0:
-	scripts/signoff.sh 1.0
 
 FORCE:
 
@@ -177,42 +166,10 @@ $(if $(filter notintermediate,$(.FEATURES)),,$(error GNU make 4.4 or later is ne
 .NOTINTERMEDIATE:
 
 # project checks
-# The withdrawn shape is looked for in every netlist and DEF: those of continuous integration, and
-# those of every layout stage of both levels after a whole build.
-WITHDRAWN_CI := $(PART)/synth/netlist.v $(PART)/scan_stitch.def $(PART)/scan_stitch.compare.v build/sess_top/synth_box/netlist.v
+# The withdrawn shape is looked for in every netlist and DEF of the 1.0 layouts too, since the ECO
+# levels start from them.
 WITHDRAWN_ALL := $(foreach level,$(PART) build/sess_top,$(addprefix $(level)/,synth/netlist.v detail_place.v detail_place.def \
 	scan_stitch.def cts.def final.def final.v))
-.PHONY: check-withdrawn-all
-
-check-withdrawn: $(WITHDRAWN_CI)
-	scripts/check_withdrawn.sh $^
-
-check-withdrawn-all: $(PART)/final.odb build/sess_top/final.odb
-	scripts/check_withdrawn.sh $(WITHDRAWN_ALL)
-
-check-floorplan: $(PART)/scan_stitch.odb
-	LEVEL=sess_part DEF=$(PART)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
-
-check-utilization: $(PART)/scan_stitch.odb
-	LEVEL=sess_part NETLIST=$(PART)/synth/netlist.v DEF=$(PART)/scan_stitch.def openroad -no_splash -exit \
-	  scripts/check_utilization.tcl | grep -E '^(utilization|FAIL)'
-
-check-clock: $(PART)/final.odb
-	LEVEL=sess_part DEF=$(PART)/final.def SPEF=$(PART)/final.spef openroad -no_splash -exit \
-	  scripts/check_clock.tcl | grep -E 'sinks|^clock check|^FAIL'
-
-check-slvt: $(PART)/final.odb
-	LEVEL=sess_part DEF=$(PART)/final.def tclsh scripts/check_slvt.tcl
-
-# early sign-off of constraints and taps
-early-part: $(PART)/scan_stitch.odb
-	signoff run signoff/sess_part.toml --early $(PART)/scan_stitch.def --out build/early/sess_part
-
-# The early run of the top takes the partition as a box with its RTL ports, so CI needs no routed partition.
-early-top: build/sess_top/synth_box/netlist.v
-	signoff run signoff/sess_top.toml --early $< --out build/early/sess_top
-
-early: early-part early-top
 
 # views of the routed partition for the top
 $(PART)/views.sdc: $(call src,constraints/sess_part.func.sdc)
@@ -265,58 +222,8 @@ gds-top: $(TOP)/final.gds $(TOP)/final.png signoff/sess_top.bumps.toml
 
 top: timing-top picture-top
 
-check-floorplan-top: $(TOP)/scan_stitch.odb
-	LEVEL=sess_top DEF=$(TOP)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
-
-# scan shift through every chain of the routed netlists
+# scan shift of the routed netlists
 SCAN_KIT := $(KIT)/lib_ss.list $(KIT)/lef.list $(KIT)/macros.list
-.PHONY: scan-part scan-top
-
-scan-part: $(PART)/final.odb $(SCAN_KIT)
-	scripts/scan_shift.sh sess_part $(PART)/final.v
-
-scan-top: $(TOP)/final.odb $(PART)/final.odb $(SCAN_KIT)
-	scripts/scan_shift.sh sess_top $(TOP)/final.v $(PART)/final.v
-
-# four-state reset simulation of both levels, in which no control output may stay unknown
-.PHONY: reset-x reset-x-part reset-x-top
-reset-x: reset-x-part reset-x-top
-
-reset-x-part:
-	$(call reset_x,sess_part,reset_x_part)
-
-reset-x-top:
-	$(call reset_x,sess_top,reset_x_top)
-
-# the single flow's lookup floors against a partition whose slot arbiter starves the lookups
-STARVE_WORK ?= build/starve
-
-# flat timing of the whole block, each mode and corner in a timer session of its own (about 6 GB)
-FLAT := build/flat
-FLAT_INPUTS := $(PART)/final.odb $(TOP)/final.odb $(KIT)/lib_ss.list $(KIT)/lib_ff.list \
-	$(call src,scripts/flat_timing.tcl constraints/sess_top.func.sdc constraints/sess_top.shift.sdc)
-.PHONY: flat-timing flat-clock check-slvt-block
-
-$(FLAT)/timing/%/timing.log: $(FLAT_INPUTS)
-	mkdir -p $(@D)
-	MODE=$(*D) CORNER=$(*F) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $@.new 2>&1 \
-	  || { grep -E '^(WARNING|FAIL|flat)' $@.new; exit 1; }
-	mv $@.new $@
-	grep '^flat timing' $@
-
-$(FLAT)/clock/func/ss/clock.log: $(FLAT_INPUTS)
-	mkdir -p $(@D)
-	CHECK=clock sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $@.new 2>&1 \
-	  || { grep -E '^(WARNING|FAIL|flat|level|u_part|top )' $@.new; exit 1; }
-	mv $@.new $@
-	grep -E '^(level|u_part|top |flat clock)' $@
-
-flat-timing: $(foreach mode,func shift,$(foreach corner,ss ff,$(FLAT)/timing/$(mode)/$(corner)/timing.log))
-flat-clock: $(FLAT)/clock/func/ss/clock.log
-
-# SLVT share of each level and of the whole block
-check-slvt-block: $(TOP)/final.odb $(PART)/final.odb
-	TOP_DEF=$(TOP)/final.def PART_DEF=$(PART)/final.def tclsh scripts/check_slvt_block.tcl
 
 include scripts/exceptions.mk
 include flow/handoff.mk

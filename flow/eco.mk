@@ -1,4 +1,4 @@
-# releases 1.1 and 1.2: the functional ECO on the 1.0 layouts
+# release 1.2: the functional ECO on the 1.0 layouts
 # The sources are copied with the patches of eco/ applied, and the ECO levels build from that copy and
 # from the 1.0 databases, which stay as the 1.0 rules build them.
 
@@ -313,19 +313,15 @@ flat-clock-eco: $(ECO_FLAT)/clock/func/ss/clock.log
 
 # exceptions of the ECO top, against its own sign-off
 exceptions-eco: $(ECO_TOP)/final.odb $(ECO_PART_VIEWS)
-	$(MAKE) --no-print-directory exceptions EXCEPTIONS=$(ECO)/exceptions EXCEPTIONS_REPORT=build/signoff/sess_top_eco/report.json \
+	$(MAKE) --no-print-directory exceptions-run EXCEPTIONS=$(ECO)/exceptions EXCEPTIONS_REPORT=build/signoff/sess_top_eco/report.json \
 	  EXCEPTIONS_EXTRA_SDC=constraints/sess_top_eco.resets.sdc \
 	  TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final.spef PART_LIB=$(ECO_PART)/views/sess_part_eco_ss.lib
 
-# the protocol models, the rekey spread and the starved arbiter of release 1.2, from the patched copy; the
-# 1.0 targets keep the sources as they are
-.PHONY: model model-1.0 rekey-spread rekey-spread-1.0 starve-lookups starve-lookups-1.0
+# the protocol models, the rekey spread and the starved arbiter of release 1.2, from the patched copy
+.PHONY: model rekey-spread starve-lookups
 
 model: eco-tree
 	$(MAKE) model-run MODEL_SOURCE=$(ECO_TREE)/model/murphi MODEL_DIR=build/murphi-eco
-
-model-1.0:
-	$(MAKE) model-run
 
 # seeds 1 to 204, which hold the four seeds whose 1.0 rekey never reached the flip (67, 74, 82 and 125)
 REKEY_SEEDS_ECO ?= $(shell seq 1 204)
@@ -334,13 +330,7 @@ rekey-spread: eco-tree
 	$(MAKE) rekey-spread-run REKEY_ROOT=$(ECO_TREE) REKEY_DESIGN=designs/sess_part_eco.json REKEY=build/rekey-eco \
 	  REKEY_SEEDS="$(REKEY_SEEDS_ECO)"
 
-rekey-spread-1.0:
-	$(MAKE) rekey-spread-run
-
 starve-lookups: eco-tree
 	mkdir -p $(ECO_TREE)/designs
 	cp designs/sess_top.json $(ECO_TREE)/designs/
 	cd $(ECO_TREE) && tests/patches/starve_lookups.sh $(abspath build/starve-eco)
-
-starve-lookups-1.0:
-	tests/patches/starve_lookups.sh $(STARVE_WORK)

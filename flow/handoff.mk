@@ -1,10 +1,13 @@
-# hand-off views of the signed-off levels
+# hand-off views of the signed-off levels, those of release 1.2
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS := sess_part sess_top
 # the build folder of each level's routed layout
-HANDOFF_SOURCE_sess_part := build/sess_part
-HANDOFF_SOURCE_sess_top := build/sess_top
+HANDOFF_SOURCE_sess_part := build/sess_part_eco
+HANDOFF_SOURCE_sess_top := build/sess_top_eco
+# constraints that a level's sign-off reads after its own
+HANDOFF_EXTRA_SDC_sess_part :=
+HANDOFF_EXTRA_SDC_sess_top := constraints/sess_top_eco.resets.sdc
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_BLOCKS_sess_part :=
@@ -15,19 +18,9 @@ HANDOFF_PORTS_sess_top := req_valid req_data[0] upd_valid upd_data[0] req_ready 
 # levels whose netlist timing also reads the netlists and extraction of the blocks inside
 HANDOFF_FLAT := sess_top
 
-.PHONY: handoff handoff-views handoff-1.0 handoff-1.2
+.PHONY: handoff
 
-# the views of release 1.0 and of the ECO levels of release 1.2, each in a folder of its own
-handoff: handoff-1.0 handoff-1.2
-
-handoff-1.0:
-	$(MAKE) handoff-views
-
-handoff-1.2:
-	$(MAKE) handoff-views HANDOFF=build/handoff-1.2 HANDOFF_SOURCE_sess_part=build/sess_part_eco \
-	  HANDOFF_SOURCE_sess_top=build/sess_top_eco
-
-handoff-views: $(HANDOFF)/inputs/commit.txt $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
+handoff: $(HANDOFF)/inputs/commit.txt $(HANDOFF)/manifest.txt $(HANDOFF)/comparison.txt
 
 handoff_src = $(addprefix $(HANDOFF)/stamps/,$(addsuffix .sha,$(1)))
 
@@ -55,7 +48,7 @@ $(HANDOFF)/inputs/commit.txt: FORCE
 # one session of the layout tool or the timer: $(1) level, $(2) log, $(3) command
 define handoff_session
 	mkdir -p $(dir $(2)) $(HANDOFF)/$(1)
-	LEVEL=$(1) SOURCE=$(HANDOFF_SOURCE_$(1)) BLOCKS="$(HANDOFF_BLOCKS_$(1))" PORTS="$(HANDOFF_PORTS_$(1))" HANDOFF=$(HANDOFF) \
+	LEVEL=$(1) SOURCE=$(HANDOFF_SOURCE_$(1)) EXTRA_SDC="$(HANDOFF_EXTRA_SDC_$(1))" BLOCKS="$(HANDOFF_BLOCKS_$(1))" PORTS="$(HANDOFF_PORTS_$(1))" HANDOFF=$(HANDOFF) \
 	  $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
@@ -96,7 +89,8 @@ define handoff_corner
 $(1)_$(2)_inputs := $$($(1)_inputs) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib)
 
 # constraints of each mode, written out by the timer, and their reading in a fresh session
-$(HANDOFF)/$(1)/$(1).%.$(2).sdc: $$($(1)_$(2)_inputs) $(call handoff_src,flow/handoff_sdc.tcl) constraints/$(1).%.sdc
+$(HANDOFF)/$(1)/$(1).%.$(2).sdc: $$($(1)_$(2)_inputs) $(call handoff_src,flow/handoff_sdc.tcl) constraints/$(1).%.sdc \
+	  $(HANDOFF_EXTRA_SDC_$(1))
 	$(call handoff_session,$(1),$(HANDOFF)/work/$(1)/$$*.$(2).sdc.log,MODE=$$* CORNER=$(2) openroad -no_splash -threads 1 -exit flow/handoff_sdc.tcl)
 
 $(HANDOFF)/work/$(1)/$(1).%.$(2).check: $(HANDOFF)/$(1)/$(1).%.$(2).sdc $(call handoff_src,scripts/handoff_sdc_check.tcl)

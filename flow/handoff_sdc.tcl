@@ -8,6 +8,7 @@ set name $level.$mode.$corner
 read_spef $source/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
+foreach extra $::env(EXTRA_SDC) { read_sdc $extra }
 read_spef $source/final.spef
 
 # slack that the written constraints must reproduce

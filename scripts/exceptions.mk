@@ -3,10 +3,11 @@ EXCEPTIONS_REPORT ?= build/signoff/sess_top/report.json
 # constraints of both modes that a release adds to the level's own
 EXCEPTIONS_EXTRA_SDC ?=
 
-.PHONY: exceptions
+.PHONY: exceptions-run
 
-# exceptions of the top in both modes, whose totals must equal the sign-off's own
-exceptions: $(KIT)/lib_ss.list
+# exceptions of the top in both modes, whose totals must equal the sign-off's own, for the level that
+# the variables name
+exceptions-run: $(KIT)/lib_ss.list
 	mkdir -p $(EXCEPTIONS)
 	status=0; \
 	for mode in func shift; do \

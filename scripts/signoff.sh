@@ -1,12 +1,9 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff.sh [1.0]
-# Without an argument: rebuilds the 1.0 levels as the start of the ECO, builds the ECO levels, runs the
-# whole sign-off of the ECO partition and then of the ECO top, and the project's own checks on the ECO
-# layout. With 1.0: both 1.0 levels to GDS, their sign-off and the project's checks, as in release 1.0.
-# Either counts its steps.
+# Builds the 1.0 levels as the start of the ECO and then the ECO levels, runs the whole sign-off of the
+# ECO partition and then of the ECO top, and the project's own checks on the ECO layout, and counts the
+# steps.
 set -u
 cd "$(dirname "$0")/.."
-release=${1:-1.2}
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges each
 # level by the release bars. The sign-off takes only one of them in a run, because the release bars
@@ -28,30 +25,6 @@ stop_after_build() {
   echo "$passed passed, $((failed + $1)) failed"
   exit 1
 }
-
-if [ "$release" = 1.0 ]; then
-  step build make gds-part views-part gds-top
-  [ "$failed" -eq 0 ] || stop_after_build 16
-  step signoff-part signoff_level sess_part
-  step signoff-top signoff_level sess_top
-  step exceptions make exceptions
-  step utilization make check-utilization
-  step floorplan-part make check-floorplan
-  step floorplan-top make check-floorplan-top
-  step withdrawn make check-withdrawn-all
-  step clock-part make check-clock
-  step slvt-part make check-slvt
-  step scan-part make scan-part
-  step scan-top make scan-top
-  step reset-part make reset-x-part
-  step reset-top make reset-x-top
-  step flat-timing make flat-timing
-  step flat-clock make flat-clock
-  step slvt-block make check-slvt-block
-  finish
-fi
-
-[ "$release" = 1.2 ] || { echo "usage: scripts/signoff.sh [1.0]" >&2; exit 2; }
 
 # the 1.0 databases, which the ECO starts from, then the ECO levels
 step build-1.0 make gds-part views-part gds-top
