@@ -29,9 +29,22 @@ foreach line [read_list $reference] {
     dict set latency [lindex $line 1] [lindex $line 2] [lindex $line 3]
   }
 }
-set lines {}
+# Commands are joined from their continued lines. A probe bound ends on a pin inside the level, which the
+# box does not have, so it is left out.
+set commands {}
+set pending ""
 foreach line [read_list $work/$level.liberty.$corner.sdc] {
-  if {[string match "current_design *" $line]} continue
+  append pending $line
+  if {[string index $pending end] eq "\\"} {
+    set pending [string range $pending 0 end-1]
+    continue
+  }
+  lappend commands $pending
+  set pending ""
+}
+set lines {}
+foreach line $commands {
+  if {[string match "current_design *" $line] || [string match "set_*_delay -probe *" $line]} continue
   if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command direction delay options pin ports]} {
     if {![regexp {(?:^|\s)-(min|max)(?:\s|$)} $options -> side] || [string match *-clock_fall* $options]
         || ![dict exists $latency $side $pin]} {

@@ -1,8 +1,27 @@
+# The reader warns that the inner pin of a probe bound is no endpoint, which a probe needs not be. Only
+# that warning, for a pin that a probe bound of the file names, is let through.
+proc unexpected_messages {path messages} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set probe_pins [regexp -all -inline {(?n)^set_(?:max|min)_delay -probe(?:[^\n]*\\\n)*?[^\n]*-to \[get_pins \{([^\}]+)\}\]} $text]
+  set kept {}
+  foreach message [split $messages \n] {
+    if {[regexp {(?:STA-1551\]|Warning 1551:).*'([^']+)' is not a valid endpoint} $message -> pin]} {
+      set named 0
+      foreach {- probe} $probe_pins { if {$probe eq $pin} { set named 1 } }
+      if {$named} continue
+    }
+    lappend kept $message
+  }
+  string trim [join $kept \n]
+}
+
 # An SDC that the timer reads with a message would leave the comparison on other constraints.
 proc read_constraints {path} {
   sta::redirect_string_begin
   set status [catch {read_sdc $path} error]
-  set messages [string trim [sta::redirect_string_end]]
+  set messages [unexpected_messages $path [string trim [sta::redirect_string_end]]]
   if {$status} { error "$path does not read: $error" }
   if {$messages ne ""} { error "$path reads with messages:\n$messages" }
 }

@@ -1,4 +1,5 @@
 source flow/handoff_setup.tcl
+source scripts/handoff_figures.tcl
 set mode $::env(MODE)
 set name $level.$mode.$corner
 set sdc $views/$name.sdc
@@ -24,20 +25,7 @@ sta::redirect_string_begin
 set status [catch {read_sdc $sdc} error]
 set messages [string trim [sta::redirect_string_end]]
 if {$status} { fail "$sdc does not read: $error" }
-
-# The reader warns that the inner pin of a probe bound is no endpoint, which a probe needs not be. Only
-# that warning, for a pin that a probe bound names, is let through.
-set probe_pins [regexp -all -inline {(?n)^set_(?:max|min)_delay -probe(?:[^\n]*\\\n)*?[^\n]*-to \[get_pins \{([^\}]+)\}\]} [join $lines \n]]
-set kept {}
-foreach message [split $messages \n] {
-  if {[regexp {STA-1551\].*'([^']+)' is not a valid endpoint} $message -> pin]} {
-    set named 0
-    foreach {- probe} $probe_pins { if {$probe eq $pin} { set named 1 } }
-    if {$named} continue
-  }
-  lappend kept $message
-}
-set messages [string trim [join $kept \n]]
+set messages [unexpected_messages $sdc $messages]
 if {$messages ne ""} { fail "$sdc reads with messages:\n$messages" }
 read_spef $source/final.spef
 
