@@ -9,58 +9,45 @@ ordering rules are given in the interface chapter, and the floorplan and its
 budgets are derived in the specification (Floorplan and budgets). Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
 
-Release 1.2
------------
+Release
+-------
 
-Release 1.2 mends three faults of releases 1.0 and 1.1 at both levels, in
-the outline, pins and pin order, macros, partitions and supply grid of
-release 1.0, so the chip's floorplan, bumps and port budgets are unchanged.
-What the chip sees:
+The release to integrate is 1.2. Releases 1.0 (commit 9937e3d, where it
+builds and signs off) and 1.1 (commit ab2c90e) are history only, since
+they have three faults that release 1.2 mends: a stream of host updates
+into one partition stops a rekey, a request or update offered at the first
+edge after a reset pulse that held no edge is taken and never answered,
+and a reset asserted just before an edge can make a queue publish an entry
+that was not written. Release 1.2 keeps the outline, pins and pin order,
+macros, partitions and supply grid of release 1.0, so the chip's floorplan,
+bumps and port budgets are those of 1.0.
 
-==========================================  ==================================  ==================================
-Case                                        Releases 1.0 and 1.1                Release 1.2
-==========================================  ==================================  ==================================
-host updates into one partition at one a    the rekey walk stops until the      the walk goes on at about one
-slow cycle during a rekey                   stream ends                         bucket for every three updates
-request or update at the first edge after   taken and never answered            port closed; taken and answered
-a reset pulse that held no edge                                                 once the port opens
-reset asserted just before an edge          a queue can publish an entry that   no queue pointer or entry gate
-                                            was not written                     takes the reset
-==========================================  ==================================  ==================================
-
-The ports close at the first edge after such a pulse when the pin falls at
+The ports close at the first edge after a reset pulse when the pin falls at
 least 0.8 ns (``core_rst_n``) or 1.4 ns (``slow_rst_n``) before that edge,
 which includes the ports' output budgets (interface, Resets). A pulse that
 falls later can leave the port open for that edge, and the transfer taken
 there is lost, so the chip should give its reset pulses at least these
-margins to the next edge. The latency, rate and rekey figures below are
-those of release 1.1.
+margins to the next edge.
 
-Release 1.1
------------
+The slot arbiter lets a lookup that arrives alone wait one cycle for the
+update engine, and keeps the SRAMs for lookups that follow each other, and
+a lookup during a rekey reads its old buckets only until the mover has
+passed them (specification, Slot arbiter). What the chip sees:
 
-Release 1.1 is a functional ECO of the partition. Its slot arbiter lets a
-lookup that arrives alone wait one cycle for the update engine, and keeps
-the SRAMs for lookups that follow each other, and a lookup during a rekey
-reads its old buckets only until the mover has passed them (specification,
-Slot arbiter). The partition's outline, pins and pin order, macros, power
-grid and clock entry are those of release 1.0, and so are the top's layout,
-ports and logic. What the chip sees:
-
-===============================================  ================  ================
-Figure                                           Release 1.0       Release 1.1
-===============================================  ================  ================
-isolated lookup latency, engine idle             9                 9
-isolated lookup latency, engine busy             9 or 10           9 or 10
-isolated lookup latency during a rekey           10 or 11          9 to 11
-single flow into one partition, engine busy      8 in 9 cycles     every cycle
-single flow during a rekey, old buckets ahead    4 in 9 cycles     one in two
-updates and mover while one partition takes a    one SRAM cycle    wait for the
-lookup in every cycle                            in nine           first gap
-===============================================  ================  ================
+===============================================  ================
+Figure                                           Release 1.2
+===============================================  ================
+isolated lookup latency, engine idle             9
+isolated lookup latency, engine busy             9 or 10
+isolated lookup latency during a rekey           9 to 11
+single flow into one partition, engine busy      every cycle
+single flow during a rekey, old buckets ahead    one in two
+updates and mover while one partition takes a    wait for the
+lookup in every cycle                            first gap
+===============================================  ================
 
 A stream that gives one partition a lookup in every cycle (in every second
-cycle during a rekey, until the mover has passed its old buckets) now holds
+cycle during a rekey, until the mover has passed its old buckets) holds
 that partition's engine off the SRAMs for as long as it lasts. Updates go to
 the partitions one at a time, so the engine takes the first update for that
 partition, which then waits, and the next one for that partition holds
@@ -73,13 +60,11 @@ a single heavy flow.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff`` and
-those of release 1.2 into ``build/handoff-1.2``, each with the levels
-``sess_part`` and ``sess_top`` in folders of their own, from each level's
-routed files (``final.def``, ``final.v``, ``final.spef`` and ``final.gds``).
-The 1.2 views are written from the ECO levels (``build/sess_part_eco`` and
-``build/sess_top_eco``) under the design names of 1.0, so the two sets are
-exchangeable.
+``make handoff`` writes the views of release 1.2 into ``build/handoff``,
+with the levels ``sess_part`` and ``sess_top`` in folders of their own,
+from the routed files of the ECO levels (``final.def``, ``final.v``,
+``final.spef`` and ``final.gds`` in ``build/sess_part_eco`` and
+``build/sess_top_eco``).
 No layout file is a prerequisite of its rules, so it never starts a layout
 stage, and it stops when one of them is missing or empty. Every step is a
 single-threaded OpenROAD or OpenSTA session. From an empty folder ``make -j3
@@ -121,8 +106,10 @@ stated and the register named as ``-reference_pin``. A fresh session then
 reads each written SDC on the same extraction. The step fails on any message
 of the reader, on a ``source`` command or a path of the flow in the file, and
 on a worst setup or hold slack more than 0.0005 ps away from that of the
-level's constraints. The written files have no comments, so the reasons for
-the exceptions remain in ``constraints/``.
+level's constraints. The top's files also hold the bounds of its ready
+outputs on their reset pins, which its sign-off reads after its own
+constraints. The written files have no comments, so the reasons for the
+exceptions remain in ``constraints/``.
 
 The Liberty views are written from the functional SDC of their corner
 without driving cells, because a driver on the clock port counts into every
@@ -152,60 +139,53 @@ simulation netlists of both levels flat, each level with its own SPEF. The
 table gives the worst slack of the port paths in ps. A positive difference
 means that the view is optimistic.
 
-=========  ======  ==============  ===========  ==========  =============  ==========  ==========
-Level      Corner  Setup, netlist  Setup, view  Difference  Hold, netlist  Hold, view  Difference
-=========  ======  ==============  ===========  ==========  =============  ==========  ==========
-sess_part  SS      133.3           168.3        +35.0       16.5           29.6        +13.0
-sess_part  TT      308.7           333.8        +25.1       17.2           27.0        +9.8
-sess_part  FF      401.0           420.3        +19.3       16.3           24.3        +7.9
-sess_top   SS      116.3           124.3        +8.0        14.9           35.0        +20.1
-sess_top   TT      225.7           249.7        +23.9       11.4           25.8        +14.3
-sess_top   FF      288.9           307.9        +19.0       9.1            19.5        +10.3
-=========  ======  ==============  ===========  ==========  =============  ==========  ==========
+=========  ======  =========  ===========  ==========  ==========  ========  ==========  =========  ==========
+Level      Corner  Setup all  Setup ports  Setup view  Difference  Hold all  Hold ports  Hold view  Difference
+=========  ======  =========  ===========  ==========  ==========  ========  ==========  =========  ==========
+sess_part  SS      33.3       98.8         134.1       +35.3       19.4      19.4        32.1       +12.7
+sess_part  TT      286.6      286.6        311.7       +25.1       18.5      18.5        28.1       +9.6
+sess_part  FF      394.4      394.4        413.6       +19.2       15.1      16.1        24.0       +7.8
+sess_top   SS      9.9        74.0         104.7       +30.7       10.3      10.3        33.0       +22.7
+sess_top   TT      156.6      156.6        238.6       +81.9       9.9       9.9         26.9       +16.9
+sess_top   FF      202.0      202.0        284.4       +82.4       9.1       9.1         22.9       +13.8
+=========  ======  =========  ===========  ==========  ==========  ========  ==========  =========  ==========
 
-Over all paths of the netlist the worst setup slack is 43.3, 308.7 and
-401.0 ps at SS, TT and FF in the partition and 43.3, 225.7 and 288.9 ps in
-the whole block, and the worst hold slack is 16.5, 17.2 and 15.0 ps in the
-partition and 14.9, 11.4 and 9.1 ps in the whole block. These figures
-include the paths through the memories and are estimates (see Figures on
-the typical memory model). The worst path through each of seven ports of a
-level differs as follows (setup / hold, ps).
+"All" is the worst slack over every path of the netlist, with the paths
+through the memories, which are estimates (see Figures on the typical
+memory model). The worst path through each of seven ports of a level
+differs as follows at SS (setup / hold, ps). The file gives TT and FF too.
 
-=========  ===============  =============  =============  =============
-Level      Port             SS             TT             FF
-=========  ===============  =============  =============  =============
-sess_part  ``lk_valid``     +8.6 / +15.9   +6.4 / +11.6   +5.2 / +9.2
-sess_part  ``lk_data[0]``   +12.9 / +13.3  +9.6 / +9.9    +7.8 / +8.0
-sess_part  ``up_valid``     +35.0 / +21.0  +25.1 / +15.3  +19.3 / +12.1
-sess_part  ``ur_ready``     +30.2 / +24.8  +21.2 / +17.7  +16.0 / +13.6
-sess_part  ``rs_valid``     +0.4 / +18.1   +0.4 / +12.0   +0.4 / +8.7
-sess_part  ``up_ready``     +0.4 / +20.9   +0.4 / +13.9   +0.4 / +9.9
-sess_part  ``ur_valid``     +0.4 / +18.0   +0.4 / +12.2   +0.4 / +8.4
-sess_top   ``req_valid``    +17.5 / +25.4  +13.2 / +19.0  +10.8 / +15.3
-sess_top   ``req_data[0]``  +28.6 / +25.7  +21.1 / +19.2  +16.8 / +15.5
-sess_top   ``upd_valid``    +23.1 / +22.9  +17.6 / +17.4  +14.6 / +14.3
-sess_top   ``upd_data[0]``  +19.2 / +19.9  +14.0 / +14.9  +11.2 / +12.2
-sess_top   ``req_ready``    +0.4 / +21.9   +0.4 / +14.6   +0.4 / +10.5
-sess_top   ``rsp_valid``    +0.4 / +23.1   +0.4 / +15.7   +0.4 / +11.8
-sess_top   ``upd_ready``    +0.4 / +14.6   +0.4 / +10.1   +0.4 / +7.1
-=========  ===============  =============  =============  =============
+=========  ===============  ===============
+Level      Port             SS
+=========  ===============  ===============
+sess_part  ``lk_valid``     +12.1 / +18.6
+sess_part  ``lk_data[0]``   +12.8 / +13.1
+sess_part  ``up_valid``     +34.7 / +20.8
+sess_part  ``ur_ready``     +28.4 / +26.8
+sess_part  ``rs_valid``     +0.4 / +16.8
+sess_part  ``up_ready``     +0.5 / +20.3
+sess_part  ``ur_valid``     +0.4 / +21.2
+sess_top   ``req_valid``    +18.0 / +26.7
+sess_top   ``req_data[0]``  +26.2 / +25.3
+sess_top   ``upd_valid``    +26.0 / +22.6
+sess_top   ``upd_data[0]``  +17.8 / +18.7
+sess_top   ``req_ready``    +115.5 / +65.2
+sess_top   ``rsp_valid``    +0.4 / +22.1
+sess_top   ``upd_ready``    +0.7 / +73.9
+=========  ===============  ===============
 
-The table above is that of release 1.0. The views of release 1.1 (``make
-handoff`` at commit ab2c90e, folder ``build/handoff-1.1``) compare in the
-same way. The ECO partition's port
-paths read 87.3 ps of setup slack in the netlist and 124.3 ps in the view at
-SS (view optimistic by 37.1 ps), and 25.5 and 39.3 ps of hold (13.8 ps).
-The top's rows equal those above. Over all paths the worst setup slack of
-the whole block at SS falls to 9.4 ps, at the partition's update-word input
-that the ECO's placement drove through more cells (run record eco_01), so
-the chip keeps less margin on that port in release 1.1.
+The worst path through ``req_ready`` in the netlist is the bound from
+``core_rst_n`` (800 ps with the output budget), which the netlist meets by
+74.0 ps at SS and the view by 189.5 ps. The view's arc from the reset pin to
+the ready output is that much faster than the netlist's path, and the
+differences at ``upd_ready`` for hold come from the same arcs. The cause
+was not found, so the chip should judge the reset pins' bounds on the
+netlist, as the block's sign-off does.
 
-The output arcs agree with the netlist to 0.4 ps for setup. For hold they
-are 15 to 23 ps optimistic at SS, because the view keeps one delay for each
-arc, that of the late analysis with its slower slews (at SS without derates
-``ur_valid`` falls after 590.9 ps in the late analysis and 571.7 ps in the
-early one). The input checks are optimistic by up to 35 ps for setup and
-26 ps for hold at SS, because the model leaves out the 5% derates of the
+The clocked output arcs agree with the netlist to 0.7 ps for setup. For
+hold they are 17 to 22 ps optimistic at SS, because the view keeps one delay
+for each arc, that of the late analysis with its slower slews. The input
+checks are optimistic by up to 35 ps for setup and 27 ps for hold at SS, because the model leaves out the 5% derates of the
 constraints, and a view written without them is the same. The setup and
 hold times of a view are therefore nominal, while the netlist timing derates
 the level's own data path late and its capture clock early. The level above
@@ -214,9 +194,9 @@ these differences as margin at the block's ports or time the block flat. The
 port paths of the top do not enter the partitions, so its figures are the
 same whether the partitions are flat or taken as their views.
 
-The figures were made at commit ``a82c68f`` by ``make -j3 handoff``, which
-writes the table to ``build/handoff/comparison.txt``. The views of release
-1.2 (``build/handoff-1.2``) have not been made or compared.
+The figures were made by ``make -j1 handoff`` in the clean build of release
+1.2 (run record eco_03), which writes the table to
+``build/handoff/comparison.txt``.
 
 Clocks
 ------
@@ -370,7 +350,10 @@ Resets
 Each reset is asynchronous at its pin, active low, and released inside the
 block on the second edge of its own clock by the synchronizer of its domain.
 The constraints bound each reset pin to one core period (943 ps) from the
-pin, without a hold check, in both modes. The rules are those of the
+pin, without a hold check, in both modes. The path from each pin to its
+ready output has a bound of its own, 800 ps to ``req_ready`` with the
+port's output budget and 450 ps to the output buffer of ``upd_ready``
+without it, from which the window given under Release follows. The rules are those of the
 interface chapter (Resets).
 
 ======================  =======================================================

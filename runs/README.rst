@@ -28,6 +28,8 @@ eco_01      sess_part  ECO, sign-off PASS      +68.4     0         +13.5      0.
 eco_01      sess_top   ECO, sign-off PASS      +26.3     0         +10.1      not run   0           300,643
 eco_02      sess_part  ECO, sign-off PASS      +48.9     0         +13.4      0.0998    0           30,741
 eco_02      sess_top   ECO, sign-off OPEN      +44.2     0         +11.9      0.0978    0           300,643
+eco_03      sess_part  ECO, sign-off PASS      +48.9     0         +13.4      0.0998    0           30,741
+eco_03      sess_top   ECO, sign-off PASS      +44.2     0         +11.9      0.0978    0           300,643
 ==========  =========  ======================  ========  ========  =========  ========  ==========  ============
 
 The records are ``part_01.rst`` and ``top_01.rst``, with a picture of each
@@ -57,6 +59,9 @@ records the ECO layouts of release 1.1 on the 1.0 databases, with
 release run, and ``release_1_1.rst`` the release run of commit ab2c90e.
 ``eco_02.rst`` records release 1.2, both levels laid out again in their 1.0
 frames with three mends, signed off in a clean run of ``make signoff``,
-with ``part_07_routed.png`` and ``top_06_routed.png``.
+with ``part_07_routed.png`` and ``top_06_routed.png``. ``eco_03.rst``
+records the slow reset bound within one core period, under which the same
+layouts gave SIGNOFF PASS at both levels in a clean run of ``make signoff``,
+and the hand-off views of release 1.2.
 Area here is
 the core area; the routed top's row counts the die, with the partitions.

@@ -89,13 +89,13 @@ sess_top_eco,bench_update_stream_quarter_cursor_advance,148
 sess_top_eco,cell_area_um2,4626.99
 sess_top_eco,core_area_um2,300643
 sess_top_eco,die_area_um2,300643
-sess_top_eco,excepted_endpoints,3388
-sess_top_eco,exceptions,18
+sess_top_eco,excepted_endpoints,3394
+sess_top_eco,exceptions,19
 sess_top_eco,hold_slack_ns,0.011872
-sess_top_eco,max_delays_ns,3.143
+sess_top_eco,max_delays_ns,2.193
 sess_top_eco,period_ns,0.943
 sess_top_eco,power_mw,809.728
 sess_top_eco,setup_slack_ns,0.044188
 sess_top_eco,synth_cells,23256
-sess_top_eco,timed_endpoints,31932
+sess_top_eco,timed_endpoints,31934
 sess_top_eco,wire_length_um,542198

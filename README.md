@@ -14,8 +14,8 @@ lookups keep finding every present session.
 
 ## Release 1.2
 
-Release 1.2 is built from commit bbce66c. It mends three faults that
-releases 1.0 and 1.1 have:
+Release 1.2 is the release on offer, signed off at commit 8309f3e. It
+mends three faults of the earlier releases:
 
 - A stream of host updates into one partition held its mover off, so a
   rekey under such a stream never ended. The mover now has a turn after
@@ -29,27 +29,25 @@ releases 1.0 and 1.1 have:
   an old response reached the host. No queue pointer or entry clock gate
   takes a reset's assertion now (specification, Resets).
 
-The mends stand as patches 04 to 06 in `eco/`, after those of release 1.1,
-and both levels are laid out again in their 1.0 frames: outline, pins and
-pin order, macros and partitions, taps and supply grid (run record eco_02).
-Each level is judged by its own configuration (`signoff/sess_part_eco.toml`,
-`signoff/sess_top_eco.toml`) with the locked limits and a [frozen] table
-against the 1.0 routed database. In a clean clone of commit bbce66c,
-`SIGNOFF_RECORD=1 make signoff` ran all 18 steps in 197 minutes, beside a
-CI run. The partition gave SIGNOFF PASS (28 checks). The top gave SIGNOFF
-OPEN (28 checks passed), open only on the bound of the path from
-`slow_rst_n` to `upd_ready` (Open items), so that step counts as failed and
-the top is not signed off in this release. The exceptions listing failed
-because it counted the exceptions of the file that both modes read twice.
-With the count mended (the following commit), `make exceptions-eco` on the
-same build gave 18 exceptions with 3,388 endpoints, as the sign-off does.
-Every other project check passed on the release 1.2 layout. The figures
-it wrote are those of `runs/signoff.csv`. `make handoff` was not run for
-release 1.2.
+The mends stand as patches 04 to 06 in `eco/`, after those of the slot
+arbiter (01 to 03), and both levels are laid out again in their 1.0 frames:
+outline, pins and pin order, macros and partitions, taps and supply grid
+(run record eco_02). Each level is judged by its own configuration
+(`signoff/sess_part_eco.toml`, `signoff/sess_top_eco.toml`) with the locked
+limits and a [frozen] table against the 1.0 routed database. The bounds of
+the ready outputs on their reset pins stand in
+`constraints/sess_top_eco.resets.sdc`, within one core period (run record
+eco_03). In a clean clone of commit 8309f3e, `SIGNOFF_RECORD=1 make signoff`
+passed all 18 steps in 187 minutes, beside a CI run, with SIGNOFF PASS at
+the partition (28 checks) and the top (29 checks), and every project check
+passed on the ECO layout. The figures it wrote are those of
+`runs/signoff.csv`. In the same build, `make handoff` at commit fd665a5,
+whose changes since 8309f3e are in the hand-off scripts alone, wrote the 28
+views of release 1.2 (integration notes, Hand-off views).
 
 ## Targets and results
 
-Figures of release 1.2, from the clean run of commit bbce66c unless a run is
+Figures of release 1.2, from the clean run of commit 8309f3e unless a run is
 named. Timing and drop figures rest on the memory's typical view, derated by
 10% (integration notes, Figures on the typical memory model), and are
 estimates.
@@ -57,14 +55,14 @@ estimates.
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, SS, 0.63 V, 100 C, partition | 943 ps | estimate: setup +48.9 ps, hold +13.4 ps (worst corner and mode) | sign-off of the ECO partition, SIGNOFF PASS |
-| Core clock, top | 943 ps | estimate: setup +44.2 ps, hold +11.9 ps (worst corner and mode) | sign-off of the ECO top, SIGNOFF OPEN |
+| Core clock, top | 943 ps | estimate: setup +44.2 ps, hold +11.9 ps (worst corner and mode) | sign-off of the ECO top, SIGNOFF PASS |
 | Flat timing of the block, both modes, SS and FF | 0 ps | estimate: worst setup +9.7 ps (func, SS, across the boundary), worst hold +13.3 ps (SS) | `make flat-timing-eco` |
 | Lookup latency, no contention | 11 cycles (12 in a rekey) | 9 with the engine idle, 9 to 10 with it busy; 9 to 11 in a rekey; as the model gives | bench run `latency` |
 | Requests taken per 1,000 cycles offered | 1,000 | 1,000 | bench run `workload` |
 | Lookups completed by one partition, single flow | one a cycle (one in two in a rekey) | 10 in 10 idle and under host inserts, 5 in 10 during the walk, 10 in 10 once its old buckets are passed | bench run `single_flow` |
-| Rekey under one host update in every slow cycle into one partition | the walk ends | cursor 128 buckets in 10,000 cycles with 371 deletes answered, flip after the stream (release 1.1: 0 buckets) | bench run `mover` |
+| Rekey under one host update in every slow cycle into one partition | the walk ends | cursor 128 buckets in 10,000 cycles with 371 deletes answered, flip after the stream | bench run `mover` |
 | Ports at the first edge after a reset pulse that held no edge | closed | closed on both ports at every phase tried, for a pulse that falls at least 0.8 ns (core) or 1.4 ns (slow) before the edge | bench run `reset_core`, `constraints/sess_top_eco.resets.sdc` |
-| Full rekey at 90% fill, one request per cycle | 30,000 cycles | workload case set 27,691, as in release 1.1; over 204 case sets (release 1.1, not run again): up to 33,021, 25 over, 10 never flip (open) | bench run `workload`, `make rekey-spread` ([runs/rekey_03](runs/rekey_03.rst)) |
+| Full rekey at 90% fill, one request per cycle | 30,000 cycles | workload case set 27,691; over 204 case sets, run on the RTL of release 1.1, which has the same engine for these cases: up to 33,021, 25 over, 10 never flip (open) | bench run `workload`, `make rekey-spread` ([runs/rekey_03](runs/rekey_03.rst)) |
 | Lookups of present sessions that miss | 0 | 0 in every case set | bench run `workload`, `make rekey-spread` (release 1.1) |
 | Capacity | the model's | first refusal at 93.2% of 16,384 on average; three partition fills refuse at the model's entry | `python3 model/capacity.py`, bench run `fill` |
 | Cells, block | 217,000 planned | 290,784 (8 x 33,441 + 23,256) | synthesis (specification, Size) |
@@ -81,66 +79,44 @@ estimates.
 | Line and branch coverage | 90% | partition 99.2% and 98.9%, top 99.4% and 99.2% | sign-off of each ECO level |
 | Static IR drop | 1% in a partition, 2% in the top | estimate: partition 0.60%, top 1.62% (VDD) and 1.77% (VSS) | sign-off of each ECO level |
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 is commit ab2c90e. It is a functional ECO of the partition on
-the layouts of release 1.0: the slot arbiter keeps the SRAMs for lookups
-that follow each other and lets a lookup that arrives alone wait one cycle
-for the update engine, and a lookup during a rekey leaves out its old read
-once the mover has passed its old buckets (patches 01 to 03). The top kept
-its 1.0 layout and took the ECO partition's views. Its ECO on the routed
-layout (`flow/eco_top.tcl`, `flow/eco_start.tcl`) is outside the build now
-and runs at that commit. In a clean clone of it, `SIGNOFF_RELEASE=1 make
-signoff` passed all 18 steps with SIGNOFF PASS at both ECO levels (run
-record release_1_1). Release 1.1 has the three faults that release 1.2
-mends.
+Releases 1.0 and 1.1 have the three faults that release 1.2 mends, so they
+are history only and no target, CI step or hand-off of this tree judges or
+delivers them. Release 1.0 is commit 9937e3d, where `make signoff` builds
+it and gave SIGNOFF PASS at both levels under the release bars, and `make
+handoff` writes its views (run record release_1_0). Release 1.1, a
+functional ECO of the partition on the 1.0 layouts (patches 01 to 03), is
+commit ab2c90e, where `SIGNOFF_RELEASE=1 make signoff` signs it off (run
+record release_1_1).
 
-## Release 1.0
-
-Release 1.0 is commit 9937e3d. In a clean clone of it `make signoff` (now
-`make signoff-1.0`) passed
-all 17 steps and the release bars gave SIGNOFF PASS at both levels
-(partition setup +55.4 ps and hold +12.0 ps, top +95.1 ps and +11.2 ps),
-and `make handoff` built its views (run record release_1_0). It does not
-meet the single-flow lookup rates of the requirements (8 lookups in 9 cycles
-under host inserts, 4 in 9 during the walk), nor the rekey bound (7 of 24
-case sets over 30,000 cycles, four seeds of 260 never flip). Its databases
-are still built by `make gds-part views-part gds-top` and judged by
-`make signoff-1.0` and the configurations `signoff/sess_part.toml` and
-`signoff/sess_top.toml`. On the 1.0 databases of the clean build of
-release 1.1's commit, both configurations gave SIGNOFF PASS under the
-release bars again (partition 28 checks, top 29; run record release_1_1).
-Release 1.0 has the three faults that release 1.2 mends.
+The 1.0 levels are still built from `rtl/` by `make gds-part views-part
+gds-top`, because the ECO levels take them as their frame and start. Files
+of the earlier releases that release 1.2 no longer needs stay in the tree,
+outside the build and CI. The 1.0 configurations `signoff/sess_part.toml`
+and `signoff/sess_top.toml` ran as `make signoff-1.0` up to commit d2409f1,
+which also wrote the 1.0 views by `make handoff`. The top's ECO on its 1.0
+routed layout (`flow/eco_top.tcl`, `flow/eco_start.tcl`) runs at commit
+ab2c90e.
 
 ## Open items
 
 `signoff/pending` lists what is not met, with its figures:
 
-- `sess_top_eco:sdc:limits/func` and `limits/shift` (release 1.2, with the
-  rows of the early run): `upd_ready` must fall at once with `slow_rst_n`,
-  but the port's output budget of 940 ps leaves the path from the pin 3 ps
-  under the specification's bound of one core period on asynchronous
-  inputs, and it takes about 190 ps. `constraints/sess_top_eco.resets.sdc`
-  bounds it to 1.4 ns, which the sign-off's limit refuses, so the top gives
-  SIGNOFF OPEN. The bound is what the interface states: a pulse that falls
-  less than 1.4 ns before a slow edge (0.8 ns before a core edge) can leave
-  the port open at that edge, and a transfer taken there is lost.
-- `rekey_bound` (releases 1.0 to 1.2): the rekey bound is not met on every
-  seed. Release 1.1 brings the cycles per engine slot from 2.02 to 1.925,
-  but the engine is that of 1.0: 25 of 204 case sets take longer than
-  30,000 cycles and 10 never reach the flip. Three engine designs measured
-  in the model (run record rekey_03), after the three of release 1.0 (run
-  record rekey_02), end almost every rekey but still miss the bound, because
-  the partitions that the shard hash fills to 96 or 97% need long walks.
-  Release 1.2 changes the engine only while host updates arrive during a
-  walk, which the rekey runs do not send, so no release meets the rekey
-  target of the requirements.
-- `drc_windows` (releases 1.0 to 1.2): the top's DRC check draws 615 of its
-  3,075 windows in each run, so about half of the die has not been drawn
-  (run records release_1_0, release_1_1 and eco_02).
+- `rekey_bound`: the rekey bound is not met on every seed. Release 1.2
+  keeps the slot arbiter and engine of release 1.1, with which 25 of 204
+  case sets took longer than 30,000 cycles and 10 never reached the flip
+  (run record rekey_03; `make rekey-spread` was not run again for 1.2, whose
+  engine changes only while host updates arrive during a walk, which these
+  case sets do not send). Six engine designs, measured in the model (run
+  records rekey_02 and rekey_03), end almost every rekey but still miss the
+  bound, because the partitions that the shard hash fills to 96 or 97% need
+  long walks.
+- `drc_windows`: the top's DRC check draws 615 of its 3,075 windows in each
+  run, so about half of the die has not been drawn (run records
+  release_1_0, release_1_1 and eco_02).
 
-The single-flow lookup rates, open in release 1.0, are met since release
-1.1. While one partition receives a lookup in every cycle, its update engine
+While one partition receives a lookup in every cycle, its update engine
 gets no SRAM cycle, so every update of the block and a rekey wait for the
 first gap (interface, Latency and rate; design review, row 20).
 
@@ -165,17 +141,14 @@ stand in the specification (Floorplan and budgets, Outlines).
 The test command is `make ci`. It makes the patched copy of the sources,
 runs the reference model's self-check, the testbench under the sign-off
 command at both ECO levels with line and branch coverage and mutants, the
-testbench of the 1.0 configurations, the ECO partition's flow through
-global placement and scan stitching with its checks and the equivalence of
-that netlist with the patched RTL, and the early sign-off of both ECO
-levels, and ends with a count of passed and failed steps. After the copy it
-runs four chains side by side: the mutants of each ECO level, the benches
-and coverage, and the model's self-check with the flow and early runs. In
-a clean clone of commit bbce66c with an empty HOME it gave 13 passed, 0
-failed in 76 minutes, run beside a whole `make signoff`. Alone, at commit
-638dbfb, it took 19 minutes. The early run of the ECO top is SIGNOFF
-PARTIAL with the slow reset bound open (Open items), which passes the
-step.
+ECO partition's flow through global placement and scan stitching with its
+checks and the equivalence of that netlist with the patched RTL, and the
+early sign-off of both ECO levels, and ends with a count of passed and
+failed steps. After the copy it runs four chains side by side: the mutants
+of each ECO level, the benches and coverage, and the model's self-check
+with the flow and early runs. An early run gives SIGNOFF PARTIAL, which
+passes its step. In a clean clone of commit 8309f3e with an empty HOME it
+gave 11 passed, 0 failed in 52 minutes, run beside a whole `make signoff`.
 
 `make signoff` rebuilds the 1.0 databases from the frozen sources, builds
 the ECO levels on them, runs the whole sign-off of the ECO partition and
@@ -186,25 +159,22 @@ the four-state reset simulation at both levels, flat timing of the block in
 both modes at SS and FF, the flat clock insertion delay and skew, the SLVT
 share of the block and the exceptions listing. `SIGNOFF_RELEASE=1` judges
 each level by the release bars. It ends with a count of passed and failed
-steps, and only a SIGNOFF PASS counts as a pass of a level. `make
-signoff-1.0` does the same for release 1.0.
+steps, and only a SIGNOFF PASS counts as a pass of a level.
 
 | Command | Result |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff`, `make signoff-1.0` | release 1.2 or 1.0 to GDS, its sign-off and the checks above |
+| `make signoff` | release 1.2 to GDS, its sign-off and the checks above |
 | `make eco-tree` | the sources with the patches of `eco/` applied, in `build/eco/tree` |
 | `make gds-part-eco views-part-eco gds-top-eco` | the ECO levels on the 1.0 databases |
-| `make part`, `make top` | each 1.0 level through detailed placement, with timing and a picture |
-| `make gds-part`, `make gds-top` | each 1.0 level routed, with its GDS and a picture |
-| `make views-part` | the 1.0 partition's LEF and a Liberty view for each corner |
-| `make flat-timing-eco`, `make flat-clock-eco` | flat timing and clock figures of the routed ECO block (`make flat-timing`, `make flat-clock` for 1.0) |
+| `make gds-part views-part gds-top` | the 1.0 levels, the ECO's frame, routed, with GDS, pictures and the partition's views |
+| `make flat-timing-eco`, `make flat-clock-eco` | flat timing and clock figures of the routed ECO block |
 | `make scan-part-eco`, `make scan-top-eco`, `make reset-x-eco` | scan shift and four-state reset simulations of release 1.2 |
-| `make model`, `make model-1.0` | the two protocol models of each release (outside CI) |
-| `make rekey-spread`, `make rekey-spread-1.0` | the bench's workload on case sets of other seeds (204 for 1.2, 24 for 1.0), with each rekey's cycles (outside CI) |
+| `make model` | the two protocol models (outside CI) |
+| `make rekey-spread` | the bench's workload on the case sets of 204 seeds, with each rekey's cycles (outside CI) |
 | `make exceptions-eco` | every exception of the ECO top with its endpoints, against its sign-off |
 | `make starve-lookups` | the single-flow floors shown failing on a patched slot arbiter |
-| `make handoff` | the hand-off views of both releases from the routed databases (integration notes, Hand-off views) |
+| `make handoff` | the hand-off views of release 1.2 in `build/handoff`, from the routed ECO databases (integration notes, Hand-off views) |
 | `python3 model/capacity.py` | the capacity figures of the specification |
 | `python3 model/rekey_study.py` | the rekey study of the model and its engine variants (run record rekey_03) |
 | `python3 model/gen_cases.py` | the testbench's case files in `tests/cases` |
