@@ -149,6 +149,8 @@ of each ECO level, the benches and coverage, and the model's self-check
 with the flow and early runs. An early run gives SIGNOFF PARTIAL, which
 passes its step. In a clean clone of commit 8309f3e with an empty HOME it
 gave 11 passed, 0 failed in 52 minutes, run beside a whole `make signoff`.
+Alone, at commit de1ba0a, it gave the same in 44 minutes, most of them in
+the partition's mutants.
 
 `make signoff` rebuilds the 1.0 databases from the frozen sources, builds
 the ECO levels on them, runs the whole sign-off of the ECO partition and
