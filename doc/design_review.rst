@@ -173,7 +173,7 @@ run that covers it. The testbench runs are named by their plusarg
        The four-state result rests on how an unknown ``if`` condition is
        simulated, so a simulator that carries unknowns through both
        branches would still show them.
-     - ``make reset-x-top``, message model
+     - ``make reset-x-top-eco``, message model
    * - 19
      - The handshake was claimed to reach a hold from any start state.
        With both reset pins released at once from an arbitrary start, a

@@ -400,34 +400,34 @@ chains on ``core_clk`` behind ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]``,
 and the top has one chain on ``core_clk`` (bit 16) and one on ``slow_clk``
 (bit 17). The lengths below were counted by following each chain from its
 ``scan_in`` to its ``scan_out`` through the scan inputs of the flops in the
-scan-stitched DEF of each level, on the layout of commit 4ff4ac8 (run record
-top_05), and agree with the counts in the stitching log.
+scan-stitched DEF of each level of release 1.2, on the layout of commit
+8309f3e (run record eco_03), and agree with the counts in the stitching log.
 
 ========  ============  ========  =================  ===========  ============
 Bits      Chains of     Clock     Flops              ``scan_in``  ``scan_out``
 ========  ============  ========  =================  ===========  ============
-0, 1      ``u_part0``   core_clk  4,689 and 4,688    west         west
-2, 3      ``u_part1``   core_clk  4,689 and 4,688    west         west
-4, 5      ``u_part2``   core_clk  4,689 and 4,688    east         east
-6, 7      ``u_part3``   core_clk  4,689 and 4,688    east         east
-8, 9      ``u_part4``   core_clk  4,689 and 4,688    west         west
-10, 11    ``u_part5``   core_clk  4,689 and 4,688    west         west
-12, 13    ``u_part6``   core_clk  4,689 and 4,688    east         east
-14, 15    ``u_part7``   core_clk  4,689 and 4,688    east         east
+0, 1      ``u_part0``   core_clk  4,688 and 4,687    west         west
+2, 3      ``u_part1``   core_clk  4,688 and 4,687    west         west
+4, 5      ``u_part2``   core_clk  4,688 and 4,687    east         east
+6, 7      ``u_part3``   core_clk  4,688 and 4,687    east         east
+8, 9      ``u_part4``   core_clk  4,688 and 4,687    west         west
+10, 11    ``u_part5``   core_clk  4,688 and 4,687    west         west
+12, 13    ``u_part6``   core_clk  4,688 and 4,687    east         east
+14, 15    ``u_part7``   core_clk  4,688 and 4,687    east         east
 16        top           core_clk  6,057              west         east
-17        top           slow_clk  579                west         east
+17        top           slow_clk  583                west         east
 ========  ============  ========  =================  ===========  ============
 
-The two chains of a partition hold all of its 9,377 registers. The longest
+The two chains of a partition hold all of its 9,375 registers. The longest
 chain, that of the top on ``core_clk``, sets the number of shift cycles of a
 load at 6,057.
 
 In shift both clocks run at 10 ns (100 MHz). The scan ports have 4 ns of
 budget and the other ports keep their functional budgets. ``scan_en`` high
 selects the scan input of every flop and opens every clock gate.
-``test_mode`` is held high for the whole test (Resets). The scan shift simulation passed 2 of 2 chains in the
-partition and 18 of 18 in the block (``make scan-part scan-top``, run record
-top_04).
+``test_mode`` is held high for the whole test (Resets). The scan shift
+simulation passed 2 of 2 chains in the partition and 18 of 18 in the block
+(``make scan-part-eco scan-top-eco``, run record eco_03).
 
 Figures on the typical memory model
 -----------------------------------
@@ -448,7 +448,8 @@ flat block, functional, SS             setup 9.7 ps, hold 13.3 ps      ``make fl
 flat block, functional, FF             setup 198.4 ps, hold 15.0 ps    as above
 flat block, shift, SS                  setup 66.1 ps, hold 13.3 ps     as above
 flat block, shift, FF                  setup 197.6 ps, hold 15.0 ps    as above
-netlist slack over all paths           see Views against the netlists  ``make handoff``, releases 1.0 and 1.1
+netlist slack over all paths           see Views against the netlists  ``make handoff``, release 1.2
+                                                                       (run record eco_03)
 static drop, partition                 0.60% (limit 1%)                sign-off, release 1.2
 static drop, top                       1.62% VDD, 1.77% VSS            sign-off, release 1.2
                                        (limit 2%)

@@ -39,9 +39,9 @@ specification (Floorplan and budgets).
 Checks
 ------
 
-The shapes and counts above hold for releases 1.0 and 1.1. The ECO of
-release 1.1 keeps the macros of every partition in their 1.0 places and
-adds none.
+The shapes and counts above hold for release 1.2, the release on offer.
+Its ECO keeps the macros of every partition, and the partitions in the
+top, in their 1.0 places and adds none.
 
 The technology setup of the flow builds its lists of kit views without any
 view of ``fakeram_256x128``, so no step of the flow can read one.

@@ -793,10 +793,12 @@ The block is handed over with three results beside its sign-off.
 ===============================================  ==============================================  ==========================
 Result                                           Measured                                        Check
 ===============================================  ==============================================  ==========================
-no instance of the withdrawn 256x128 shape       absent from the 14 netlists and DEFs that       ``make check-withdrawn-all``
-                                                 ``make signoff`` writes at both levels          (run record top_05)
-                                                 (synthesis, detailed placement, scan
-                                                 stitching, clock tree, final)
+no instance of the withdrawn 256x128 shape       absent from the 28 netlists and DEFs that       ``make check-withdrawn-eco``
+                                                 ``make signoff`` writes at the 1.0 levels,      (run record eco_03)
+                                                 which the ECO starts from, and at the ECO
+                                                 levels of release 1.2 (synthesis, detailed
+                                                 placement, scan stitching, clock tree,
+                                                 final)
 latency in cycles equal to the model's           9 at rest with the engine idle, 9 to 10 with    bench run ``latency``
                                                  the engine busy, 9 to 11 during a rekey
 capacity equal to the model's                    three fills of one partition refuse at the      bench run ``fill``

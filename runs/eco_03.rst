@@ -102,6 +102,26 @@ static drop              0.60%            1.77% (VSS)
 verdict                  SIGNOFF PASS     SIGNOFF PASS
 =======================  ===============  ===============
 
+The project's checks in the same run, from their logs:
+``make check-withdrawn-eco`` found no instance of the withdrawn 256x128
+shape in the 28 netlists and DEFs of the 1.0 levels and the ECO levels
+(synthesis, detailed placement, scan stitching, clock tree and final).
+``make scan-part-eco`` passed 2 of 2 chains of the partition (4,688 and
+4,687 flops), and ``make scan-top-eco`` passed 18 of 18 chains of the
+block, whose longest is the top's ``core_clk`` chain of 6,057 flops (the
+top's ``slow_clk`` chain has 583). ``make reset-x-part-eco`` and ``make
+reset-x-top-eco`` passed with no unknown output.
+
+The chains were also followed afterwards, in the same build, from each
+``scan_in`` to its ``scan_out`` through the flops' scan inputs in the
+scan-stitched DEFs. They gave the same lengths as the stitching logs and
+the scan shift simulation: 4,688 and 4,687 in the partition, whose two
+chains hold all of its 9,375 flops, and 6,057 and 583 in the top, whose 42
+other flops are the stages of its reset and clock-domain synchronizers.
+The same count on the 1.0 DEFs gives release 1.0's lengths (4,689, 4,688,
+6,057 and 579). The ECO's partitions hold 16 macros each and the top none,
+at the places of the 1.0 final DEFs.
+
 CI in a clean clone of the same commit with an empty HOME gave 11 passed,
 0 failed in 52 minutes, beside the sign-off. The early run of the top
 passed the sdc check (23 of 23) on the synthesized netlist.
