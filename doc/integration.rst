@@ -289,7 +289,7 @@ The pins of the north and south edges lie on M7 between x = 204.816 and
 413.968 um, with the inputs west of the clock pin and the outputs east of
 it. The scan pins lie on M6, between y = 162.0 and 238.6 um on the west
 edge and between y = 166.0 and 234.6 um on the east edge. These positions
-are those of the hand-off abstract of the layout of run record top_05.
+are those of the hand-off abstract of release 1.2 (run record eco_03).
 
 Bumps and supply
 ----------------
@@ -336,13 +336,10 @@ and must connect every bump of the array, because the drop figures below
 hold only for the whole mesh fed at every bump.
 
 The static drop limit of 3% is shared as 1% inside a partition and 2% in the
-top. The whole sign-off of both levels from a clean checkout (run record
-top_04) read 0.60% in the partition, and 1.76% on VDD and 1.78% on VSS in
-the top (1.19% and 1.12% at the cells of the top). These figures are
-estimates (see Figures on the typical memory model). The layout of run
-record top_04 predates the trunk lane of the present layout (specification,
-Clock trees), and the static drop of the layout of run record top_05 is not
-measured.
+top. The whole sign-off of both levels of release 1.2 from a clean checkout
+(run record eco_03) read 0.60% in the partition, and 1.62% on VDD and 1.77%
+on VSS in the top. These figures are estimates (see Figures on the typical
+memory model).
 
 Resets
 ------
